@@ -1,6 +1,99 @@
 Bhilai-ACQ plan
 ===============
 
+Bhilai-ACQ is the acquisition engine of a relay receiver. It takes one
+24-bit complex sample every other cycle, forms 50%-overlapped 256-point
+blocks, windows and transforms each block with a radix-2^4 pipelined FFT, and
+turns every bin into a 24-bit power. The bins of 16 programmed eight-bin
+channels go out on a bin bus to four identical accumulation partitions. Each
+partition tests eight Doppler-rate hypotheses: it adds every power into
+32-bit accumulators whose address slides by a programmed fraction of a bin per
+block, as in the noncoherent stage of "The Implementation of Rapid
+Acquisition Algorithm for GPS Weak Signal by Using FPGA" (section 17.5.3). At
+the start of each dwell the old sums are compared with a threshold, and hits
+leave on a valid/ready report port. A serial register ring on its own clock
+carries configuration, BIST control and status.
+
+This document is the specification of the block with its floorplan and
+clocking. What you see at the ports and registers is in ``doc/interface.rst``.
+The design is built in ASAP7 as two levels: the partition ``acq_accum``,
+hardened once and placed four times, and the top ``acq_top``, which holds the
+spine and the four partition instances.
+
+Levels, clocks and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - instances
+     - planned cells
+     - macros
+   * - partition
+     - ``acq_accum``
+     - ``u_accum_nw``, ``u_accum_ne`` (R0), ``u_accum_sw``, ``u_accum_se``
+       (MX)
+     - 24,000
+     - 8 x ``fakeregfile_64x64``
+   * - top
+     - ``acq_top``
+     - one
+     - 20,000 (spine)
+     - 3 x ``fakeregfile_64x64``, 1 x ``fakeregfile_32x46``
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - ``func``
+     - ``bist``
+     - ``scan``
+     - domain
+   * - ``clk``
+     - 1.0 ns
+     - 1.0 ns
+     - 5.0 ns
+     - everything except the ring
+   * - ``ring_clk``
+     - 10.0 ns
+     - 10.0 ns
+     - 5.0 ns
+     - ring segments, shadows and their handshakes
+
+The mode ``func`` holds ``scan_en`` and the BIST enable at 0, ``scan`` holds
+``scan_en`` at 1, and ``bist`` holds the BIST enable at 1. The BIST enable is
+a chain of registers (controller, pair repeater, partition pin register). The
+top is timed flat, so each mode sets case analysis on the output pin of every
+register of that chain, found by query. ASAP7 scan flops have only QN, so the
+case value there is the inverse.
+
+Setup is judged at SS (0.63 V, 100 C) with 5% OCV, hold at SS and FF, with 30
+ps setup and 8 ps hold uncertainty. The fakeregfile macros have a typical
+view only, so timing through them carries a 10% derate, and every figure that
+rests on them is an estimate.
+
+Every flop has a synchronous reset or none, because ASAP7 scan flops have no
+reset pin. ``rst_n`` and ``ring_rst_n`` are asynchronous at the top's pins.
+Each passes a two-flop synchronizer on the spine in its own domain and a short
+pipeline to the partitions' ``rst_n`` and ``ring_rst_n`` ports, which are
+synchronous.
+
+The macro models
+~~~~~~~~~~~~~~~~
+
+The kit's fakeregfile Verilog has other ports than its LEF and Liberty, so
+the project models each macro from the LEF and Liberty pins (``macros/``). A
+read returns the word at the read address at the rising edge of ``rclk``. A
+write merges ``wdata_in`` under ``wmask_in`` at the rising edge of ``wclk``.
+The real macro's read of a word that is written at the same edge is
+undefined; the model returns the complement of the stored word then, so that
+any use of such a read shows up in a two-state simulator. The RTL reaches
+every macro through a wrapper (``rtl/ram_64x64.sv``, ``rtl/ram_32x46.sv``)
+that gates each port's clock by its enable, so a macro's clock pins toggle
+only for a real access.
+
 Arithmetic
 ----------
 
@@ -74,3 +167,190 @@ Power
 
 ``power = min((I * I + Q * Q) >>> power_shift, 2^24 - 1)`` on the 20-bit FFT
 output.
+
+Spine data flow
+---------------
+
+The spine runs west to east in the order of the data.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - function
+     - storage
+   * - ``sample_input``
+     - registers the samples at the west pins, packs two per word, detects
+       overrun and underrun
+     - flops
+   * - ``overlap_buffer``
+     - keeps the last 128 samples and streams each block, old half then new
+       half, at one point per cycle
+     - ``fakeregfile_64x64``, two samples a word
+   * - ``window``
+     - Hann window from a 128-entry ROM, one complex multiply per point
+     - ROM in logic
+   * - ``fft256``
+     - radix-2^4 single-path delay feedback FFT, delay lines of 128 to 1
+     - 128: ``fakeregfile_64x64``, two samples a word; 64:
+       ``fakeregfile_64x64``; 32: ``fakeregfile_32x46``; 16 and below in
+       flops
+   * - ``power``
+     - squares, shift and saturation; its result register is the bin bus
+       launch register at the spine centre
+     -
+   * - ``channel_select``
+     - kept index from a 32-entry table of the 16 bases, block and dwell
+       counters, ``bin_load``
+     -
+   * - ``pair_repeater``
+     - one register stage on the bin bus and the BIST signals beside each
+       mirrored pair
+     -
+   * - ``report_merge``
+     - a register stage and a FIFO for each partition, then round robin into
+       the east output stage
+     - small FIFOs
+   * - ``bist_controller``
+     - March C- sequencer for all 36 macros
+     -
+   * - ``ring_segment``
+     - the spine's configuration, status and handshakes
+     -
+
+The stream between ``overlap_buffer``, ``window``, ``fft256`` and ``power``
+carries one point a cycle, a marker on point 0 of each block and the block's
+validity. No unit ever stalls. Each FFT stage restarts its control on the
+marker that travels with its data, so a block that starts after a gap is
+transformed correctly, and the delay lines are plain delays that run every
+cycle.
+
+The kept bins of one configuration are evenly spread: FFT bin 8a+j leaves at
+position 32 bitrev3(j) + bitrev5(a) of its block, so the eight bins of a
+channel fall in the eight 32-cycle segments of the block, and the 16 channels
+take 16 distinct offsets within each segment. Any 32 consecutive cycles
+therefore carry exactly 16 kept bins. To follow a drifting signal across
+channel edges, program channel c+1 directly above channel c.
+
+Bin path
+--------
+
+Cycles are counted from the FFT output register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - where
+     - what
+   * - 0
+     - spine
+     - FFT output register
+   * - 1
+     - spine
+     - squares
+   * - 2
+     - spine centre
+     - power, kept index, bin bus launch
+   * - 3
+     - spine, at the mirrored pair
+     - repeater register
+   * - 4
+     - partition pins
+     - partition input register
+   * - 5
+     - each bank
+     - request register: slid addresses, merge or collision
+   * - 6
+     - bank macro
+     - read address sampled (queue bypassed when empty)
+   * - 7
+     - bank
+     - read data register, the first functional register; forwarding compare
+   * - 8
+     - bank
+     - forwarding select and 32-bit saturating add into the sum register
+   * - 9
+     - bank macro
+     - write of the whole word from the sum register
+
+A bin reaches its last write in nine cycles when its bank is free, and the
+queued second update of a colliding pair writes at cycle 10, so no stage can
+be added to this path.
+
+Partition
+---------
+
+Each partition holds ``HYPOTHESES`` x 128 accumulators in ``HYPOTHESES``
+banks of 64 words of 64 bits. The accumulator of (k', h) is half h[0] of row
+k'[6:1] of bank {h[2:1], k'[0]}, so the two hypotheses of a pair share a pair
+of banks, interleaved on k'[0].
+
+Merge and collision
+~~~~~~~~~~~~~~~~~~~
+
+Hypotheses 2p and 2p+1 reach the same bank when their shifts have the same
+parity. With equal shifts they reach the same word and are merged into one
+update of both halves. With different shifts of the same parity they collide,
+and the second waits in the bank's queue. Different pairs never share a bank,
+so a bank receives at most two updates per bin.
+
+Queue bound
+~~~~~~~~~~~
+
+A bank serves one update a cycle. Within a segment of 32 cycles, the kept
+bins all have the same j and so the same parity of k' for a given shift. With
+an even, nonzero shift difference in a pair, every kept bin of the segment
+brings two updates to the same bank. With all-even bases, bitrev5(a) < 16 for
+every channel, so the 16 bins of a segment arrive in 16 consecutive cycles:
+32 updates arrive while 16 are served, and the backlog reaches 16. The next 16
+cycles carry no kept bin, so the queue drains before the next segment. No
+other choice of bases or rates gives more, because a bank never receives more
+than 32 updates in any 32 cycles. Each bank therefore has a 16-entry queue,
+and nothing is ever dropped or stalled.
+
+Forwarding
+~~~~~~~~~~
+
+The write of an update lands three cycles after its read, so up to three
+older updates can be in flight for the same word when a read is issued. That
+happens at a block boundary, where a shift steps and an adjacent kept index
+sits at the end of one block and the start of the next, at a dwell boundary,
+and within a block whenever two hypotheses of a pair reach the same word a few
+cycles apart (bases 0 to 15 in order with r0 = 0 and r1 = 0.5 give it at
+block 128). The forwarding compare is done in cycle 7 on word addresses, and
+cycle 8 holds only the data select, the adder and saturation. Every write
+carries both halves with their newest values, so a read never depends on the
+macro's data for a word that is being written.
+
+Saturation
+~~~~~~~~~~
+
+A full-scale power is 2^24 - 1, so a sum can pass 2^32 after 256 blocks of a
+dwell of up to 1,024 blocks. The adder saturates at 2^32 - 1.
+
+Threshold and reports
+~~~~~~~~~~~~~~~~~~~~~
+
+Block 0 of a dwell writes the new power alone and sends the old sum to the
+threshold test. Every block-0 update is merged, so a bank can give two hits in
+one cycle; each bank has two hit registers, and a round-robin arbiter over all
+of them fills a 16-entry report queue that drains at one word a cycle when the
+spine is ready. The FFT never waits for reports. Reports are suppressed for the
+first readout after a reset, a BIST run or a configuration load, since those
+sums are not whole.
+
+Power and IR drop
+-----------------
+
+The fakeregfile Liberty gives each clock pin 1.345 pJ an edge, which is 2.7 mW
+a pin or 5.4 mW a macro at 1 GHz with a free-running clock. The wrappers gate
+each port's clock by its enable, also in BIST, where a port's clock runs only
+for a BIST access of that port. Sign-off counts each macro at no less than the
+specification's 2.5 mW (64 x 64) or 1.5 mW (32 x 46), as its Liberty power
+plus the ``macro_mw`` set in the configuration.
+
+The specification allows 3% of static drop per rail for both levels together,
+and the drops of the two levels add, so the limit is split as 0.75% in the
+partition and 2.25% at the top. The top's grid is fed at points along the M9
+straps under each bump pad.

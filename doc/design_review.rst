@@ -1,0 +1,165 @@
+Bhilai-ACQ design review
+========================
+
+The plan was reviewed before design work, from the requirements and the plan
+alone, by working concrete cases through it. A second review of the plan
+added cases S1 to S5. Each row gives the failing case, its severity, the fix
+taken into the specification (``doc/plan.rst`` and ``doc/interface.rst``) and
+the test or run that covers it. The test names are the runs of
+``tb/acq_top_tb.sv`` (``+test=NAME``) and ``tb/acq_accum_tb.sv``, and the flow
+and sign-off steps of the Makefile.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - At block 0 every shift is 0, so every update of a hypothesis pair is
+       merged and one bank returns two old sums in one cycle. With one hit
+       register per bank, a tone above threshold in hypotheses 0 and 1 lost a
+       report while the report port was idle.
+     - high
+     - Two hit registers per bank, one per half, a 16-way round-robin into
+       the 16-entry report queue, and a stated no-loss burst.
+     - Partition bench, two hits in one cycle; top bench ``workload`` with a
+       tone above threshold in all eight hypotheses and drop count 0.
+   * - R2
+     - Partitions loaded their shadows at their own block boundary: an update
+       with two equal bases was refused by the spine but applied by the
+       partitions, ``ring_rst_n`` right after an update cleared the shadows
+       first, and spine and partitions could apply one update a block apart.
+     - high
+     - The spine alone checks an update. Partitions copy shadows to pending
+       registers only on ``config_accept`` and move pending to working only
+       on ``bin_load`` with the first bin of a block.
+     - Top bench ``update`` (duplicate bases, update near a block start) and
+       ``ring_reset`` (``ring_rst_n`` right after an update).
+   * - R3
+     - Loads and BIST start waited for a block boundary, which needs 128 new
+       samples. With ``sample_valid`` low BIST never started, and after
+       ``rst_n`` the engine waited for an update that waited for a block.
+     - high
+     - BIST start acts on the synchronized update pulse. A load applies at
+       once when no block is in flight.
+     - Top bench ``bist_idle`` (BIST with ``sample_valid`` low) and ``reset``
+       (update with no samples, then traffic); the netlist BIST simulation.
+   * - R4
+     - A BIST run overwrote the accumulators and FFT delay lines while only
+       one dwell was suppressed, so later readouts reported the checkerboard
+       as hits.
+     - high
+     - BIST stops the engine first. Afterwards the engine restarts with a
+       refill of the overlap buffer and ``bin_load``, so the next readout is
+       suppressed.
+     - Top bench ``bist_traffic`` (BIST in mid-traffic with dwell length 1).
+   * - R5
+     - With ``report_ready`` registered at the east pin, a ready that falls
+       while a report is offered either loses it or sends it twice.
+     - medium
+     - ``report_valid`` and ``report_data`` from flops, ``report_ready``
+       straight into the output stage's advance select.
+     - Top bench ``backpressure`` (``report_ready`` random every cycle);
+       ``func`` timing of the ``report_ready`` path.
+   * - R6
+     - The west pair's report pins were about 250 um from the merge, a 500 um
+       ready loop in one cycle, and a two-entry skid could not cover a
+       three-register loop.
+     - medium
+     - A register stage at each mirrored pair and a FIFO with as many spare
+       entries as the ready loop has registers (at least four).
+     - Top bench ``backpressure`` with ``u_accum_nw`` reporting at full rate;
+       placed timing of the report link.
+   * - R7
+     - ``ring_capture`` during ``rst_n`` left a request that was acknowledged
+       mid-shift later; an update in the first ring cycle after ``rst_n``
+       could be lost.
+     - medium
+     - The status shows the ``clk`` reset state and a busy bit; update is
+       ignored and capture is answered at once in the ring domain while
+       ``clk`` is in reset; software configures again after ``rst_n``.
+     - Top bench ``reset``; partition bench reset runs.
+   * - R8
+     - A free-running macro clock pin draws 2.7 mW at 1 GHz, so 5.4 mW per
+       macro against the 2.5 mW assumed, and the top's IR-drop share could
+       not be met.
+     - high
+     - Macro port clocks gated by their enables, each macro counted at no
+       less than the specification's figure, a limit split of 0.75% in the
+       partition and 2.25% at the top, and the top fed along the M9 straps
+       under each bump pad.
+     - ``signoff`` power and ir at both levels.
+   * - R9
+     - The unit table gave the power unit and the bin broadcast two cycles
+       each, one register more than the bin path, which would put a free
+       bank's write at cycle 10 and a colliding second write at 11.
+     - low
+     - The power result register is the bin bus launch register. The path is
+       nine cycles, ten for the second of a colliding pair.
+     - A latency check from the FFT output register to the last macro write,
+       for a free bank and for a colliding pair.
+   * - R10
+     - The flat top SDC could not hold the partition's ``bist_enable``
+       module pin by case analysis, and a constant on the controller's
+       register stops at the next register.
+     - low
+     - Case analysis on the output pin of every register of the
+       ``bist_enable`` chain, found by query, with the QN polarity.
+     - ``signoff --early`` and the sdc check in ``func`` and ``bist`` at the
+       top; flat timing in ``bist``.
+   * - R11
+     - Six hypotheses would give six banks a partition, 28 macros against the
+       36 that the requirements fix.
+     - low
+     - The size choice counts the macros as well as the cells.
+     - The cell and macro count of the first synthesis in ``runs/``.
+   * - S1
+     - Bases 0 to 15, r0 = 0 and r1 = 0.5: at block 128 the shifts are 0 and
+       64, so one bank reads word 0, 64, 64, 0 in four cycles while the first
+       write of word 0 lands, masked, in the fourth. The macro's read of a
+       word being written is undefined, and forwarding held only one half.
+     - high
+     - Both halves of a word travel through the read-modify-write pipeline.
+       Forwarding compares word addresses and takes the newest value of each
+       half, and every write writes the whole word.
+     - Partition bench run for this case; the macro model returns the
+       complement for such a read, so any use of it shows.
+   * - S2
+     - Update A is accepted with no block in flight, its ``bin_load`` still
+       owed. Update B with equal bases is refused by the spine, but its rates
+       reached the partitions' pending registers, and A's ``bin_load`` then
+       applied them.
+     - high
+     - Partitions load pending registers only on the spine's
+       ``config_accept``, which follows an accepted update and precedes its
+       ``bin_load``.
+     - Top bench ``update``; partition bench refused update.
+   * - S3
+     - The plan said both that the engine restarts after BIST as after
+       ``rst_n`` and that ``rst_n`` clears the configuration, so the engine
+       could stay idle after BIST with no error flagged.
+     - medium
+     - BIST keeps the working configuration and clears only data-path and
+       dwell state. An update with ``bist_start`` set loads no configuration.
+     - Top bench ``bist_traffic``: reports resume after BIST without a new
+       update.
+   * - S4
+     - A sample one slot late puts an old sample into a block without a flag,
+       and designers could differ on whether the FFT then waits.
+     - medium
+     - A late sample is an underrun: the flag is set, every block that lacks
+       a sample is dropped before the bin bus, and the engine restarts with a
+       refill and a new dwell.
+     - Top bench ``overrun`` (overrun and gaps, flags read back).
+   * - S5
+     - With the macro clocks forced on during BIST, 36 macros draw about
+       194 mW, twice the macro power that the grid is signed off for.
+     - medium
+     - In BIST a macro's read clock runs only for a BIST read and its write
+       clock only for a BIST write.
+     - Partition bench BIST run; IR drop with BIST activity is listed as not
+       yet run.
