@@ -120,13 +120,13 @@ Ports of ``acq_top``
      - none
      - scan shift enable; also the test enable of every clock gate
    * - ``scan_in``
-     - 105
+     - 128
      - in
      - west
      - per chain
-     - chain inputs: bits 8..0 spine, then 24 per partition (nw, ne, sw, se)
+     - chain inputs: bits 15..0 spine, then 28 per partition (nw, ne, sw, se)
    * - ``scan_out``
-     - 105
+     - 128
      - out
      - east
      - per chain
@@ -223,7 +223,7 @@ straight into a flop, an output comes straight from a flop.
      - in
      - ring commands, one ``ring_clk`` cycle later than at the top pins
    * - ``scan_en``, ``scan_in``, ``scan_out``
-     - 1, 24, 24
+     - 1, 28, 28
      - in, in, out
      - scan; chains begin and end on the spine edge
 

@@ -354,3 +354,76 @@ The specification allows 3% of static drop per rail for both levels together,
 and the drops of the two levels add, so the limit is split as 0.75% in the
 partition and 2.25% at the top. The top's grid is fed at points along the M9
 straps under each bump pad.
+
+FFT delay lines
+---------------
+
+Each delay line has a free-running slot counter, cleared by ``rst_n``, that
+never follows the block markers. A point that enters at slot s leaves exactly
+one delay later, whatever the block boundaries. The FFT latency from the first
+point of a block to its first output is 280 cycles: each butterfly stage takes
+its span plus one cycle, a trivial rotator one cycle, a constant or general
+rotator three.
+
+The 128-point line (``u_delay_1``, ``fakeregfile_64x64``) keeps two points a
+word. The point at slot 2k waits in a register, and at slot 2k+1 the write
+register loads point 2k+1 in bits [55:28] and point 2k in bits [27:0]. The
+word is written at slot 2k+2 to address k and read at slot 2k-3 of the next
+pass (mod 128), at address (slot + 3) / 2. Reads fall on odd slots and writes
+on even slots.
+
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - points (slots)
+     - written at slot
+     - read at slot (next pass)
+     - read before rewrite
+   * - 0
+     - 0, 1
+     - 2
+     - 125
+     - 5 cycles
+   * - 63
+     - 126, 127
+     - 0
+     - 123
+     - 5 cycles
+
+The 64-point line (``u_delay_2``, ``fakeregfile_64x64``) keeps one point a
+word. The point at slot s is written at slot s+1 to address s and read at slot
+s-2 of the next pass, so the read address is always the write address plus 3.
+The 32-point line (``u_delay_3``, ``fakeregfile_32x46``) works the same way,
+modulo 32.
+
+.. list-table::
+   :header-rows: 1
+
+   * - line
+     - word
+     - written at slot
+     - read at slot (next pass)
+     - read before rewrite
+   * - 64
+     - 0
+     - 1
+     - 62
+     - 3 cycles
+   * - 64
+     - 63
+     - 0
+     - 61
+     - 3 cycles
+   * - 32
+     - 0
+     - 1
+     - 30
+     - 3 cycles
+   * - 32
+     - 31
+     - 0
+     - 29
+     - 3 cycles
+
+No line reads a word in the cycle in which it is written.

@@ -49,8 +49,8 @@ package acq_pkg;
   localparam int RING_BITS = SPINE_RING_BITS + PARTITIONS * ACCUM_RING_BITS;
 
   // scan chains
-  localparam int ACCUM_SCAN_CHAINS = 24;
-  localparam int SPINE_SCAN_CHAINS = 9;
+  localparam int ACCUM_SCAN_CHAINS = 28;
+  localparam int SPINE_SCAN_CHAINS = 16;
   localparam int TOP_SCAN_CHAINS = SPINE_SCAN_CHAINS + PARTITIONS * ACCUM_SCAN_CHAINS;
 
 endpackage
