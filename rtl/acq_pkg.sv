@@ -24,7 +24,6 @@ package acq_pkg;
   // accumulation
   localparam int RATE_WIDTH = 12;
   localparam int RATE_FRACTION = 11;
-  localparam int PHASE_WIDTH = 22;
   localparam int SUM_WIDTH = 32;
   localparam int ROW_WIDTH = 6;
   localparam int QUEUE_DEPTH = 16;
