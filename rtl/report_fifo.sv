@@ -53,7 +53,7 @@ module report_fifo #(
   assign read_data = entries[read_pointer];
 
   // the sender must stop before the FIFO fills
-  no_overflow: assert property (@(posedge clk) disable iff (!rst_n) !(write_enable && count == (POINTER_WIDTH + 1)'(DEPTH)));
-  no_underflow: assert property (@(posedge clk) disable iff (!rst_n) !(read_enable && count == '0));
+  no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(write_enable && count == (POINTER_WIDTH + 1)'(DEPTH)));
+  no_underflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(read_enable && count == '0));
 
 endmodule
