@@ -26,7 +26,8 @@ and sign-off steps of the Makefile.
      - high
      - Two hit registers per bank, one per half, a 16-way round-robin into
        the 16-entry report queue, and a stated no-loss burst.
-     - Partition bench, two hits in one cycle; top bench ``workload`` with a
+     - Partition bench ``reports`` (two hits in one cycle); top bench
+       ``workload`` with a
        tone above threshold in all eight hypotheses and drop count 0.
    * - R2
      - Partitions loaded their shadows at their own block boundary: an update
@@ -37,7 +38,7 @@ and sign-off steps of the Makefile.
      - The spine alone checks an update. Partitions copy shadows to pending
        registers only on ``config_accept`` and move pending to working only
        on ``bin_load`` with the first bin of a block.
-     - Top bench ``update`` (duplicate bases, update near a block start) and
+     - Top bench ``update`` (duplicate bases, an update inside a readout) and
        ``ring_reset`` (``ring_rst_n`` right after an update).
    * - R3
      - Loads and BIST start waited for a block boundary, which needs 128 new
@@ -46,8 +47,8 @@ and sign-off steps of the Makefile.
      - high
      - BIST start acts on the synchronized update pulse. A load applies at
        once when no block is in flight.
-     - Top bench ``bist_idle`` (BIST with ``sample_valid`` low) and ``reset``
-       (update with no samples, then traffic); the netlist BIST simulation.
+     - Top bench ``bist_idle`` (BIST with ``sample_valid`` low) and ``clk_reset``
+       (updates during and right after ``rst_n``, then traffic); the netlist BIST simulation.
    * - R4
      - A BIST run overwrote the accumulators and FFT delay lines while only
        one dwell was suppressed, so later readouts reported the checkerboard
@@ -63,7 +64,8 @@ and sign-off steps of the Makefile.
      - medium
      - ``report_valid`` and ``report_data`` from flops, ``report_ready``
        straight into the output stage's advance select.
-     - Top bench ``backpressure`` (``report_ready`` random every cycle);
+     - Top bench ``ready`` (``report_ready`` random every cycle, then low for
+       long stretches) and ``drops``;
        ``func`` timing of the ``report_ready`` path.
    * - R6
      - The west pair's report pins were about 250 um from the merge, a 500 um
@@ -72,7 +74,8 @@ and sign-off steps of the Makefile.
      - medium
      - A register stage at each mirrored pair and a FIFO with as many spare
        entries as the ready loop has registers (at least four).
-     - Top bench ``backpressure`` with ``u_accum_nw`` reporting at full rate;
+     - Top bench ``ready`` and ``workload``, where ``u_accum_nw`` reports
+       eight hits a bin;
        placed timing of the report link.
    * - R7
      - ``ring_capture`` during ``rst_n`` left a request that was acknowledged
@@ -82,7 +85,7 @@ and sign-off steps of the Makefile.
      - The status shows the ``clk`` reset state and a busy bit; update is
        ignored and capture is answered at once in the ring domain while
        ``clk`` is in reset; software configures again after ``rst_n``.
-     - Top bench ``reset``; partition bench reset runs.
+     - Top bench ``clk_reset``; partition bench ``reset`` and ``ring_reset``.
    * - R8
      - A free-running macro clock pin draws 2.7 mW at 1 GHz, so 5.4 mW per
        macro against the 2.5 mW assumed, and the top's IR-drop share could
@@ -126,7 +129,7 @@ and sign-off steps of the Makefile.
      - Both halves of a word travel through the read-modify-write pipeline.
        Forwarding compares word addresses and takes the newest value of each
        half, and every write writes the whole word.
-     - Partition bench run for this case; the macro model returns the
+     - Partition bench ``halfword``; the macro model returns the
        complement for such a read, so any use of it shows.
    * - S2
      - Update A is accepted with no block in flight, its ``bin_load`` still
@@ -137,7 +140,8 @@ and sign-off steps of the Makefile.
      - Partitions load pending registers only on the spine's
        ``config_accept``, which follows an accepted update and precedes its
        ``bin_load``.
-     - Top bench ``update``; partition bench refused update.
+     - Top bench ``update``; partition bench ``ring`` (a refused update never
+       reaches the pending registers).
    * - S3
      - The plan said both that the engine restarts after BIST as after
        ``rst_n`` and that ``rst_n`` clears the configuration, so the engine
@@ -154,12 +158,13 @@ and sign-off steps of the Makefile.
      - A late sample is an underrun: the flag is set, every block that lacks
        a sample is dropped before the bin bus, and the engine restarts with a
        refill and a new dwell.
-     - Top bench ``overrun`` (overrun and gaps, flags read back).
+     - Top bench ``underrun`` (two overruns and a gap, flags read back and
+       cleared).
    * - S5
      - With the macro clocks forced on during BIST, 36 macros draw about
        194 mW, twice the macro power that the grid is signed off for.
      - medium
      - In BIST a macro's read clock runs only for a BIST read and its write
        clock only for a BIST write.
-     - Partition bench BIST run; IR drop with BIST activity is listed as not
-       yet run.
+     - The collar unit bench counts exactly one port clock per BIST access;
+       IR drop with BIST activity is not yet run.

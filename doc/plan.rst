@@ -427,3 +427,90 @@ modulo 32.
      - 3 cycles
 
 No line reads a word in the cycle in which it is written.
+
+Overlap buffer
+--------------
+
+The buffer keeps the last 128 samples in one ``fakeregfile_64x64``, two a
+word, and streams each block, old half then new half, at one point a cycle.
+Cycle 0 below is the cycle in which sample 0 of a restart is on the pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - event
+   * - 2i
+     - sample i on the pins
+   * - 2i+1
+     - pin register; taken, overrun or underrun is decided here
+   * - 4w+4
+     - word w (samples 2w and 2w+1) written at address w mod 64
+   * - 256b+259
+     - block b starts: word k (0 to 127) of the block is read at 256b+259+2k,
+       address k mod 64; k < 64 is the old half
+   * - 256b+262+p
+     - point p of block b leaves the buffer
+   * - 256b+264+p
+     - window output
+   * - 256b+544+p
+     - FFT output register (bin path cycle 0)
+   * - 256b+546+p
+     - power and bin bus launch register
+
+The schedule has no slack at either end. Old word 0 of block b is read at
+256b+259 and overwritten by word 64b+64 at 256b+260, one cycle later. The
+last word of block b, 64b+127, is written at 256b+512 and read at 256b+513,
+one cycle after. Reads fall on even offsets from the block start and writes on
+odd ones, so a read never meets a write of the same word.
+
+A late sample i reaches the buffer's restart at cycle 2i+2. For i = 128b+128
+block b is never read. For i = 128b+129 block b leaves with its validity low.
+For i from 128b+130 to 128b+255 block b has already started, so it is marked
+dropped one cycle later and ``channel_select`` keeps it off the bin bus. For
+i = 128b+256 block b is whole and kept, and block b+1 is cancelled.
+
+Ring timing
+-----------
+
+A command at the top pins is registered at the west edge and again in each
+segment. An update copies the shift bits into the shadows at once in the ring
+domain. A toggle crosses into ``clk`` through a two-flop synchronizer, and the
+spine checks the bases and sends ``config_accept`` through the bin-bus
+pipeline, all within about 15 ``clk`` cycles, well inside one ``ring_clk``
+period. A capture's request crosses into ``clk``, the status is frozen, and
+the acknowledge crosses back through its own synchronizer: about 2 ``ring_clk``
+cycles plus 4 ``clk`` cycles. The wait of 16 ``ring_clk`` cycles after each
+command covers both with a wide margin at the 10 to 1 clock ratio.
+
+The ``clk`` side of each segment holds ``clk_in_reset`` for 60 ``clk`` cycles
+after its reset ends, so even a reset pulse shorter than one ``ring_clk``
+period is seen in the ring domain, and any request that arrives during the
+reset or that stretch is absorbed without effect.
+
+Memory BIST
+-----------
+
+From the ``clk`` cycle in which BIST starts (cycle 0) to the end of the run is
+1,341 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycles
+     - what happens
+   * - 1 to 48
+     - drain: samples ignored, ``bin_valid`` low, ``bist_enable`` still low
+   * - 49
+     - ``bist_enable`` rises at the controller
+   * - 50 to 1329
+     - 1,280 operations, March C- (10N) over 64 rows, solid then checkerboard
+   * - 1330 to 1340
+     - settle; the fail bits are read at the end of cycle 1340
+   * - 1341
+     - end: ``bist_done`` and the fail bits are valid, the engine restarts
+
+An operation reaches the partition collars two cycles after it leaves the
+controller (pair register, partition pin register), and a partition's fail bit
+is back seven cycles after the last operation, so the settle time leaves four
+cycles of margin.

@@ -1,0 +1,584 @@
+#!/usr/bin/env python3
+# Top testbench cases
+
+import collections
+import math
+import os
+import random
+import sys
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+sys.path.insert(0, os.path.join(ROOT, "model"))
+import acq_model as model
+
+CASES = os.path.join(ROOT, "tests", "cases")
+HEADER = "// written by tests/gen_top_cases.py from model/acq_model.py; do not edit"
+
+PARTITIONS = 4
+HYPOTHESES = 8
+NEW_SAMPLES = model.FFT_POINTS // 2
+
+# The readout of block b is taken as fully reported by slot 128 b + 700 (a
+# slot is two cycles), and may be cut by an event before that. The margin
+# covers the overlap schedule, the FFT, the bin path and the report drain.
+READOUT_SLOTS = 700
+
+# hit bursts that the report path takes without loss
+HITS_PER_PARTITION = 12
+HITS_PER_READOUT = 48
+
+# bank queue entries
+QUEUE_DEPTH = 16
+
+END_SAMPLE_WORD = 1 << 26
+END_REPORT_WORD = (1 << 64) - 1
+
+
+class Config:
+    def __init__(self, bases, power_shift, dwell_length, rates, thresholds=None, bist_start=False):
+        self.bases = list(bases)
+        self.power_shift = power_shift
+        self.dwell_length = dwell_length
+        self.rates = [list(r) for r in rates]
+        self.thresholds = list(thresholds) if thresholds else [0] * PARTITIONS
+        self.bist_start = bist_start
+
+    def copy(self, **changes):
+        fields = dict(bases=self.bases, power_shift=self.power_shift, dwell_length=self.dwell_length,
+                      rates=self.rates, thresholds=self.thresholds, bist_start=self.bist_start)
+        fields.update(changes)
+        return Config(**fields)
+
+    def vector(self):
+        return model.ring_vector(self.bases, self.power_shift, self.dwell_length, self.rates,
+                                 self.thresholds, self.bist_start)
+
+    def apply(self, engine):
+        return engine.configure(self.bases, self.power_shift, self.dwell_length, self.rates, self.thresholds)
+
+    def positions(self):
+        return {index: position for position, index, _ in model.kept_bin_order(self.bases)}
+
+
+# sample streams
+def tone_stream(count, tones, noise, seed, start=0):
+    """Complex tones (amplitude, FFT bin, drift in bins a block, phase) and noise."""
+    generator = random.Random(seed)
+    samples = []
+    for n in range(start, start + count):
+        i = generator.gauss(0.0, noise)
+        q = generator.gauss(0.0, noise)
+        for amplitude, fft_bin, drift, phase in tones:
+            angle = 2 * math.pi * (fft_bin * n / 256 + drift * n * n / (2 * NEW_SAMPLES * 256)) + phase
+            i += amplitude * math.cos(angle)
+            q += amplitude * math.sin(angle)
+        samples.append((max(-2048, min(2047, round(i))), max(-2048, min(2047, round(q)))))
+    return samples
+
+
+def periodic_stream(count, tones, noise, seed):
+    """A stream that repeats every 128 samples, so every block is the same."""
+    for _, fft_bin, drift, _ in tones:
+        if fft_bin % 2 or drift:
+            raise ValueError("a periodic stream needs steady tones on even bins")
+    period = tone_stream(NEW_SAMPLES, tones, noise, seed)
+    return [period[n % NEW_SAMPLES] for n in range(count)]
+
+
+def block_count(samples):
+    return max(0, (samples - model.FFT_POINTS) // NEW_SAMPLES + 1)
+
+
+# stimulus words: [23:0] sample, [24] valid, [25] overrun, [26] end, [31:28] marker
+class Stimulus:
+    def __init__(self, seed):
+        self.words = []
+        self.generator = random.Random(seed)
+
+    def samples(self, samples, markers=None, overruns=()):
+        markers = markers or {}
+        start = len(self.words)
+        for slot, (i, q) in enumerate(samples):
+            word = model.sample_word(i, q) | (1 << 24)
+            if slot in overruns:
+                word |= 1 << 25
+            self.words.append(word)
+        for slot, number in markers.items():
+            self.words[start + slot] |= number << 28
+
+    def gap(self, slots, markers=None):
+        markers = markers or {}
+        for slot in range(slots):
+            self.words.append(self.generator.getrandbits(24) | (markers.get(slot, 0) << 28))
+
+    def end(self):
+        self.words.append(END_SAMPLE_WORD)
+
+
+# expected reports: [43:0] report, [59:44] readout group, [60] optional, [63:61] segment
+class Expected:
+    def __init__(self):
+        self.entries = []
+        self.group = 0
+
+    def add(self, blocks, segment, optional_after=None, last_block=None):
+        """Add the readouts of blocks in order. Readouts from block
+        optional_after on may be cut, and blocks past last_block never run."""
+        for number, block in enumerate(blocks):
+            if last_block is not None and number > last_block:
+                break
+            if block.number != 0:
+                continue
+            optional = optional_after is not None and number >= optional_after
+            for partition, hypothesis, index, total in sorted(block.reports):
+                word = model.report_word(partition, hypothesis, index, total)
+                self.entries.append((segment << 61) | (int(optional) << 60) | (self.group << 44) | word)
+            self.group += 1
+
+
+# thresholds
+def readouts(blocks):
+    """Reported readouts of each partition as lists of (h, k', sum)."""
+    result = []
+    for block in blocks:
+        if block.number == 0 and block.reports:
+            per_partition = [[] for _ in range(PARTITIONS)]
+            for partition, hypothesis, index, total in block.reports:
+                per_partition[partition].append((hypothesis, index, total))
+            result.append(per_partition)
+    return result
+
+
+def burst_fits(hits, positions):
+    """Hits of one partition in one readout that its hit registers and queue
+    take without loss: few enough, and each bin's burst gone before the next."""
+    if len(hits) > HITS_PER_PARTITION:
+        return False
+    per_position = collections.Counter(positions[index] for _, index, _ in hits)
+    order = sorted(per_position)
+    for first, second in zip(order, order[1:]):
+        if second - first < per_position[first] + 4:
+            return False
+    return True
+
+
+def tune_thresholds(config, runs):
+    """Lowest threshold of each partition whose hits always fit the report path.
+    runs is a list of functions that give blocks for a configuration."""
+    open_config = config.copy(thresholds=[0] * PARTITIONS)
+    all_readouts = []
+    for run in runs:
+        all_readouts += readouts(run(open_config))
+    positions = config.positions()
+    thresholds = []
+    for partition in range(PARTITIONS):
+        sums = sorted({total for readout in all_readouts for _, _, total in readout[partition]}, reverse=True)
+        chosen = sums[0]
+        for candidate in sums:
+            if all(burst_fits([hit for hit in readout[partition] if hit[2] >= candidate], positions)
+                   for readout in all_readouts):
+                chosen = candidate
+            else:
+                break
+        thresholds.append(chosen)
+    return config.copy(thresholds=thresholds)
+
+
+def check_bursts(config, blocks, name):
+    positions = config.positions()
+    for number, readout in enumerate(readouts(blocks)):
+        total = sum(len(hits) for hits in readout)
+        if total > HITS_PER_READOUT or not all(burst_fits(hits, positions) for hits in readout):
+            raise ValueError("%s: readout %d has a hit burst that the report path may drop" % (name, number))
+
+
+def bank_backlog(config, blocks):
+    """Deepest bank backlog over the blocks, with one update served a cycle."""
+    order = model.kept_bin_order(config.bases)
+    deepest = 0
+    for block in blocks:
+        for partition, rates in enumerate(config.rates):
+            shifts = [(block.number * rate) >> 11 for rate in rates]
+            arrivals = collections.defaultdict(collections.Counter)
+            for position, index, _ in order:
+                for pair in range(HYPOTHESES // 2):
+                    first = (index - shifts[2 * pair]) % model.KEPT_BINS
+                    second = (index - shifts[2 * pair + 1]) % model.KEPT_BINS
+                    arrivals[position][(pair, first & 1)] += 1
+                    if second != first:
+                        arrivals[position][(pair, second & 1)] += 1
+            backlog = collections.Counter()
+            for cycle in range(model.FFT_POINTS):
+                for bank, count in arrivals[cycle].items():
+                    backlog[bank] += count
+                for bank in backlog:
+                    backlog[bank] = max(0, backlog[bank] - 1)
+                deepest = max([deepest] + list(backlog.values()))
+    return deepest
+
+
+def fresh_run(config, samples):
+    engine = model.Engine(HYPOTHESES, PARTITIONS)
+    if not config.apply(engine):
+        raise ValueError("configuration refused")
+    return engine.feed(samples)
+
+
+# file output
+def write_case(name, stimulus, rings, expected):
+    os.makedirs(CASES, exist_ok=True)
+    with open(os.path.join(CASES, "top_%s_stimulus.hex" % name), "w") as handle:
+        handle.write(HEADER + "\n")
+        handle.writelines("%08x\n" % word for word in stimulus.words + [END_SAMPLE_WORD])
+    with open(os.path.join(CASES, "top_%s_ring.hex" % name), "w") as handle:
+        handle.write(HEADER + "\n")
+        handle.writelines("%0180x\n" % config.vector() for config in rings)
+    with open(os.path.join(CASES, "top_%s_reports.hex" % name), "w") as handle:
+        handle.write(HEADER + "\n")
+        handle.writelines("%016x\n" % entry for entry in expected.entries + [END_REPORT_WORD])
+    required = sum(1 for entry in expected.entries if not (entry >> 60) & 1)
+    print("%-13s %6d slots, %2d ring vectors, %4d reports (%d required) in %d readouts"
+          % (name, len(stimulus.words), len(rings), len(expected.entries), required, expected.group))
+
+
+# configurations
+CONSECUTIVE_BASES = list(range(4, 20))
+EVEN_BASES = list(range(0, 32, 2))
+
+# equal rates in every pair, small enough that a steady tone stays in one bin
+# of every hypothesis for a dwell of four
+PAIRED_RATES = [
+    [0, 0, 100, 100, 300, 300, 600, 600],
+    [0, 0, 1024, 1024, -1024, -1024, 2047, 2047],
+    [0, 1024, -1024, 512, -512, 2047, -2048, 256],
+    [1024, 0, 0, -1024, 2047, 1024, -2048, 0],
+]
+
+# an even, nonzero shift difference in every pair within four blocks
+QUEUE_RATES = [
+    [0, -2048, 1024, -1024, -2048, 0, 2047, 0],
+    [-1024, 1024, 0, -2048, 2047, 0, 0, -2048],
+    [1024, -1024, -2048, 0, 0, 2047, -2048, 0],
+    [2047, 0, 0, -2048, 1024, -1024, -2048, 0],
+]
+
+MIXED_RATES = [
+    [0, 512, -512, 1024, -1024, 1536, -1536, 2047],
+    [-2048, -1024, 0, 0, 1024, 1024, 300, -300],
+    [700, 700, -700, -700, 0, 1400, -1400, 0],
+    [0, 0, 0, 0, 2047, -2048, 1024, -1024],
+]
+
+# a steady marker tone at FFT bin 128 (kept index 96, bus position 1) and
+# three drifting tones
+WORKLOAD_TONES = [
+    (700, 128.0, 0.0, 0.0),
+    (800, 60.3, 0.5, 1.0),
+    (800, 112.7, -0.5, 2.0),
+    (700, 138.2, 1.0, 3.0),
+]
+
+BUSY_TONES = [
+    (450, 128.0, 0.0, 0.0),
+    (700, 45.5, 0.5, 1.0),
+    (700, 70.2, -1.0, 2.0),
+    (650, 95.9, 0.25, 0.5),
+    (600, 120.4, -0.5, 2.5),
+    (600, 150.1, 0.75, 1.5),
+]
+
+
+def case_workload():
+    samples = tone_stream(NEW_SAMPLES * 28, WORKLOAD_TONES, 20.0, 11)
+    config = Config(CONSECUTIVE_BASES, 12, 4, PAIRED_RATES)
+    config = tune_thresholds(config, [lambda c: fresh_run(c, samples)])
+    blocks = fresh_run(config, samples)
+    check_bursts(config, blocks, "workload")
+
+    # every hypothesis of the first partition hits the marker, two per bank
+    for readout in readouts(blocks):
+        marker_hits = {hypothesis for hypothesis, index, _ in readout[0] if index == 96}
+        if marker_hits != set(range(HYPOTHESES)):
+            raise ValueError("workload: the marker tone misses hypotheses %s" % sorted(set(range(HYPOTHESES)) - marker_hits))
+
+    stimulus = Stimulus(1)
+    stimulus.samples(samples)
+    stimulus.end()
+    expected = Expected()
+    expected.add(blocks, 0)
+    write_case("workload", stimulus, [config], expected)
+
+
+def case_clk_reset():
+    # marker 1: report_ready low; 2: rst_n; 3: rst_n with an update after it
+    ready_low = 10 * NEW_SAMPLES + 32
+    reset = 11 * NEW_SAMPLES + 80
+    second_reset = 5400
+    first = tone_stream(7100, WORKLOAD_TONES, 25.0, 21)
+    second = tone_stream(NEW_SAMPLES * 12, BUSY_TONES, 25.0, 22)
+
+    before = Config(CONSECUTIVE_BASES, 12, 2, PAIRED_RATES)
+    before = tune_thresholds(before, [lambda c: fresh_run(c, first[:reset])])
+    after = Config(list(range(8, 24)), 11, 3, MIXED_RATES)
+    after = tune_thresholds(after, [lambda c: fresh_run(c, second)])
+
+    first_blocks = fresh_run(before, first[:reset])
+    second_blocks = fresh_run(after, second)
+    check_bursts(before, first_blocks, "clk_reset")
+    check_bursts(after, second_blocks, "clk_reset")
+
+    stimulus = Stimulus(2)
+    stimulus.samples(first, {ready_low: 1, reset: 2, second_reset: 3})
+    stimulus.end()
+    stimulus.samples(second)
+    stimulus.end()
+    expected = Expected()
+    required = (ready_low - READOUT_SLOTS) // NEW_SAMPLES + 1
+    expected.add(first_blocks, 0, optional_after=required)
+    expected.add(second_blocks, 1)
+    write_case("clk_reset", stimulus, [before, after], expected)
+
+
+def case_ring_reset():
+    # marker 1: a shift cut by ring_rst_n; an overrun before it
+    first = tone_stream(NEW_SAMPLES * 18, WORKLOAD_TONES, 25.0, 31)
+    second = tone_stream(NEW_SAMPLES * 11, BUSY_TONES, 25.0, 32)
+
+    before = Config(CONSECUTIVE_BASES, 12, 3, PAIRED_RATES)
+    before = tune_thresholds(before, [lambda c: fresh_run(c, first)])
+    after = Config(list(range(10, 26)), 12, 2, MIXED_RATES)
+    after = tune_thresholds(after, [lambda c: fresh_run(c, second)])
+
+    first_blocks = fresh_run(before, first)
+    second_blocks = fresh_run(after, second)
+    check_bursts(before, first_blocks, "ring_reset")
+    check_bursts(after, second_blocks, "ring_reset")
+
+    stimulus = Stimulus(3)
+    stimulus.samples(first, {5 * NEW_SAMPLES: 1}, overruns={300})
+    stimulus.end()
+    stimulus.samples(second)
+    stimulus.end()
+    expected = Expected()
+    expected.add(first_blocks, 0)
+    expected.add(second_blocks, 1)
+    write_case("ring_reset", stimulus, [before, after], expected)
+
+
+def case_update():
+    # Every block is the same, so the reports do not depend on the block that
+    # takes the accepted update. The bench issues it as the first report of
+    # the readout at block 36 arrives, so the update lands within that
+    # readout and one of blocks 37 to 39 starts the new dwell. A partition
+    # that applied its new threshold before bin_load would change that
+    # readout's later bins.
+    # marker 1: refused update; 2: accepted update at the next report
+    refused_at = 4 * NEW_SAMPLES + 64
+    readout_block = 36
+    accepted_at = readout_block * NEW_SAMPLES + 64
+    tones = [(700, 100, 0, 0.0), (600, 120, 0, 1.0), (500, 64, 0, 2.0), (550, 200, 0, 0.5), (400, 140, 0, 1.5),
+             (300, 118, 0, 0.7), (350, 150, 0, 2.9)]
+    samples = periodic_stream(NEW_SAMPLES * 51, tones, 20.0, 41)
+
+    first = Config(CONSECUTIVE_BASES, 12, 4, PAIRED_RATES)
+    first = tune_thresholds(first, [lambda c: fresh_run(c, samples[:NEW_SAMPLES * 10])])
+    second = Config(list(range(12, 28)), 13, 5, MIXED_RATES)
+    second = tune_thresholds(second, [lambda c: fresh_run(c, samples[:NEW_SAMPLES * 12])])
+    refused_bases = list(second.bases)
+    refused_bases[6] = refused_bases[5]
+    refused = second.copy(bases=refused_bases, dwell_length=3, rates=QUEUE_RATES,
+                          thresholds=[t // 2 for t in second.thresholds])
+
+    def run(switch):
+        engine = model.Engine(HYPOTHESES, PARTITIONS)
+        first.apply(engine)
+        blocks = engine.feed(samples[:switch * NEW_SAMPLES + NEW_SAMPLES])
+        if refused.apply(engine):
+            raise ValueError("update: the refused update was accepted by the model")
+        second.apply(engine)
+        return blocks + engine.feed(samples[switch * NEW_SAMPLES + NEW_SAMPLES:])
+
+    blocks = run(readout_block + 1)
+    expected = Expected()
+    expected.add(blocks, 0)
+    for switch in (readout_block + 2, readout_block + 3):
+        other = Expected()
+        other.add(run(switch), 0)
+        if expected.entries != other.entries:
+            raise ValueError("update: the reports depend on the block that takes the update")
+    check_bursts(first, blocks[:readout_block + 1], "update")
+    check_bursts(second, blocks[readout_block + 1:], "update")
+
+    # sums late in the readout that lie between the old and new thresholds
+    open_blocks = fresh_run(first.copy(thresholds=[0] * PARTITIONS), samples[:NEW_SAMPLES * (readout_block + 2)])
+    positions = first.positions()
+    for partition in range(PARTITIONS):
+        low, high = sorted((first.thresholds[partition], second.thresholds[partition]))
+        between = [total for place, _, index, total in open_blocks[readout_block].reports
+                   if place == partition and positions[index] >= 100 and low <= total < high]
+        if not between:
+            raise ValueError("update: an early load in partition %d would not show" % partition)
+
+    stimulus = Stimulus(4)
+    stimulus.samples(samples, {refused_at: 1, accepted_at: 2})
+    stimulus.end()
+    write_case("update", stimulus, [first, refused, second], expected)
+
+
+def case_ready():
+    # marker 1: report_ready held low in long stretches
+    samples = tone_stream(NEW_SAMPLES * 25, BUSY_TONES, 25.0, 51)
+    config = Config(CONSECUTIVE_BASES, 12, 4, MIXED_RATES)
+    config = tune_thresholds(config, [lambda c: fresh_run(c, samples)])
+    blocks = fresh_run(config, samples)
+    check_bursts(config, blocks, "ready")
+
+    stimulus = Stimulus(5)
+    stimulus.samples(samples, {1000: 1})
+    stimulus.end()
+    expected = Expected()
+    expected.add(blocks, 0)
+    write_case("ready", stimulus, [config], expected)
+
+
+def case_queue():
+    # all-even bases; the loud tones saturate the power
+    tones = [(1500, 3.0, 0.0, 0.0), (900, 21.0, 0.5, 1.0), (700, 50.0, -0.5, 2.0), (600, 84.0, 0.0, 0.3),
+             (800, 130.0, 1.0, 1.1), (500, 165.0, 0.0, 2.2), (600, 197.0, -1.0, 0.7), (400, 243.0, 0.0, 1.9)]
+    samples = tone_stream(NEW_SAMPLES * 21, tones, 30.0, 61)
+    config = Config(EVEN_BASES, 10, 4, QUEUE_RATES)
+    config = tune_thresholds(config, [lambda c: fresh_run(c, samples)])
+    blocks = fresh_run(config, samples)
+    check_bursts(config, blocks, "queue")
+    if not any(power == (1 << 24) - 1 for block in blocks for power in block.powers):
+        raise ValueError("queue: no power saturates")
+    if bank_backlog(config, blocks[:config.dwell_length]) < QUEUE_DEPTH:
+        raise ValueError("queue: no bank queue fills")
+
+    stimulus = Stimulus(6)
+    stimulus.samples(samples)
+    stimulus.end()
+    expected = Expected()
+    expected.add(blocks, 0)
+    write_case("queue", stimulus, [config], expected)
+
+
+def case_bist_idle():
+    # The engine has no configuration, so it must ignore the first segment,
+    # which plays after BIST has finished.
+    ignored = tone_stream(NEW_SAMPLES * 9, BUSY_TONES, 20.0, 72)
+    samples = tone_stream(NEW_SAMPLES * 9, WORKLOAD_TONES, 20.0, 71)
+    config = Config(CONSECUTIVE_BASES, 12, 2, PAIRED_RATES)
+    config = tune_thresholds(config, [lambda c: fresh_run(c, samples)])
+    engine = model.Engine(HYPOTHESES, PARTITIONS)
+    engine.bist()
+    if engine.feed(ignored):
+        raise ValueError("bist_idle: an engine with no configuration took samples")
+    config.apply(engine)
+    blocks = engine.feed(samples)
+    check_bursts(config, blocks, "bist_idle")
+
+    stimulus = Stimulus(7)
+    stimulus.samples(ignored)
+    stimulus.end()
+    stimulus.samples(samples)
+    stimulus.end()
+    expected = Expected()
+    expected.add(blocks, 1)
+    write_case("bist_idle", stimulus, [config.copy(bist_start=True), config], expected)
+
+
+def case_bist_traffic():
+    # marker 1: BIST starts; samples stop soon after
+    start = 8 * NEW_SAMPLES + 64
+    first = tone_stream(start + 150, BUSY_TONES, 25.0, 81)
+    second = tone_stream(NEW_SAMPLES * 9, BUSY_TONES, 25.0, 82)
+    config = Config(CONSECUTIVE_BASES, 12, 1, MIXED_RATES)
+    config = tune_thresholds(config, [lambda c: fresh_run(c, first), lambda c: fresh_run(c, second)])
+
+    engine = model.Engine(HYPOTHESES, PARTITIONS)
+    config.apply(engine)
+    first_blocks = engine.feed(first)
+    engine.bist()
+    second_blocks = engine.feed(second)
+    check_bursts(config, first_blocks, "bist_traffic")
+    check_bursts(config, second_blocks, "bist_traffic")
+
+    stimulus = Stimulus(8)
+    stimulus.samples(first, {start: 1})
+    stimulus.end()
+    stimulus.samples(second)
+    stimulus.end()
+    expected = Expected()
+    required = (start - READOUT_SLOTS) // NEW_SAMPLES + 1
+    last = (start - model.FFT_POINTS) // NEW_SAMPLES
+    expected.add(first_blocks, 0, optional_after=required, last_block=last)
+    expected.add(second_blocks, 1)
+
+    # every other field of the BIST update differs, so a load from it shows
+    bist_update = Config(list(range(6, 22)), 11, 3, QUEUE_RATES, [t // 3 for t in config.thresholds], bist_start=True)
+    write_case("bist_traffic", stimulus, [config, bist_update], expected)
+
+
+def case_bist_stuck():
+    config = Config(CONSECUTIVE_BASES, 12, 2, PAIRED_RATES, [1 << 20] * PARTITIONS, bist_start=True)
+    write_case("bist_stuck", Stimulus(9), [config], Expected())
+
+
+def case_underrun():
+    # overruns at slots 300 and 1000, a gap in mid-block, then a restart;
+    # marker 1: status read; 2: status read again
+    first = tone_stream(9 * NEW_SAMPLES + 70, BUSY_TONES, 25.0, 91)
+    second = tone_stream(NEW_SAMPLES * 33, BUSY_TONES, 25.0, 92)
+    config = Config(CONSECUTIVE_BASES, 12, 4, MIXED_RATES)
+    config = tune_thresholds(config, [lambda c: fresh_run(c, first), lambda c: fresh_run(c, second)])
+
+    engine = model.Engine(HYPOTHESES, PARTITIONS)
+    config.apply(engine)
+    blocks = engine.feed(first)
+    engine.restart()
+    blocks += engine.feed(second)
+    check_bursts(config, blocks, "underrun")
+
+    stimulus = Stimulus(10)
+    stimulus.samples(first, overruns={300, 1000})
+    stimulus.gap(300)
+    stimulus.samples(second, {256: 1, 4100: 2})
+    stimulus.end()
+    expected = Expected()
+    expected.add(blocks, 0)
+    write_case("underrun", stimulus, [config], expected)
+
+
+def case_drops():
+    # report_ready stays low for the whole stream, so hits are dropped and
+    # counted; any of them may be among those that get through
+    samples = tone_stream(NEW_SAMPLES * 17, BUSY_TONES, 25.0, 101)
+    config = Config(CONSECUTIVE_BASES, 12, 1, MIXED_RATES)
+    config = tune_thresholds(config, [lambda c: fresh_run(c, samples)])
+    blocks = fresh_run(config, samples)
+
+    stimulus = Stimulus(11)
+    stimulus.samples(samples)
+    stimulus.end()
+    expected = Expected()
+    expected.add(blocks, 0, optional_after=0)
+    write_case("drops", stimulus, [config], expected)
+
+
+def main():
+    case_workload()
+    case_clk_reset()
+    case_ring_reset()
+    case_update()
+    case_ready()
+    case_queue()
+    case_bist_idle()
+    case_bist_traffic()
+    case_bist_stuck()
+    case_underrun()
+    case_drops()
+
+
+if __name__ == "__main__":
+    main()
