@@ -120,13 +120,13 @@ Ports of ``acq_top``
      - none
      - scan shift enable; also the test enable of every clock gate
    * - ``scan_in``
-     - 128
+     - 130
      - in
      - west
      - per chain
-     - chain inputs: bits 15..0 spine, then 28 per partition (nw, ne, sw, se)
+     - chain inputs: bits 17..0 spine, then 28 per partition (nw, ne, sw, se)
    * - ``scan_out``
-     - 128
+     - 130
      - out
      - east
      - per chain

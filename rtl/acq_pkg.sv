@@ -49,7 +49,7 @@ package acq_pkg;
 
   // scan chains
   localparam int ACCUM_SCAN_CHAINS = 28;
-  localparam int SPINE_SCAN_CHAINS = 16;
+  localparam int SPINE_SCAN_CHAINS = 18;
   localparam int TOP_SCAN_CHAINS = SPINE_SCAN_CHAINS + PARTITIONS * ACCUM_SCAN_CHAINS;
 
 endpackage

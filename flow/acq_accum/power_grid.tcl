@@ -1,0 +1,27 @@
+# Partition power grid
+
+# Connect the supply nets
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Lay rails, straps and the pins for the top
+# M1 and M2 follow the rows. M5 straps run across the rows and over the register files, whose
+# supply pins are M4 bars across their width. M6 straps are the block's supply pins, which the
+# top's M9 straps cross and reach by via stacks, above the partition's signal layers.
+define_pdn_grid -name core -voltage_domains CORE -pins M6
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# Join the register file supplies
+define_pdn_grid -name banks -voltage_domains CORE -macro -cells fakeregfile_64x64 \
+  -halo {1.0 1.0 1.0 1.0}
+add_pdn_connect -grid banks -layers {M4 M5}
+
+pdngen

@@ -1,0 +1,147 @@
+# Top floorplan
+
+source [file join [file dirname [info script]] setup.tcl]
+read_verilog $::env(FLOW_NETLIST)
+link_design $level
+
+# Size the die from the placed partition and the spine
+# Two partitions stand side by side above the spine (R0) and two below it (MX), with one channel
+# between the partitions of a row. The spine runs the full length between the rows.
+set partitions [macros_of acq_accum]
+if {[llength $partitions] != 4} {
+  error "floorplan: expected 4 partitions, found [llength $partitions]"
+}
+set partition_master [[lindex $partitions 0] getMaster]
+set partition_width [ord::dbu_to_microns [$partition_master getWidth]]
+set partition_height [ord::dbu_to_microns [$partition_master getHeight]]
+set channel 5.4
+set spine_height 27.0
+set margin 1.08
+set row_height 0.27
+set site_width 0.054
+set core_width [snap [expr {2 * $partition_width + $channel}] [expr {4 * $site_width}]]
+set core_height [snap [expr {2 * $partition_height + $spine_height}] [expr {2 * $row_height}]]
+set spine_height [expr {$core_height - 2 * $partition_height}]
+set die_width [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
+flow_log [format "partition %.2f x %.2f um, core %.2f x %.2f um, spine %.2f um, die %.2f x %.2f um" \
+  $partition_width $partition_height $core_width $core_height $spine_height $die_width $die_height]
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+source $platform/openRoad/make_tracks.tcl
+set_routing_layers -signal $routing_layers -clock $routing_layers
+
+# Place the partitions
+# Partition numbers follow the report word: 0 north-west, 1 north-east, 2 south-west, 3 south-east.
+# The south pair is mirrored, so every partition has its pins on the spine side.
+set spine_bottom [expr {$margin + $partition_height}]
+set spine_top [expr {$spine_bottom + $spine_height}]
+set east_x [expr {$margin + $core_width - $partition_width}]
+set places [list \
+  nw [list $margin $spine_top R0] \
+  ne [list $east_x $spine_top R0] \
+  sw [list $margin $margin MX] \
+  se [list $east_x $margin MX]]
+set index 0
+foreach {corner place} $places {
+  set inst ""
+  foreach candidate $partitions {
+    if {[string match *_$corner* [$candidate getName]]} {
+      set inst $candidate
+    }
+  }
+  if {$inst eq ""} {
+    set inst [lindex $partitions $index]
+  }
+  lassign $place x y orient
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+  $inst setPlacementStatus FIRM
+  flow_log [format "partition %s: %s at %.3f %.3f %s" $corner [$inst getName] $x $y $orient]
+  incr index
+}
+
+# Place the spine register files at the west end
+# They lie rotated along the spine, the upper row with its pins down (R90) and the lower row
+# with its pins up (R270), so every pin edge faces the centre line. The overlap buffer and the
+# 128-point delay line take the upper row, the 64- and 32-point delay lines the lower one.
+set spine_macros [concat [macros_of fakeregfile_64x64] [macros_of fakeregfile_32x46]]
+if {[llength $spine_macros] != 4} {
+  error "floorplan: expected 4 spine register files, found [llength $spine_macros]"
+}
+
+# Take the overlap buffer first, then the delay lines in stage order (128, 64, 32)
+set ordered {}
+foreach inst $spine_macros {
+  if {[string match *overlap* [$inst getName]]} {
+    lappend ordered $inst
+  }
+}
+foreach inst $spine_macros {
+  if {$inst ni $ordered} {
+    lappend ordered $inst
+  }
+}
+set macro_gap 2.16
+set spine_x [expr {$margin + 8.0}]
+set upper_x $spine_x
+set lower_x $spine_x
+foreach inst $ordered row {upper upper lower lower} {
+  set length [ord::dbu_to_microns [[$inst getMaster] getHeight]]
+  set depth [ord::dbu_to_microns [[$inst getMaster] getWidth]]
+  if {$row eq "upper"} {
+    set x $upper_x
+    set y [snap_down [expr {$spine_top - $depth - 0.54}] $row_height]
+    set orient R90
+    set upper_x [expr {$upper_x + $length + $macro_gap}]
+  } else {
+    set x $lower_x
+    set y [snap [expr {$spine_bottom + 0.54}] $row_height]
+    set orient R270
+    set lower_x [expr {$lower_x + $length + $macro_gap}]
+  }
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+
+  # Move the macro so that its pins fall on M5 tracks (pitch 0.048 um, offset 0.012 um)
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+      set box [$iterm getBBox]
+      set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+      break
+    }
+  }
+  set pitch [ord::microns_to_dbu 0.048]
+  set offset [ord::microns_to_dbu 0.012]
+  set shift [expr {($offset - $centre) % $pitch}]
+  lassign [$inst getLocation] inst_x inst_y
+  $inst setPlacementStatus PLACED
+  $inst setLocation [expr {$inst_x + $shift}] $inst_y
+  $inst setPlacementStatus FIRM
+  flow_log [format "spine macro %s at %.3f %.3f %s" [$inst getName] [ord::dbu_to_microns [expr {$inst_x + $shift}]] $y $orient]
+}
+
+# Keep rows clear around the macros and partitions, and place taps
+set halo_x 1.5
+set halo_y 1.08
+tapcell -distance 25 \
+  -tapcell_master TAPCELL_ASAP7_75t_R \
+  -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x $halo_x \
+  -halo_width_y $halo_y
+
+# Place the pins on the short edges, within the spine
+# Samples, the ring, clocks, resets and scan inputs enter on the west edge, and reports and scan
+# outputs leave on the east edge. The long edges abut other blocks and carry no pins.
+set band [list [expr {$spine_bottom + 1.0}] [expr {$spine_top - 1.0}]]
+set west_pins [concat [ports_of sample_*] [ports_of ring_*] [ports_of clk] [ports_of rst_n] \
+  [ports_of scan_en] [ports_of scan_in*]]
+set east_pins [concat [ports_of report_*] [ports_of scan_out*]]
+set_io_pin_constraint -pin_names $west_pins -region left:[join $band -]
+set_io_pin_constraint -pin_names $east_pins -region right:[join $band -]
+place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -exclude top:* -exclude bottom:*
+
+# Build the power grid
+source [file join [file dirname [info script]] power_grid.tcl]
+
+run_hook floorplan
+save_stage floorplan

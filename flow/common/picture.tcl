@@ -1,0 +1,7 @@
+# Layout picture from a DEF
+
+foreach lef $::env(PICTURE_LEFS) {
+  read_lef $lef
+}
+read_def $::env(PICTURE_DEF)
+save_image -width 2400 $::env(PICTURE_PNG)
