@@ -6,6 +6,16 @@ import math
 import re
 import sys
 
+# chain counts from the design's parameters
+def package_value(name, path="rtl/acq_pkg.sv"):
+    values = {}
+    for line in open(path):
+        found = re.match(r"\s*localparam int (\w+) = (.+);", line)
+        if found:
+            values[found.group(1)] = found.group(2)
+    return int(eval(values[name], {}, {key: package_value(key, path) for key in re.findall(r"[A-Z_]+", values[name])}))
+
+
 # targets of each level
 TARGETS = {
     "acq_accum": {
@@ -13,12 +23,12 @@ TARGETS = {
         "utilization_tolerance": 2.0,
         "aspect": 5.0,
         "top_layer": "M5",
-        "scan_chains": 24,
+        "scan_chains": package_value("ACCUM_SCAN_CHAINS"),
     },
     "acq_top": {
         "aspect": 4.0,
         "top_layer": "M7",
-        "scan_chains": 105,
+        "scan_chains": package_value("TOP_SCAN_CHAINS"),
     },
 }
 ASPECT_TOLERANCE = 0.10

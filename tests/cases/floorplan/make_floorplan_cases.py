@@ -6,6 +6,7 @@
 # the LEF are made up, and only the names, classes and pin sides matter to the check.
 
 import os
+import re
 import sys
 
 ROW_HEIGHT = 0.27
@@ -15,6 +16,20 @@ BANK_HEIGHT = 28.0
 HALO_X = 1.5
 HALO_Y = 1.08
 SCALE = 1000
+
+
+# chain counts from the design's parameters
+def package_values(path=os.path.join(os.path.dirname(__file__), "..", "..", "..", "rtl", "acq_pkg.sv")):
+    values = {}
+    for line in open(path):
+        found = re.match(r"\s*localparam int (\w+) = (.+);", line)
+        if found:
+            values[found.group(1)] = int(eval(found.group(2), {}, dict(values)))
+    return values
+
+
+ACCUM_CHAINS = package_values()["ACCUM_SCAN_CHAINS"]
+TOP_CHAINS = package_values()["TOP_SCAN_CHAINS"]
 
 LEF = """VERSION 5.8 ;
 BUSBITCHARS "[]" ;
@@ -232,8 +247,8 @@ def partition(variant=""):
 
     # logic that brings the core to its utilization
     core_area = (core[2] - core[0]) * (core[3] - core[1])
-    flops = 24 * 3 + (398 if variant == "long_chain" else 0)
-    logic_area = 0.54 * core_area - 8 * BANK_WIDTH * BANK_HEIGHT - flops * 1.35 * ROW_HEIGHT - 24 * 0.324 * ROW_HEIGHT
+    flops = ACCUM_CHAINS * 3 + (398 if variant == "long_chain" else 0)
+    logic_area = 0.54 * core_area - 8 * BANK_WIDTH * BANK_HEIGHT - flops * 1.35 * ROW_HEIGHT - ACCUM_CHAINS * 0.324 * ROW_HEIGHT
     if variant == "low_utilization":
         logic_area -= 0.1 * core_area
     for index in range(int(round(logic_area / (100.0 * ROW_HEIGHT)))):
@@ -248,7 +263,7 @@ def partition(variant=""):
     layout.pin("report_valid", "north" if variant == "pin_north" else "south", middle + 5.0, "OUTPUT")
     layout.pin("ring_out", "south", middle + 6.0, "OUTPUT")
     chains = []
-    for index in range(24):
+    for index in range(ACCUM_CHAINS):
         x = 5.0 + index * 4.0 if index < 12 else middle + 25.0 + (index - 12) * 4.0
         layout.pin(f"scan_in[{index}]", "south", x)
         layout.pin(f"scan_out[{index}]", "north" if variant == "scan_out_north" and index == 7 else "south", x + 1.0, "OUTPUT")
@@ -305,9 +320,9 @@ def top(variant=""):
     layout.pin("report_valid", "east", 5.0, "OUTPUT")
     layout.pin("report_ready", "east", 6.0)
     chains = []
-    for index in range(105):
-        layout.pin(f"scan_in[{index}]", "west", 15.0 + index, "INPUT")
-        layout.pin(f"scan_out[{index}]", "east", 15.0 + index, "OUTPUT")
+    for index in range(TOP_CHAINS):
+        layout.pin(f"scan_in[{index}]", "west", 15.0 + 0.8 * index, "INPUT")
+        layout.pin(f"scan_out[{index}]", "east", 15.0 + 0.8 * index, "OUTPUT")
         stitch(layout, index, 1, "clk", "spine")
         chains.append((1, "clk"))
     layout.connect("clk", "PIN", "clk")
