@@ -60,7 +60,8 @@
    "+test=bist",
    "+test=reset",
    "+test=ring_reset",
-   "+test=workload"
+   "+test=workload",
+   "+test=bist +stuck_macro=g_bank[5] +stuck_bit=37 +stuck_value=1 +stuck_bank=5"
   ]
  },
  "spec": "doc/plan.rst",
