@@ -270,6 +270,12 @@ of a channel c; its kept index is k = 8c + j. Every block carries all 128
 kept indices. ``bin_block`` counts blocks from 0 to the dwell length less
 one, then starts again at 0.
 
+A partition takes a bin as the first of a new block when its ``bin_block``
+differs from the previous bin's, or, with the same ``bin_block`` (a dwell of
+one block), when its offset k mod 8 is 0 and the previous bin's was 7. This
+follows from the bit-reversed order, in which offset 0 leaves first and offset
+7 last. Blocks of a dwell arrive in order from block 0.
+
 Accumulation
 ------------
 
@@ -378,7 +384,9 @@ update over shift.
      - 16 ``ring_clk`` cycles before shifting
 
 An accepted update reaches the partitions' pending registers through
-``config_accept``. The spine applies its own pending configuration at the
+``config_accept``. If ``config_accept`` and ``bin_load`` reach a partition in
+the same cycle, the accept is taken as the earlier event, so the working
+registers take the new configuration. The spine applies its own pending configuration at the
 next block start, or at once when no block is in flight, and raises
 ``bin_load`` with that block's first bin. A refused update changes nothing but
 the ``update_refused`` flag. An update with ``bist_start`` set starts BIST
