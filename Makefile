@@ -28,6 +28,7 @@ PICTURE_LEFS := $(KIT_LEF)/asap7_tech_1x_201209.lef \
 
 .DEFAULT_GOAL := accum-place
 include tools/tools.mk
+include tools/checks.mk
 
 # Sources of each level
 # The design description in designs/ names the files when it is there; the macro models are
@@ -99,7 +100,7 @@ $(A)/place.odb: $(A)/place.stamp
 	$(call layout_stage,acq_accum,place,$(A),$(A)/synth/acq_accum.v,$(ACCUM_SDC),$(ACCUM_SCAN_MAX_LENGTH))
 
 $(A)/clock.stamp: $(A)/place.odb FORCE
-	$(call stamp,$(A)/place.def $(FLOW_COMMON) $(addprefix flow/acq_accum/,setup.tcl clock.tcl) $(ACCUM_SDC) $(SDC_FILES) $(TOOL_FILES),$(PLATFORM_DIR))
+	$(call stamp,$(A)/place.def $(FLOW_COMMON) $(addprefix flow/acq_accum/,setup.tcl checks.tcl clock.tcl) $(ACCUM_SDC) $(SDC_FILES) $(TOOL_FILES),$(PLATFORM_DIR))
 
 $(A)/clock.odb: $(A)/clock.stamp
 	$(call layout_stage,acq_accum,clock,$(A),$(A)/synth/acq_accum.v,$(ACCUM_SDC))

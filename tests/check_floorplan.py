@@ -534,7 +534,7 @@ def read_chains(path):
     return chains
 
 
-def check_scan(result, level, design, masters, chains_path):
+def check_scan(result, level, design, masters, chains_path, block_chains=None):
     try:
         chains = read_chains(chains_path)
     except (OSError, ValueError) as error:
@@ -573,14 +573,17 @@ def check_scan(result, level, design, masters, chains_path):
         listed = sum(chain["flops"] for chain in chains)
         result.report("scan flops listed", f"{listed} in the chain file, {flops} scan flops in the layout", listed == flops and flops > 0)
     if design["nets"]:
-        traced = trace_chains(design, masters, chains)
+        traced = trace_chains(design, masters, chains, block_chains)
         faults = [f"{chain['name']}: {message}" for chain, message in zip(chains, traced) if message]
         result.report("scan chain nets", f"{len(chains) - len(faults)} of {len(chains)} chains traced through the nets as listed"
                       + (f"; {faults[0]}" if faults else ""), bool(chains) and not faults)
 
 
-def trace_chains(design, masters, chains):
-    """Follow each chain from its scan_in net through SI and QN or Q pins, and each flop's clock to its port."""
+def trace_chains(design, masters, chains, block_chains=None):
+    """Follow each chain from its scan_in net through SI and QN or Q pins, and each flop's clock to its port.
+    A chain that enters a hardened block's scan_in pin leaves at the same bit of its scan_out and counts
+    the block's own chain from block_chains."""
+    block_chains = block_chains or {}
     pin_net = {}
     for net, connections in design["nets"].items():
         for instance, pin in connections:
@@ -595,11 +598,13 @@ def trace_chains(design, masters, chains):
             master = design["components"].get(instance, {}).get("master", "")
             if pin == "SI" and SCAN_FLOP.match(master):
                 return "flop", instance
+            if master in block_chains and base_name(pin) == "scan_in":
+                return "block", (instance, pin)
         if depth == 0:
             return None, None
         for instance, pin in connections:
             master = design["components"].get(instance, {}).get("master", "")
-            if pin == "A" and re.match(r"^(BUF|INV|HB)", master) and (instance, "Y") in pin_net:
+            if pin == "A" and re.match(r"^(BUF|INV|HB|CKINV|CKBUF)", master) and (instance, "Y") in pin_net:
                 found = next_stop(pin_net[(instance, "Y")], end, depth - 1)
                 if found[0]:
                     return found
@@ -642,9 +647,20 @@ def trace_chains(design, masters, chains):
             if net is None:
                 message = f"broken after {count} flops"
                 break
-            kind, instance = next_stop(net, chain["scan_out"], 4)
+            kind, instance = next_stop(net, chain["scan_out"], 64)
             if kind == "end":
                 break
+            if kind == "block":
+                block, pin = instance
+                inner = block_chains[design["components"][block]["master"]].get(pin)
+                if inner is None or (block, pin) in seen:
+                    message = f"no chain of {block} at {pin}"
+                    break
+                seen.add((block, pin))
+                count += inner["flops"]
+                clocks.add(inner["clock"])
+                net = pin_net.get((block, pin.replace("scan_in", "scan_out")))
+                continue
             if kind is None or instance in seen:
                 message = f"ends after {count} flops on net {net}"
                 break
@@ -702,6 +718,8 @@ def main():
     parser.add_argument("--floorplan-def", help="DEF written at floorplan, for the starting utilization")
     parser.add_argument("--lef", action="append", default=[], help="technology, cell, macro and partition LEF")
     parser.add_argument("--chains", help="scan chain file of the level")
+    parser.add_argument("--block-chains", action="append", default=[], metavar="MASTER=FILE",
+                        help="scan chain file of a hardened block, to trace top chains through it")
     parser.add_argument("--settings", action="append", default=[], help="flow settings that set the routing layers")
     parser.add_argument("--keepout", type=float, default=1.0, help="least distance in um from a macro to a row")
     args = parser.parse_args()
@@ -737,7 +755,11 @@ def main():
     check_keepouts(result, design, masters, macro_names, args.keepout)
     check_pin_sides(result, args.level, design)
     if args.chains:
-        check_scan(result, args.level, design, masters, args.chains)
+        block_chains = {}
+        for entry in args.block_chains:
+            master, path = entry.split("=", 1)
+            block_chains[master] = {chain["scan_in"]: chain for chain in read_chains(path)}
+        check_scan(result, args.level, design, masters, args.chains, block_chains)
     else:
         result.report("scan chains", "no chain file given", False)
     check_layers(result, args.level, design, args.settings)
