@@ -93,7 +93,7 @@ check-floorplan-accum:
 check-floorplan-top:
 	python3 tests/check_floorplan.py --level acq_top --def $(FLOORPLAN_TOP_DEF) \
 	  $(addprefix --lef ,$(CHECK_LEFS) $(FLOORPLAN_ACCUM_LEF)) \
-	  --chains $(SCAN_TOP_CHAINS) --settings flow/acq_top/setup.tcl
+	  --chains $(SCAN_TOP_CHAINS) --block-chains acq_accum=$(SCAN_ACCUM_CHAINS) --settings flow/acq_top/setup.tcl
 
 test-check-floorplan:
 	python3 tests/test_check_floorplan.py
