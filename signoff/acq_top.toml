@@ -29,7 +29,35 @@ model = ["macros/fakeregfile_32x46.v"]
 [[macro]]
 name = "acq_accum"
 lef = "build/acq_accum/acq_accum.lef"
-lib = { slow = "build/acq_accum/acq_accum_slow.lib" }
+lib = { slow = "build/acq_accum/acq_accum_slow.lib", typical = "build/acq_accum/acq_accum_typical.lib", fast = "build/acq_accum/acq_accum_fast.lib" }
+
+# Port budgets beyond the specification's: scan ports, the scan mode, drivers and loads
+[[timing.port]]
+name = "scan_*"
+input_pct = [0.0, 20.0]
+output_pct = [0.0, 20.0]
+
+[[timing.port]]
+name = "sample_*"
+modes = ["scan"]
+input_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "report_*"
+modes = ["scan"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "ring_*"
+modes = ["scan"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
 
 [[inserted]]
 hold = { scan_en = 0 }
