@@ -1,0 +1,83 @@
+Runs
+====
+
+One row a run that decided something. Slack is setup at SS (0.63 V, 100 C)
+with 5% OCV and the specification's uncertainty, before the clock tree with
+ideal clocks unless the stage says otherwise. Figures that rest on the
+typical-only register-file views are estimates. Hold, overflow and DRC are
+empty where the stage does not reach them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage
+     - WNS func / bist / scan (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area
+   * - 1
+     - 4512f39
+     - ``acq_accum``
+     - first synthesis (early RTL)
+     - met by estimate
+     -
+     -
+     -
+     -
+     - 35,859 cells, 7,262 um2
+   * - 1
+     - 4512f39
+     - ``acq_top``
+     - first synthesis
+     - met by estimate
+     -
+     -
+     -
+     -
+     - 30,348 spine cells
+   * - 2
+     - 4512f39
+     - ``acq_accum``
+     - synthesis, ``HYPOTHESES`` = 6 (trial)
+     - met by estimate
+     -
+     -
+     -
+     -
+     - 21,808 cells, 5,156 um2
+   * - 3
+     - 4512f39
+     - ``acq_accum``
+     - placement
+     - +57.2 / +57.2 / +1688
+     - 0
+     -
+     -
+     -
+     - 28,798 cells, die 253.37 x 52.38 um, 54.0% at floorplan
+   * - 3
+     - 4512f39
+     - ``acq_top``
+     - placement
+     - +33.2 / +33.2 / +424
+     - 0
+     -
+     -
+     -
+     - 30,450 spine cells, die 514.30 x 133.92 um
+
+Records
+-------
+
+* ``01_first_synthesis.rst``: cell counts and the choice of ``HYPOTHESES``.
+* ``02_placement.rst``: both levels placed, worst paths and what fixed them.
+* ``03_mutants.rst``: mutant and coverage runs of both benches.
+
+Pictures: ``acq_accum_place.png`` and ``acq_top_place.png``, made by ``make
+accum-place top-place`` (``flow/common/picture.tcl``) and scaled to 1,000
+pixels wide.
