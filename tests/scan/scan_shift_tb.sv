@@ -3,10 +3,10 @@
 module scan_shift_tb;
 
 `ifdef SCAN_LEVEL_TOP
-  localparam int CHAINS = 105;
+  localparam int CHAINS = acq_pkg::TOP_SCAN_CHAINS;
   localparam string LEVEL = "acq_top";
 `else
-  localparam int CHAINS = 24;
+  localparam int CHAINS = acq_pkg::ACCUM_SCAN_CHAINS;
   localparam string LEVEL = "acq_accum";
 `endif
   localparam real PERIOD_NS = 5.0;
