@@ -75,13 +75,13 @@ $(CHECKS_DIR)/models/physical_cells.v: $(CHECK_CELL_LEFS)
 # Scan shift through every chain of a netlist
 scan-shift-accum: checks-models
 	@test -f "$(SCAN_ACCUM_NETLIST)" || { echo "scan-shift-accum: no netlist $(SCAN_ACCUM_NETLIST)"; exit 1; }
-	$(call check_sim,scan-shift-accum,$(CHECK_MODELS) $(SCAN_ACCUM_NETLIST) tests/scan/scan_shift_tb.sv,scan_shift_tb,\
+	$(call check_sim,scan-shift-accum,$(CHECK_MODELS) $(SCAN_ACCUM_NETLIST) rtl/acq_pkg.sv tests/scan/scan_shift_tb.sv,scan_shift_tb,\
 	  -D SCAN_LEVEL_ACCUM +chains=$(SCAN_ACCUM_CHAINS))
 
 scan-shift-top: checks-models
 	@test -f "$(SCAN_TOP_NETLIST)" || { echo "scan-shift-top: no netlist $(SCAN_TOP_NETLIST)"; exit 1; }
 	@test -f "$(SCAN_ACCUM_NETLIST)" || { echo "scan-shift-top: no partition netlist $(SCAN_ACCUM_NETLIST)"; exit 1; }
-	$(call check_sim,scan-shift-top,$(CHECK_MODELS) $(SCAN_ACCUM_NETLIST) $(SCAN_TOP_NETLIST) tests/scan/scan_shift_tb.sv,scan_shift_tb,\
+	$(call check_sim,scan-shift-top,$(CHECK_MODELS) $(SCAN_ACCUM_NETLIST) $(SCAN_TOP_NETLIST) rtl/acq_pkg.sv tests/scan/scan_shift_tb.sv,scan_shift_tb,\
 	  -D SCAN_LEVEL_TOP +chains=$(SCAN_TOP_CHAINS))
 
 # Floorplan and scan targets of a placed or routed layout
