@@ -34,6 +34,7 @@ TARGETS = {
 ASPECT_TOLERANCE = 0.10
 MAX_CHAIN_FLOPS = 400
 MAX_CHANNEL_UM = 10.0
+MAX_SLVT_PERCENT = 28.0
 BANK_MACRO = "fakeregfile_64x64"
 SPINE_MACROS = {"fakeregfile_64x64": 3, "fakeregfile_32x46": 1}
 PARTITIONS = {
@@ -495,6 +496,21 @@ def cut_row(x0, x1, y0, y1, blockages):
     return [(start, y0, end, y1) for start, end in pieces if end - start > 1e-6]
 
 
+def check_thresholds(result, design, masters):
+    """The share of SLVT cells among the standard cells, taps, fill and decap aside."""
+    counts = {}
+    for component in design["components"].values():
+        master = masters.get(component["master"], {})
+        if master.get("class") != "CORE":
+            continue
+        flavour = component["master"].rsplit("_", 1)[-1]
+        counts[flavour] = counts.get(flavour, 0) + 1
+    total = sum(counts.values())
+    share = 100.0 * counts.get("SL", 0) / total if total else 0.0
+    result.report("threshold share", f"{counts.get('SL', 0)} SLVT of {total} standard cells, {share:.1f}% (at most {MAX_SLVT_PERCENT:.0f}%)",
+                  total > 0 and share <= MAX_SLVT_PERCENT)
+
+
 def check_pin_sides(result, level, design):
     die = design["die"]
     faults = []
@@ -754,6 +770,7 @@ def main():
         macro_names = [name for name, component in design["components"].items() if component["master"] in SPINE_MACROS]
     check_keepouts(result, design, masters, macro_names, args.keepout)
     check_pin_sides(result, args.level, design)
+    check_thresholds(result, design, masters)
     if args.chains:
         block_chains = {}
         for entry in args.block_chains:

@@ -24,6 +24,7 @@ CASES = [
     ("accum_scan_out_north", "acq_accum", {"pin sides", "scan chain ends"}),
     ("accum_wrong_count", "acq_accum", {"scan flops listed", "scan chain nets"}),
     ("accum_routed_m6", "acq_accum", {"routing layers"}),
+    ("accum_slvt", "acq_accum", {"threshold share"}),
     ("top_good", "acq_top", set()),
     ("top_pin_north", "acq_top", {"pin sides"}),
     ("top_macro_unrotated", "acq_top", {"macro orientation", "macro keep-out"}),

@@ -71,6 +71,10 @@ MACRO LOGIC_TEST_R
   CLASS CORE ;
   SIZE 100.000 BY 0.270 ;
 END LOGIC_TEST_R
+MACRO BUFx2_ASAP7_75t_SL
+  CLASS CORE ;
+  SIZE 0.324 BY 0.270 ;
+END BUFx2_ASAP7_75t_SL
 MACRO TAPCELL_ASAP7_75t_R
   CLASS CORE WELLTAP ;
   SIZE 0.108 BY 0.270 ;
@@ -255,6 +259,9 @@ def partition(variant=""):
         layout.component(f"logic_{index}", "LOGIC_TEST_R", 20.0 + (index % 2) * 100.0, 2.0 + ROW_HEIGHT * (index // 2))
     for index in range(40):
         layout.component(f"TAP_{index}", "TAPCELL_ASAP7_75t_R", 1.08, 1.08 + ROW_HEIGHT * index)
+    if variant == "slvt":
+        for index in range(200):
+            layout.component(f"fast_{index}", "BUFx2_ASAP7_75t_SL", 120.0 + 0.324 * (index % 20), 2.0 + ROW_HEIGHT * (index // 20))
 
     # pins on the spine edge
     middle = width / 2
@@ -338,7 +345,7 @@ def write_case(folder, name, layout, chains, routing):
 
 
 PARTITION_CASES = ["", "pin_north", "macro_turned", "no_keepout", "low_utilization", "aspect", "long_chain",
-                   "mixed_clock", "scan_out_north", "wrong_count", "routed_m6"]
+                   "mixed_clock", "scan_out_north", "wrong_count", "routed_m6", "slvt"]
 TOP_CASES = ["", "pin_north", "macro_unrotated", "wide_channel", "partition_turned"]
 
 
