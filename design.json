@@ -88,7 +88,8 @@
    "+test=bist_traffic",
    "+test=underrun",
    "+test=drops",
-   "+test=bist_stuck +stuck_macro=u_accum_ne.g_bank[3] +stuck_bit=37 +stuck_value=1 +expect_fail=ne.3"
+   "+test=bist_stuck +stuck_macro=u_accum_sw.g_bank[3] +stuck_bit=37 +stuck_value=1 +expect_fail=sw.3",
+   "+test=bist_stuck +stuck_macro=g_bank[5] +stuck_bit=62 +stuck_value=0 +expect_fail=all.5"
   ],
   "timescale": "1ns/1ps"
  },

@@ -17,11 +17,16 @@ draw, at commit f9c767a (partition) and d7db6bb (top).
      - 28 of 30
      - 20 of 20
      - pass
-   * - ``acq_top``
+   * - ``acq_top``, first bench
      - pass (at least 90%)
      - 22 of 30 (73%)
      - 14 of 20
-     - fail, listed in ``signoff/pending``
+     - fail
+   * - ``acq_top``, bench with the new tests
+     - 100% of lines and branches
+     - 29 of 30 (97%)
+     - 20 of 20
+     - pass
 
 Partition survivors:
 

@@ -415,16 +415,30 @@ module acq_top_tb;
   task automatic run_update();
     ring_vector_t status;
     ring_vector_t unused;
+    ring_vector_t contents;
+    ring_vector_t spine_mask;
     int received;
 
     // refuse an update with two equal bases
     u_ring.write(rings[0]);
     u_ring.exchange(rings[1], unused);
+    contents = rings[1];
     start_stream();
     wait_marker(1);
     u_ring.issue(u_ring.UPDATE);
+
+    // Refuse one other duplicate pair at a time. Only the spine segment is
+    // shifted in, and the partitions keep the ring's older bits.
+    spine_mask = '0;
+    spine_mask[SPINE_BITS-1:0] = '1;
+    for (int i = 4; i < 16 && rings[i] !== '1; i++) begin
+      u_ring.shift_low(rings[i], SPINE_BITS);
+      contents = (contents << SPINE_BITS) | (rings[i] & spine_mask);
+      u_ring.issue(u_ring.UPDATE);
+      $display("[%0t] update with one duplicate pair issued", $time);
+    end
     u_ring.read(rings[2], status);
-    check_ring("status after the refused update", status, readback(rings[1], STATUS_UPDATE_REFUSED), '1);
+    check_ring("status after the refused updates", status, readback(contents, STATUS_UPDATE_REFUSED), '1);
 
     // Update as the first report of a readout arrives, so that the new
     // configuration is accepted while that readout is on the bin bus. A
@@ -434,11 +448,17 @@ module acq_top_tb;
     wait (u_reports.received > received);
     u_ring.raise(u_ring.UPDATE);
     $display("[%0t] update issued within a readout", $time);
+
+    // update in the middle of a block, with the next one in flight
+    u_ring.exchange(rings[3], unused);
+    wait_marker(3);
+    u_ring.issue(u_ring.UPDATE);
+    $display("[%0t] update issued with a block in flight", $time);
     wait_stream_end();
     drain();
     u_reports.finish_segment(0);
-    u_ring.read(rings[2], status);
-    check_ring("status after the accepted update", status, readback(rings[2], STATUS_UNDERRUN), '1);
+    u_ring.read(rings[3], status);
+    check_ring("status after the accepted updates", status, readback(rings[3], STATUS_UNDERRUN), '1);
   endtask
 
   task automatic run_ready();
@@ -463,13 +483,50 @@ module acq_top_tb;
 
   task automatic run_queue();
     ring_vector_t status;
+    ring_vector_t unused;
+    ring_vector_t expected;
+    int received [PARTITIONS];
+    int dropped;
 
     u_ring.write(rings[0]);
     stream();
     drain();
     u_reports.finish_segment(0);
-    u_ring.read(rings[0], status);
+    u_ring.read(rings[1], status);
     check_ring("status after full queues", status, readback(rings[0], STATUS_UNDERRUN), '1);
+
+    // cut a block with BIST, so that the queues resume at other entries
+    u_ring.issue(u_ring.UPDATE);
+    u_ring.exchange(rings[2], unused);
+    start_stream();
+    wait_marker(1);
+    u_ring.issue(u_ring.UPDATE);
+    wait_stream_end();
+    drain(2500);
+    u_ring.read(rings[3], status);
+    check_ring("status after BIST in a block", status, readback(rings[2], STATUS_BIST_DONE), '1);
+
+    // flood the report path, with every accumulator a hit
+    received = u_reports.received_from;
+    u_reports.keep_order = 1'b0;
+    u_ring.issue(u_ring.UPDATE);
+    stream();
+    drain();
+    u_reports.finish_segment(1);
+
+    // count every hit as reported or dropped
+    expected = readback(rings[3], STATUS_UNDERRUN | STATUS_BIST_DONE);
+    for (int p = 0; p < PARTITIONS; p++) begin
+      received[p] = u_reports.received_from[p] - received[p];
+      dropped = u_reports.hits(p, 1) - received[p];
+      $display("[%0t] %s: %0d hits, %0d reported, %0d dropped", $time, PARTITION_NAMES[p], u_reports.hits(p, 1), received[p], dropped);
+      if (received[p] == 0 || dropped <= 0)
+        error($sformatf("%s reported or dropped no hit, so the flood proves nothing", PARTITION_NAMES[p]));
+      for (int i = 0; i < 16; i++)
+        expected[partition_offset(p) + DROP_COUNT + i] = dropped[i];
+    end
+    u_ring.read(rings[3], status);
+    check_ring("drop counts after the flood", status, expected, '1);
   endtask
 
   task automatic run_bist_idle();
@@ -522,7 +579,8 @@ module acq_top_tb;
     int macro;
     int dot;
 
-    // name the failing macro as PARTITION.BANK or spine.INDEX
+    // name the failing macro as PARTITION.BANK or spine.INDEX, or the same
+    // bank of every partition as all.BANK
     if (!$value$plusargs("expect_fail=%s", name))
       name = "";
     dot = -1;
@@ -530,7 +588,7 @@ module acq_top_tb;
       if (name[i] == ".")
         dot = i;
     if (dot < 1) begin
-      error($sformatf("+expect_fail=%s does not name a macro as PARTITION.BANK or spine.INDEX", name));
+      error($sformatf("+expect_fail=%s does not name a macro as PARTITION.BANK, all.BANK or spine.INDEX", name));
       return;
     end
     unit = name.substr(0, dot - 1);
@@ -539,11 +597,11 @@ module acq_top_tb;
     if (unit == "spine")
       expected[SPINE_MACRO_FAIL + macro] = 1'b1;
     for (int p = 0; p < PARTITIONS; p++)
-      if (unit == PARTITION_NAMES[p])
+      if (unit == PARTITION_NAMES[p] || unit == "all")
         expected[partition_offset(p) + BANK_FAIL + macro] = 1'b1;
     if (expected == readback(rings[0], STATUS_BIST_DONE | STATUS_BIST_FAIL))
       error($sformatf("+expect_fail=%s names no macro", name));
-    $display("[%0t] expecting exactly the fail bit of %s", $time, name);
+    $display("[%0t] expecting exactly the fail bits of %s", $time, name);
 
     u_ring.write(rings[0]);
     u_ring.idle(250);
@@ -585,15 +643,31 @@ module acq_top_tb;
     // count every hit as reported or dropped
     expected = readback(rings[0], STATUS_UNDERRUN);
     for (int p = 0; p < PARTITIONS; p++) begin
-      dropped = u_reports.hits(p) - u_reports.received_from[p];
-      $display("[%0t] %s: %0d hits, %0d reported, %0d dropped", $time, PARTITION_NAMES[p], u_reports.hits(p), u_reports.received_from[p], dropped);
+      dropped = u_reports.hits(p, 0) - u_reports.received_from[p];
+      $display("[%0t] %s: %0d hits, %0d reported, %0d dropped", $time, PARTITION_NAMES[p], u_reports.hits(p, 0), u_reports.received_from[p], dropped);
       if (dropped <= 0)
         error($sformatf("%s dropped no hit, so the test proves nothing", PARTITION_NAMES[p]));
       for (int i = 0; i < 16; i++)
         expected[partition_offset(p) + DROP_COUNT + i] = dropped[i];
     end
-    u_ring.read(rings[0], status);
+    u_ring.read(rings[1], status);
     check_ring("drop counts", status, expected, '1);
+
+    // Drop more than 65,535 hits in every partition with report_ready low.
+    // Raise it only once the last bins have passed, so that only hits of the
+    // first readout can still be reported.
+    u_reports.ready_mode = u_reports.READY_LOW;
+    u_ring.issue(u_ring.UPDATE);
+    stream();
+    drain();
+    u_reports.ready_mode = u_reports.READY_HIGH;
+    drain();
+    u_reports.finish_segment(1);
+    expected = readback(rings[1], STATUS_UNDERRUN);
+    for (int p = 0; p < PARTITIONS; p++)
+      expected[partition_offset(p) + DROP_COUNT +: 16] = '1;
+    u_ring.read(rings[1], status);
+    check_ring("saturated drop counts", status, expected, '1);
   endtask
 
   // run one test

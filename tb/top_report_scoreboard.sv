@@ -15,7 +15,7 @@ module top_report_scoreboard
   // while the order inside a group and across partitions is free. Clear
   // keep_order when hits wait in their registers across readouts, because
   // the arbiter may then pass a later hit first.
-  localparam int DEPTH = 4096;
+  localparam int DEPTH = 1 << 14;
   localparam logic [63:0] END_WORD = '1;
 
   typedef enum int {READY_HIGH, READY_LOW, READY_RANDOM, READY_STRETCH} ready_mode_t;
@@ -23,6 +23,10 @@ module top_report_scoreboard
   logic [63:0] expected [DEPTH];
   bit taken [DEPTH];
   bit closed [DEPTH];
+
+  // entries of each report word, chained in file order
+  int first_entry [longint];
+  int next_entry [DEPTH];
   int count = 0;
   int received = 0;
   int received_from [PARTITIONS] = '{default: 0};
@@ -71,6 +75,15 @@ module top_report_scoreboard
     count = 0;
     while (count < DEPTH && expected[count] != END_WORD)
       count++;
+    if (count == DEPTH)
+      error($sformatf("%s fills all %0d entries of the scoreboard", path, DEPTH));
+
+    // index the entries by report word
+    first_entry.delete();
+    for (int i = count - 1; i >= 0; i--) begin
+      next_entry[i] = first_entry.exists(longint'(expected[i][43:0])) ? first_entry[longint'(expected[i][43:0])] : -1;
+      first_entry[longint'(expected[i][43:0])] = i;
+    end
   endtask
 
   // match one transferred report
@@ -79,13 +92,9 @@ module top_report_scoreboard
     int found;
     int group;
     partition = int'(word[43:42]);
-    found = -1;
-    for (int i = 0; i < count; i++) begin
-      if (!taken[i] && !closed[i] && expected[i][43:0] == word) begin
-        found = i;
-        break;
-      end
-    end
+    found = first_entry.exists(longint'(word)) ? first_entry[longint'(word)] : -1;
+    while (found >= 0 && (taken[found] || closed[found]))
+      found = next_entry[found];
     if (found < 0) begin
       error($sformatf("unexpected report %s at cycle %0d", describe_report(word), cycle));
       return;
@@ -129,11 +138,11 @@ module top_report_scoreboard
     $display("[%0t] segment %0d: %0d reports matched, %0d required", $time, segment, seen, required);
   endfunction
 
-  function automatic int hits(int partition);
+  function automatic int hits(int partition, int segment);
     int total;
     total = 0;
     for (int i = 0; i < count; i++)
-      if (int'(expected[i][43:42]) == partition)
+      if (int'(expected[i][43:42]) == partition && segment_of(i) == segment)
         total++;
     return total;
   endfunction

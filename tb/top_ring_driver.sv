@@ -38,6 +38,19 @@ module top_ring_driver
     end
   endtask
 
+  // shift the low bits of a vector in, most significant first, and drop
+  // what comes out
+  task automatic shift_low(input ring_vector_t vector, input int bits);
+    for (int i = 0; i < bits; i++) begin
+      @(negedge ring_clk);
+      ring_shift <= 1'b1;
+      ring_in <= vector[bits - 1 - i];
+    end
+    @(negedge ring_clk);
+    ring_shift <= 1'b0;
+    ring_in <= 1'b0;
+  endtask
+
   // shift one bit and leave ring_shift high
   task automatic shift_bit(input logic value);
     @(negedge ring_clk);

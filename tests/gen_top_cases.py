@@ -30,6 +30,9 @@ HITS_PER_READOUT = 48
 # bank queue entries
 QUEUE_DEPTH = 16
 
+# fraction bits of a rate
+RATE_FRACTION = 11
+
 END_SAMPLE_WORD = 1 << 26
 END_REPORT_WORD = (1 << 64) - 1
 
@@ -192,10 +195,42 @@ def check_bursts(config, blocks, name):
             raise ValueError("%s: readout %d has a hit burst that the report path may drop" % (name, number))
 
 
-def bank_backlog(config, blocks):
-    """Deepest bank backlog over the blocks, with one update served a cycle."""
+def shift_sequence(rate, blocks, flipped_sum_bit=None):
+    """Shifts of one hypothesis over a dwell, from the running sum of the
+    rate, optionally with one sum bit inverted before every addition."""
+    sum_modulus = model.KEPT_BINS << RATE_FRACTION
+    result = []
+    total = 0
+    for _ in range(blocks):
+        result.append((total >> RATE_FRACTION) % model.KEPT_BINS)
+        if flipped_sum_bit is not None:
+            total ^= 1 << flipped_sum_bit
+        total = (total + rate) % sum_modulus
+    return result
+
+
+def check_rate_bits(config, name):
+    """Every rate bit and every running sum bit from SUM_ERROR_BIT up must
+    move some shift within the dwell, or a fault there cannot show."""
+    for partition, rates in enumerate(config.rates):
+        for hypothesis, rate in enumerate(rates):
+            expected = shift_sequence(rate, config.dwell_length)
+            for bit in range(model.RATE_WIDTH):
+                other = model.wrap(rate ^ (1 << bit), model.RATE_WIDTH)
+                if shift_sequence(other, config.dwell_length) == expected:
+                    raise ValueError("%s: bit %d of rate %d (partition %d, h%d) never shows"
+                                     % (name, bit, rate, partition, hypothesis))
+            for bit in range(SUM_ERROR_BIT, (model.KEPT_BINS << RATE_FRACTION).bit_length() - 1):
+                if shift_sequence(rate, config.dwell_length, bit) == expected:
+                    raise ValueError("%s: bit %d of the running sum of rate %d (partition %d, h%d) never shows"
+                                     % (name, bit, rate, partition, hypothesis))
+
+
+def bank_backlogs(config, blocks):
+    """Deepest backlog of every bank, keyed by (partition, pair, parity),
+    with one update served a cycle."""
     order = model.kept_bin_order(config.bases)
-    deepest = 0
+    deepest = collections.Counter()
     for block in blocks:
         for partition, rates in enumerate(config.rates):
             shifts = [(block.number * rate) >> 11 for rate in rates]
@@ -204,17 +239,22 @@ def bank_backlog(config, blocks):
                 for pair in range(HYPOTHESES // 2):
                     first = (index - shifts[2 * pair]) % model.KEPT_BINS
                     second = (index - shifts[2 * pair + 1]) % model.KEPT_BINS
-                    arrivals[position][(pair, first & 1)] += 1
+                    arrivals[position][(partition, pair, first & 1)] += 1
                     if second != first:
-                        arrivals[position][(pair, second & 1)] += 1
+                        arrivals[position][(partition, pair, second & 1)] += 1
             backlog = collections.Counter()
             for cycle in range(model.FFT_POINTS):
                 for bank, count in arrivals[cycle].items():
                     backlog[bank] += count
                 for bank in backlog:
                     backlog[bank] = max(0, backlog[bank] - 1)
-                deepest = max([deepest] + list(backlog.values()))
+                    deepest[bank] = max(deepest[bank], backlog[bank])
     return deepest
+
+
+def bank_backlog(config, blocks):
+    """Deepest bank backlog over the blocks."""
+    return max(bank_backlogs(config, blocks).values(), default=0)
 
 
 def fresh_run(config, samples):
@@ -268,6 +308,37 @@ MIXED_RATES = [
     [700, 700, -700, -700, 0, 1400, -1400, 0],
     [0, 0, 0, 0, 2047, -2048, 1024, -1024],
 ]
+
+# Every rate bit changes some shift within a dwell of 32, and so does an error
+# in bit 5 or above of the running sum n * r. Each pair collides in about
+# two thirds of the blocks, with an even shift difference.
+FLOOD_RATES = [
+    [-1058, 924, -1124, 990, -1213, 463, -1585, 835],
+    [-324, 240, -365, 1247, -801, 1683, -1059, 919],
+    [-1060, 607, -1129, 989, -1189, 531, -1341, 71],
+    [-1441, 988, -1517, 859, -1808, 1724, -1977, 707],
+]
+
+# all even, so that every bank queue fills; channel 15 sits on base 18
+FLOOD_BASES = [0, 2, 4, 6, 8, 10, 12, 14, 16, 30, 20, 22, 24, 26, 28, 18]
+FLOOD_DWELL = 32
+FLOOD_READOUTS = 3
+
+# lowest bit of the running sum that the flood rates must expose
+SUM_ERROR_BIT = 5
+
+# Base 0 leaves at offset 0 of every 32-cycle segment and the other bases at
+# offsets 17 to 31, so a block cut anywhere in offsets 1 to 17 leaves each
+# bank one request past a multiple of 16. The rates split every pair at block
+# 1, so that every bank takes single requests there.
+CUT_BASES = [0] + list(range(3, 32, 2))
+CUT_RATES = [
+    [0, -2048, 300, -100, 700, -900, 1500, -1700],
+    [2047, -1, 100, -300, 900, -700, 1700, -1500],
+    [500, -500, 1000, -1000, 1200, -1200, 1900, -1900],
+    [50, -50, 250, -250, 650, -650, 1250, -1250],
+]
+CUT_BLOCK = 1
 
 # a steady marker tone at FFT bin 128 (kept index 96, bus position 1) and
 # three drifting tones
@@ -366,37 +437,59 @@ def case_ring_reset():
 
 
 def case_update():
-    # Every block is the same, so the reports do not depend on the block that
-    # takes the accepted update. The bench issues it as the first report of
-    # the readout at block 36 arrives, so the update lands within that
-    # readout and one of blocks 37 to 39 starts the new dwell. A partition
-    # that applied its new threshold before bin_load would change that
-    # readout's later bins.
-    # marker 1: refused update; 2: accepted update at the next report
+    # Every block up to the last update is the same, so the reports do not
+    # depend on the block that takes the second update. The bench issues it
+    # as the first report of the readout at block 72 arrives, so the update
+    # lands within that readout and one of blocks 73 to 75 starts the new
+    # dwell. A partition that applied its new threshold before bin_load would
+    # change that readout's later bins.
+    # The third update comes in the middle of block 111 at the FFT output,
+    # with block 112 in flight, so block 112 must start its dwell. The stream
+    # stops repeating there, so a dwell that starts a block early or late
+    # changes the reports.
+    # marker 1: refused updates; 2: accepted update at the next report;
+    # 3: accepted update with a block in flight
     refused_at = 4 * NEW_SAMPLES + 64
-    readout_block = 36
+    readout_block = 72
     accepted_at = readout_block * NEW_SAMPLES + 64
+    late_block = 112
+    late_at = late_block * NEW_SAMPLES + 190
     tones = [(700, 100, 0, 0.0), (600, 120, 0, 1.0), (500, 64, 0, 2.0), (550, 200, 0, 0.5), (400, 140, 0, 1.5),
              (300, 118, 0, 0.7), (350, 150, 0, 2.9)]
-    samples = periodic_stream(NEW_SAMPLES * 51, tones, 20.0, 41)
+    samples = periodic_stream(NEW_SAMPLES * late_block, tones, 20.0, 41)
+    late_samples = tone_stream(NEW_SAMPLES * 11, BUSY_TONES, 25.0, 42)
 
     first = Config(CONSECUTIVE_BASES, 12, 4, PAIRED_RATES)
     first = tune_thresholds(first, [lambda c: fresh_run(c, samples[:NEW_SAMPLES * 10])])
     second = Config(list(range(12, 28)), 13, 5, MIXED_RATES)
     second = tune_thresholds(second, [lambda c: fresh_run(c, samples[:NEW_SAMPLES * 12])])
+    third = Config([9, 22, 1, 30, 14, 5, 27, 18, 3, 24, 11, 16, 29, 7, 20, 12], 12, 3, PAIRED_RATES)
+    third = tune_thresholds(third, [lambda c: fresh_run(c, late_samples)])
     refused_bases = list(second.bases)
     refused_bases[6] = refused_bases[5]
     refused = second.copy(bases=refused_bases, dwell_length=3, rates=QUEUE_RATES,
                           thresholds=[t // 2 for t in second.thresholds])
 
-    def run(switch):
+    # Only their spine segment is shifted in, one duplicate pair in each.
+    duplicates = []
+    for first_channel, second_channel in [(2, 6), (0, 15), (7, 8), (3, 12), (10, 14), (4, 13)]:
+        bases = list(second.bases)
+        bases[second_channel] = bases[first_channel]
+        duplicates.append(second.copy(bases=bases, power_shift=9, dwell_length=2))
+
+    samples = samples + late_samples
+
+    def run(switch, late_switch=late_block):
         engine = model.Engine(HYPOTHESES, PARTITIONS)
         first.apply(engine)
         blocks = engine.feed(samples[:switch * NEW_SAMPLES + NEW_SAMPLES])
-        if refused.apply(engine):
-            raise ValueError("update: the refused update was accepted by the model")
+        for update in [refused] + duplicates:
+            if update.apply(engine):
+                raise ValueError("update: a refused update was accepted by the model")
         second.apply(engine)
-        return blocks + engine.feed(samples[switch * NEW_SAMPLES + NEW_SAMPLES:])
+        blocks += engine.feed(samples[switch * NEW_SAMPLES + NEW_SAMPLES:late_switch * NEW_SAMPLES + NEW_SAMPLES])
+        third.apply(engine)
+        return blocks + engine.feed(samples[late_switch * NEW_SAMPLES + NEW_SAMPLES:])
 
     blocks = run(readout_block + 1)
     expected = Expected()
@@ -406,8 +499,13 @@ def case_update():
         other.add(run(switch), 0)
         if expected.entries != other.entries:
             raise ValueError("update: the reports depend on the block that takes the update")
+    late = Expected()
+    late.add(run(readout_block + 1, late_block + 1), 0)
+    if late.entries == expected.entries:
+        raise ValueError("update: a dwell that starts one block late would not show")
     check_bursts(first, blocks[:readout_block + 1], "update")
-    check_bursts(second, blocks[readout_block + 1:], "update")
+    check_bursts(second, blocks[readout_block + 1:late_block], "update")
+    check_bursts(third, blocks[late_block:], "update")
 
     # sums late in the readout that lie between the old and new thresholds
     open_blocks = fresh_run(first.copy(thresholds=[0] * PARTITIONS), samples[:NEW_SAMPLES * (readout_block + 2)])
@@ -420,9 +518,9 @@ def case_update():
             raise ValueError("update: an early load in partition %d would not show" % partition)
 
     stimulus = Stimulus(4)
-    stimulus.samples(samples, {refused_at: 1, accepted_at: 2})
+    stimulus.samples(samples, {refused_at: 1, accepted_at: 2, late_at: 3})
     stimulus.end()
-    write_case("update", stimulus, [first, refused, second], expected)
+    write_case("update", stimulus, [first, refused, second, third] + duplicates, expected)
 
 
 def case_ready():
@@ -455,12 +553,51 @@ def case_queue():
     if bank_backlog(config, blocks[:config.dwell_length]) < QUEUE_DEPTH:
         raise ValueError("queue: no bank queue fills")
 
+    # Flood the report path with threshold 0, so that every accumulator is a
+    # hit. Fewer than one in ten is reported and the rest are dropped, and the
+    # bench checks every reported sum and the exact drop counts.
+    flood_tones = [(600, 10.0, 0.25, 0.0), (500, 77.0, -0.5, 1.0), (500, 133.0, 1.0, 2.0), (400, 190.0, 0.0, 0.5),
+                   (500, 240.0, -1.0, 1.5)]
+    flood_samples = tone_stream(NEW_SAMPLES * (FLOOD_READOUTS * FLOOD_DWELL + 2), flood_tones, 150.0, 62)
+    flood = Config(FLOOD_BASES, 11, FLOOD_DWELL, FLOOD_RATES)
+    check_rate_bits(flood, "queue")
+    flood_blocks = fresh_run(flood, flood_samples)
+    backlogs = bank_backlogs(flood, flood_blocks[:FLOOD_DWELL])
+    for partition in range(PARTITIONS):
+        for pair in range(HYPOTHESES // 2):
+            for parity in range(2):
+                if backlogs[(partition, pair, parity)] < QUEUE_DEPTH:
+                    raise ValueError("queue: bank %d of partition %d never fills" % (2 * pair + parity, partition))
+    if any(power == (1 << 24) - 1 for block in flood_blocks for power in block.powers):
+        raise ValueError("queue: a flood power saturates, so its low bits prove nothing")
+
+    # BIST cuts block 1 of a new dwell in the middle of a segment, so that the
+    # bank queues resume at other entries. The marker sits 196 slots past the
+    # start of block 2, which puts the cut near offset 11 of segment 4 of
+    # block 1 at the FFT output with the bench's clock phases.
+    # marker 1: BIST starts; samples stop soon after
+    cut = Config(CUT_BASES, 12, 4, CUT_RATES, [model.SUM_LIMIT] * PARTITIONS)
+    for rates in cut.rates:
+        for pair in range(HYPOTHESES // 2):
+            if ((CUT_BLOCK * rates[2 * pair]) >> 11) % 2 == ((CUT_BLOCK * rates[2 * pair + 1]) >> 11) % 2:
+                raise ValueError("queue: a pair is not split at the cut")
+    cut_at = (CUT_BLOCK + 1) * NEW_SAMPLES + 196
+    cut_samples = tone_stream(cut_at + 150, BUSY_TONES, 25.0, 63)
+    if any(block.reports for block in fresh_run(cut, cut_samples)):
+        raise ValueError("queue: the cut dwell reports")
+    bist_update = Config(list(range(7, 23)), 9, 2, MIXED_RATES, [0] * PARTITIONS, bist_start=True)
+
     stimulus = Stimulus(6)
     stimulus.samples(samples)
     stimulus.end()
+    stimulus.samples(cut_samples, {cut_at: 1})
+    stimulus.end()
+    stimulus.samples(flood_samples)
+    stimulus.end()
     expected = Expected()
     expected.add(blocks, 0)
-    write_case("queue", stimulus, [config], expected)
+    expected.add(flood_blocks, 1, optional_after=0)
+    write_case("queue", stimulus, [config, cut, bist_update, flood], expected)
 
 
 def case_bist_idle():
@@ -558,12 +695,28 @@ def case_drops():
     config = tune_thresholds(config, [lambda c: fresh_run(c, samples)])
     blocks = fresh_run(config, samples)
 
+    # With threshold 0 every readout brings 1,024 hits a partition, so the
+    # drop counts saturate. Only the first reported readout can get through,
+    # because its hits fill every register and queue on the way.
+    saturating = Config(list(range(3, 19)), 12, 1, MIXED_RATES)
+    readouts_needed = (1 << 16) // (HYPOTHESES * model.KEPT_BINS) + 2
+    saturating_samples = tone_stream(NEW_SAMPLES * (readouts_needed + 2), BUSY_TONES, 25.0, 102)
+    saturating_blocks = fresh_run(saturating, saturating_samples)
+    for partition in range(PARTITIONS):
+        hits = sum(1 for block in saturating_blocks for report in block.reports if report[0] == partition)
+        if hits < (1 << 16) + HYPOTHESES * model.KEPT_BINS:
+            raise ValueError("drops: partition %d has too few hits to saturate its drop count" % partition)
+    first_reported = next(number for number, block in enumerate(saturating_blocks) if block.reports)
+
     stimulus = Stimulus(11)
     stimulus.samples(samples)
     stimulus.end()
+    stimulus.samples(saturating_samples)
+    stimulus.end()
     expected = Expected()
     expected.add(blocks, 0, optional_after=0)
-    write_case("drops", stimulus, [config], expected)
+    expected.add(saturating_blocks, 1, optional_after=0, last_block=first_reported)
+    write_case("drops", stimulus, [config, saturating], expected)
 
 
 def main():
