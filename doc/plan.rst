@@ -514,3 +514,76 @@ An operation reaches the partition collars two cycles after it leaves the
 controller (pair register, partition pin register), and a partition's fail bit
 is back seven cycles after the last operation, so the settle time leaves four
 cycles of margin.
+
+Floorplan
+---------
+
+The outlines follow from the synthesized area. The partition's core is sized
+for 54% starting utilization at an aspect of 5:1 from its cell area (4,944
+um2) and its eight register files (1,873 um2), which gives a core of 251.21 x
+50.22 um and, with a 1.08 um margin for the pins, a die of 253.37 x 52.38 um
+(4.84:1). The top stacks two partitions, the spine and two more: 2 x 52.38 +
+27.0 um of spine gives a core 131.76 um high, and two partitions with a 5.4 um
+channel give 512.14 um, so the die is 514.30 x 133.92 um (3.84:1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - die (um)
+     - core (um)
+     - starting utilization
+     - routing
+   * - ``acq_accum``
+     - 253.37 x 52.38
+     - 251.21 x 50.22
+     - 54.0%
+     - M1 to M5, supply pins on M6
+   * - ``acq_top``
+     - 514.30 x 133.92
+     - 512.14 x 131.76
+     - spine rows only
+     - M1 to M7, power on M8 and M9
+
+Partition
+~~~~~~~~~
+
+In its own frame (R0) the partition's spine edge is the south edge, and every
+pin lies on it, the bin bus and BIST pins in the middle. The eight banks stand
+upright along the north edge in four facing pairs, one pair of banks for each
+hypothesis pair, with their M4 pin edges toward each other, so the bank logic
+sits between and below each pair. Each macro keeps a halo of 1.5 um at its
+sides and 1.08 um above and below, which leaves the rows beside it long enough
+for taps. The grid has M1 and M2 rails, M5 straps 0.12 um wide at a 5.4 um
+pitch and M6 straps 0.288 um wide at the same pitch, which are the partition's
+supply pins; the register files' M4 supply bars join the M5 straps.
+
+Top
+~~~
+
+The north pair ``u_accum_nw`` and ``u_accum_ne`` sits above the spine in R0,
+the south pair ``u_accum_sw`` and ``u_accum_se`` below it in MX, so every
+partition's pin edge faces the spine. The channel between the two partitions
+of a row is 5.4 um, one strap pitch. The spine's four register files lie along
+it at the west end, rotated so that their pin edges face the spine's centre
+line, and moved so that their pins fall on M5 tracks. The FFT follows them
+eastward, with the power unit and bin bus launch at the centre and the report
+merge at the east end. Samples, the ring, the clocks, the resets, ``scan_en``
+and ``scan_in`` are on the west edge; reports and ``scan_out`` on the east
+edge; no pin is on the long edges.
+
+The top's grid repeats the partition's layers up to M6 over the spine, adds M7
+straps 0.544 um wide and M8 and M9 straps 1.6 um wide at a 10.8 um pitch over
+the whole die, and reaches the partitions' M6 supply pins from M7.
+
+Scan
+----
+
+Muxed-D scan flops are swapped in after the floorplan and stitched by location
+after a first global placement, each chain of one clock domain and at most 400
+flops. A partition's 10,412 flops form 28 chains (27 on ``clk``, one on
+``ring_clk``, longest 375), which begin and end on its spine edge. The spine's
+6,274 flops form 18 chains (225 of them on ``ring_clk``). The top's 130
+``scan_in`` pins on the west edge and ``scan_out`` pins on the east edge reach
+the 18 spine chains and the 112 partition chains. Clock gates take ``scan_en``
+on their test enable.
