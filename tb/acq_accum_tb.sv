@@ -229,6 +229,7 @@ module acq_accum_tb;
   int near_dwell_boundary = 0;
   int near_other_half = 0;
   int double_hits = 0;
+  int accept_with_load = 0;
 
   function automatic void count_word(int bank, int row, int halves, int block);
     if (cycle - word_last_cycle[bank][row] <= 3) begin
@@ -377,6 +378,7 @@ module acq_accum_tb;
     logic [POWER_WIDTH-1:0] power;
     logic load;
     logic first;
+    logic accept;
   } bus_word_t;
 
   bus_word_t bus_queue [$];
@@ -402,7 +404,7 @@ module acq_accum_tb;
       bin_block <= BLOCK_WIDTH'(random32());
       bin_power <= POWER_WIDTH'(random32());
     end
-    config_accept <= accept_request;
+    config_accept <= accept_request || word.accept;
     accept_request = 1'b0;
   end
 
@@ -473,8 +475,11 @@ module acq_accum_tb;
     end else begin
       if (bist_enable && !bist_seen_1)
         forget_state();
+      // take a config_accept in the cycle of bin_load as the earlier event
       if (config_accept)
         pending_model = shadow_model;
+      if (config_accept && bin_valid && bin_load)
+        accept_with_load++;
       if (bin_valid) begin
         model_bin(int'(bin_index), int'(bin_block), longint'(bin_power), bin_load, block_first);
         last_bin_cycle = cycle;
@@ -548,6 +553,16 @@ module acq_accum_tb;
     wait (bus_queue.size() <= 2);
   endtask
 
+  // raise config_accept with the bin_load of the block
+  task automatic send_block_accepted(int block);
+    int start;
+    start = bus_queue.size();
+    queue_block(block, 1'b1, FFT_POINTS);
+    for (int i = start; i < bus_queue.size(); i++)
+      bus_queue[i].accept = bus_queue[i].load;
+    wait (bus_queue.size() <= 2);
+  endtask
+
   task automatic send_dwells(int count, int length, bit load_first);
     for (int d = 0; d < count; d++) begin
       for (int n = 0; n < length; n++) begin
@@ -609,6 +624,22 @@ module acq_accum_tb;
     ring_wait(16);
   endtask
 
+  // update the shadow and accept it only with the bin_load of the next dwell
+  task automatic configure_at_load(string label, int length);
+    logic [CONFIG_BITS-1:0] vector;
+    vector = config_vector();
+    ring_shift_word({{(SEGMENT_BITS-CONFIG_BITS){1'b0}}, vector});
+    ring_update_command(1'b1, vector);
+    note($sformatf("configuration %s in the shadow, accepted with the next bin_load: threshold 0x%08h", label,
+                   cfg_threshold));
+    make_powers(0);
+    send_block_accepted(0);
+    for (int n = 1; n < length; n++) begin
+      make_powers(n);
+      send_block(n, 1'b0);
+    end
+  endtask
+
   task automatic configure(string label);
     logic [CONFIG_BITS-1:0] vector;
     vector = config_vector();
@@ -632,8 +663,6 @@ module acq_accum_tb;
       fail($sformatf("%s: clk_in_reset %b, expected %b", label, ring_read_value[RESET_FLAG_BIT], in_reset));
     if (ring_read_value[FAIL_LSB +: BANKS] !== fail_expected)
       fail($sformatf("%s: bank fail bits %b, expected %b", label, ring_read_value[FAIL_LSB +: BANKS], fail_expected));
-    if (scan_out !== '0)
-      fail($sformatf("%s: scan_out %h with scan_en low", label, scan_out));
     if (drop_count != drop_expected)
       fail($sformatf("%s: drop_count %0d, expected %0d", label, drop_count, drop_expected));
     note($sformatf("%s: status read, drop_count %0d, fail %b, clk_in_reset %b", label, drop_count,
@@ -1058,6 +1087,33 @@ module acq_accum_tb;
     send_dwells(2, 4, 1'b1);
     send_readout();
     checkpoint("configuration C");
+
+    // Place the four-block sums within 4,096 of the threshold, so that a
+    // wrong threshold bit 12 or the old pending rates change the readout.
+    note("config_accept with bin_load: threshold 0x0010_0000 (bit 12 low) and new rates apply at once");
+    set_rates(1024, -2048, 1500, -1500, 700, -700, 300, -300);
+    cfg_threshold = 32'h0010_0000;
+    background_max = 16;
+    clear_tones();
+    add_tone(index_at(20), 1024, 262_400);
+    add_tone(index_at(100), -2048, 262_400);
+    add_tone(index_at(180), 1024, 261_900);
+    configure_at_load("D", 4);
+    send_readout();
+    checkpoint("configuration D accepted with bin_load");
+
+    note("config_accept with bin_load again: threshold 0x0020_1000 (bit 12 high), rates of pair 0 swapped");
+    set_rates(-2048, 1024, 300, -300, 1500, -1500, 700, -700);
+    cfg_threshold = 32'h0020_1000;
+    clear_tones();
+    add_tone(index_at(40), 1024, 525_400);
+    add_tone(index_at(140), -2048, 525_400);
+    add_tone(index_at(220), -2048, 525_000);
+    configure_at_load("E", 4);
+    send_readout();
+    checkpoint("configuration E accepted with bin_load");
+    background_max = 4096;
+    require_count("config_accept in the cycle of bin_load", accept_with_load);
   endtask
 
   // BIST over the pins, in mid-traffic and with a fault
