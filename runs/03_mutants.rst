@@ -12,9 +12,14 @@ draw, at commit f9c767a (partition) and d7db6bb (top).
      - mutants, all modules
      - mutants, control logic
      - verdict
-   * - ``acq_accum``
+   * - ``acq_accum``, first bench
      - pass (at least 90%)
      - 28 of 30
+     - 20 of 20
+     - pass
+   * - ``acq_accum``, same-cycle accept and load tested
+     - pass (at least 90%)
+     - 29 of 30
      - 20 of 20
      - pass
    * - ``acq_top``, first bench
@@ -32,10 +37,13 @@ Partition survivors:
 
 * ``slide_unit.sv:50``, a bit of the phase's reset value. A dwell always
   starts at block 0, which clears the phase, so the reset value never reaches
-  a shift under the specified input order.
+  a shift under the specified input order: after every reset the first bin a
+  partition takes is a block-0 bin, and s_h(0) = 0 for every rate. It stays a
+  survivor that no legal input reaches.
 * ``accum_config.sv:32``, a threshold bit of the shadow taken when
   ``config_accept`` and ``bin_load`` meet in one cycle. The interface now
-  states that case, and the partition bench does not drive it yet.
+  states that case, and the ``ring`` run checks it with thresholds that
+  decide hits on that bit; the mutant is caught since.
 
 Top survivors (all modules): the constant of the base-to-table compare in
 ``channel_select``, a data bit of one bank queue entry in ``u_accum_ne``,
