@@ -4,7 +4,8 @@ design = "designs/acq_accum.json"
 
 [files]
 synth = "build/acq_accum/synth/acq_accum.v"
-def = "build/acq_accum/place.def"
+def = "build/acq_accum/final.def"
+gds = "build/acq_accum/final.gds"
 
 [[mode]]
 name = "func"
@@ -17,6 +18,20 @@ sdc = ["constraints/acq_accum.sdc"]
 [[mode]]
 name = "scan"
 sdc = ["constraints/acq_accum.sdc"]
+
+# Port budgets as the constraints set them: the ring and scan ports leave half their clock's
+# period outside, the rest 60%. Named entries come ahead of the catch-all.
+[[timing.port]]
+name = ["ring_*", "scan_*"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+
+[[timing.port]]
+name = ["*"]
+input_pct = [0, 60]
+output_pct = [0, 60]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
 
 [[macro]]
 name = "fakeregfile_64x64"
@@ -31,18 +46,24 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 [[crossing]]
 scheme = "reset"
 from = ["ring_rst_n"]
-modes = ["func", "bist"]
-reason = "the ring reset also enters a clk-domain synchronizer in the ring segment"
+to = ["u_ring_segment.u_ring_reset_sync.meta"]
+reason = "ring_rst_n is synchronous to ring_clk at the pin and reaches the clk domain only through the two-flop synchronizer whose output lets clk accept ring requests"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring_segment.*"]
-reason = "ring segment request, acknowledge and reset toggles cross through two-flop synchronizers"
+from = ["u_ring_segment.capture_request", "u_ring_segment.capture_ack", "u_ring_segment.clk_in_reset"]
+reason = "the capture request and acknowledge toggles and the stretched clk reset cross through two-flop synchronizers"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring_segment.shadow*", "u_ring_segment.snapshot*"]
-reason = "shadow configuration is copied on config_accept long after an update, and the snapshot is loaded behind the synchronized acknowledge"
+from = ["u_ring_segment.snapshot*"]
+reason = "the status snapshot is frozen before the acknowledge toggles, and the shift register loads it only once that toggle has passed its synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["u_ring_segment.shadow*"]
+reason = "the shadow changes only on a ring update and then stays still for at least 16 ring_clk cycles, while the spine raises config_accept about 15 clk cycles after its own synchronized update toggle, so pending and working sample a settled shadow"
 
 [power]
+workload = "test=workload"
 macro_mw.fakeregfile_64x64 = 2.5

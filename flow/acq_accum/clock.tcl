@@ -1,6 +1,7 @@
 # Partition clock tree
 
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] checks.tcl]
 read_db $results/place.odb
 set_routing_layers -signal $routing_layers -clock $routing_layers
 foreach library $fast_libraries {
@@ -8,20 +9,28 @@ foreach library $fast_libraries {
 }
 read_modes $sdc $modes $slow_libraries $fast_libraries
 
-# Build the tree
+# Build the trees of clk and ring_clk
 # Clock wires are estimated on M5 (19 ohm/um) rather than the kit's 51 ohm/um mean, which
-# overstates the tree's latency.
+# overstates the tree's latency. Without a skew bound the builder spends skew on timing.
+# The register files hang behind the bank clock gates, which are sinks of the register tree.
 set_wire_rc -clock -layer M5
+set max_skew 40
 clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
-  -root_buf BUFx12f_ASAP7_75t_R
+  -root_buf BUFx12f_ASAP7_75t_R -max_skew $max_skew
+
+# Count port budgets from the tree from here on
 set ::clock_tree_built 1
 reread_modes $sdc $modes
 estimate_parasitics -placement
 report_clock_skew
+report_macro_clocks clock fakeregfile_64x64
+check_buffer_tree scan_en 64
 
 # Repair setup at the slow corner and hold at both
+# The hold margin covers the 4 to 6 ps that hold inside the partition loses in flat timing.
+set hold_margin 8
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
 estimate_parasitics -placement

@@ -10,10 +10,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # M1 and M2 follow the rows. M5 straps run across the rows and over the register files, whose
 # supply pins are M4 bars across their width. M6 straps are the block's supply pins, which the
 # top's M9 straps cross and reach by via stacks, above the partition's signal layers.
+# The M5 pitch of 2.7 um puts three strap pairs over each 8.36 um register file and halves the
+# run along the thin rails. At 5.4 um the drop estimated at 10% activity was 0.94%, over the
+# 0.75% limit, and 0.36% at 2.7 um, where the straps take about one M5 track in eight.
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
