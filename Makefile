@@ -25,6 +25,10 @@ SYNTH_LEFS := $(KIT_LEF)/asap7_tech_1x_201209.lef $(KIT_LEF)/asap7sc7p5t_28_R_1x
 PICTURE_LEFS := $(KIT_LEF)/asap7_tech_1x_201209.lef \
   $(foreach vt,L R SL,$(KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(KIT_LEF)/fakeregfile_64x64.lef $(KIT_LEF)/fakeregfile_32x46.lef
+KIT_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+# Cells without layout that may stand empty in a GDS
+EMPTY_CELLS := fakeregfile_.*
+KLAYOUT ?= klayout
 
 .DEFAULT_GOAL := accum-place
 include tools/tools.mk
@@ -72,7 +76,9 @@ define picture
 	@echo "picture: $(2)"
 endef
 
-.PHONY: accum-synth accum-floorplan accum-place accum-equivalence accum-clock top-synth top-floorplan top-place FORCE
+.PHONY: accum-synth accum-floorplan accum-place accum-equivalence accum-clock accum-route accum-eco \
+  accum-gds accum-views accum-final top-synth top-floorplan top-place top-budgets top-clock \
+  top-route top-eco top-gds top-flat-timing top-budgets-final top-final FORCE
 FORCE:
 
 # Partition
@@ -105,7 +111,49 @@ $(A)/clock.stamp: $(A)/place.odb FORCE
 $(A)/clock.odb: $(A)/clock.stamp
 	$(call layout_stage,acq_accum,clock,$(A),$(A)/synth/acq_accum.v,$(ACCUM_SDC))
 
-# Abstract: the LEF and a timing view at each corner, each written in a session of its own
+$(A)/route.stamp: $(A)/clock.odb FORCE
+	$(call stamp,$(A)/clock.def $(FLOW_COMMON) $(addprefix flow/acq_accum/,setup.tcl checks.tcl route.tcl) $(ACCUM_SDC) $(SDC_FILES) $(TOOL_FILES),$(PLATFORM_DIR))
+
+$(A)/route.odb: $(A)/route.stamp
+	$(call layout_stage,acq_accum,route,$(A),$(A)/synth/acq_accum.v,$(ACCUM_SDC))
+
+# ECO on the routed layout; it writes the final database, DEF and netlist
+$(A)/eco.stamp: $(A)/route.odb FORCE
+	$(call stamp,$(A)/route.def $(A)/route.spef $(FLOW_COMMON) $(addprefix flow/acq_accum/,setup.tcl checks.tcl eco.tcl) $(ACCUM_SDC) $(SDC_FILES) $(TOOL_FILES),$(PLATFORM_DIR))
+
+$(A)/final.odb: $(A)/eco.stamp
+	$(call layout_stage,acq_accum,eco,$(A),$(A)/synth/acq_accum.v,$(ACCUM_SDC))
+
+# Stream out: the kit's cells are merged into the final DEF by KLayout, with the platform's
+# layer map. The register files have no layout and stay empty cells.
+$(A)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	@$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(PICTURE_LEFS) --reference-dir $(A)
+
+$(A)/gds.stamp: $(A)/final.odb FORCE
+	$(call stamp,$(A)/final.def $(KIT_GDS),$(PLATFORM_DIR) $(EMPTY_CELLS))
+
+$(A)/final.gds: $(A)/gds.stamp $(A)/klayout.lyt
+	@echo "gds: $@"
+	@GDS_ALLOW_EMPTY='$(EMPTY_CELLS)' $(KLAYOUT) -zz -rd design_name=acq_accum -rd in_def=$(A)/final.def \
+	  -rd in_files="$(KIT_GDS)" -rd seal_file= -rd layer_map= -rd tech_file=$(A)/klayout.lyt \
+	  -rd out_file=$@ -r $(FLOW_HOME)/util/def2stream.py > $(A)/gds.log 2>&1 || { tail -20 $(A)/gds.log; rm -f $@; exit 1; }
+	@grep -E "WARNING|ERROR|All LEF|No orphan" $(A)/gds.log
+
+# Views for the top from the final layout: the LEF, the netlist and a timing view at each corner
+$(A)/views.stamp: $(A)/final.odb FORCE
+	$(call stamp,$(A)/final.def $(FLOW_COMMON) $(addprefix flow/acq_accum/,setup.tcl views.tcl) $(ACCUM_SDC) $(SDC_FILES) $(TOOL_FILES),$(PLATFORM_DIR))
+
+$(A)/views/acq_accum.lef $(A)/views/acq_accum.v $(A)/views/acq_accum_slow.lib &: $(A)/views.stamp
+	$(call layout_stage,acq_accum,views,$(A),$(A)/synth/acq_accum.v,$(ACCUM_SDC),,slow)
+
+$(A)/views/acq_accum_typical.lib $(A)/views/acq_accum_fast.lib: $(A)/views/acq_accum_%.lib: $(A)/views.stamp
+	$(call layout_stage,acq_accum,views,$(A),$(A)/synth/acq_accum.v,$(ACCUM_SDC),,$*)
+
+ACCUM_VIEWS := $(addprefix $(A)/views/,acq_accum.lef acq_accum.v acq_accum_slow.lib acq_accum_typical.lib acq_accum_fast.lib)
+
+# Placed abstract: the LEF and a timing view at each corner, each written in a session of its own,
+# so that the top can start before the partition is routed
 $(A)/abstract.stamp: $(A)/place.odb FORCE
 	$(call stamp,$(A)/place.def $(FLOW_COMMON) $(addprefix flow/acq_accum/,setup.tcl abstract.tcl) $(ACCUM_SDC) $(SDC_FILES) $(TOOL_FILES),$(PLATFORM_DIR))
 
@@ -130,33 +178,96 @@ accum-floorplan: $(A)/floorplan.png
 accum-place: $(A)/place.png $(A)/acq_accum.lef $(A)/acq_accum_typical.lib $(A)/acq_accum_fast.lib
 accum-equivalence: $(A)/equivalence/pass
 accum-clock: $(A)/clock.png
+accum-route: $(A)/route.png
+accum-eco: $(A)/final.odb
+accum-gds: $(A)/final.gds
+accum-views: $(ACCUM_VIEWS)
+accum-final: $(A)/final.gds $(ACCUM_VIEWS)
 
 # Top
+# The top takes the routed partition's views and GDS once they exist, and the placed abstract
+# before (as in CI, which does not route the partition). PARTITION_VIEWS=routed or placed chooses.
 T := $(BUILD)/acq_top
-ABSTRACTS := $(A)/acq_accum.lef $(A)/acq_accum_slow.lib
+PARTITION_VIEWS ?= $(if $(wildcard $(A)/views/acq_accum.lef),routed,placed)
+P := $(if $(filter placed,$(PARTITION_VIEWS)),$(A),$(A)/views)
+ABSTRACTS := $(P)/acq_accum.lef $(foreach corner,slow typical fast,$(P)/acq_accum_$(corner).lib)
 PARTITION_CHAINS := $(A)/scan_chains.txt
-TOP_PICTURE_LEFS := $(PICTURE_LEFS) $(A)/acq_accum.lef
+PARTITION_GDS := $(A)/final.gds
+TOP_PICTURE_LEFS := $(PICTURE_LEFS) $(P)/acq_accum.lef
+TOP_STAGE_FILES = $(FLOW_COMMON) $(addprefix flow/acq_top/,setup.tcl $(1)) $(TOP_SDC) $(SDC_FILES) $(TOOL_FILES)
 
 $(T)/files.f: FORCE
 	$(call file_list,$(TOP_FILES))
 
-$(T)/synth.stamp: $(T)/files.f $(A)/acq_accum.lef FORCE
+$(T)/synth.stamp: $(T)/files.f $(P)/acq_accum.lef FORCE
 	$(call stamp,$(TOP_FILES) $(TOP_SDC) $(SDC_FILES) $(TOOL_FILES) $(T)/files.f $(ABSTRACTS),$(SLOW_LIBS) $(MACRO_LIBS) $(THREADS) $(TOP_KEEP_MODULES))
 
 $(T)/synth/acq_top.v: $(T)/synth.stamp
-	$(call synthesize,acq_top,$(T)/files.f,$(TOP_SDC),$(T)/synth,acq_accum,$(TOP_KEEP_MODULES),$(A)/acq_accum_slow.lib)
+	$(call synthesize,acq_top,$(T)/files.f,$(TOP_SDC),$(T)/synth,acq_accum,$(TOP_KEEP_MODULES),$(P)/acq_accum_slow.lib)
 
-$(T)/floorplan.stamp: $(T)/synth/acq_top.v $(A)/acq_accum.lef FORCE
+$(T)/floorplan.stamp: $(T)/synth/acq_top.v $(P)/acq_accum.lef FORCE
 	$(call stamp,$(T)/synth/acq_top.v $(ABSTRACTS) $(FLOW_COMMON) $(addprefix flow/acq_top/,setup.tcl floorplan.tcl power_grid.tcl) $(TOOL_FILES),$(PLATFORM_DIR))
 
 $(T)/floorplan.odb: $(T)/floorplan.stamp
 	$(call layout_stage,acq_top,floorplan,$(T),$(T)/synth/acq_top.v,$(TOP_SDC))
 
 $(T)/place.stamp: $(T)/floorplan.odb FORCE
-	$(call stamp,$(T)/floorplan.def $(ABSTRACTS) $(PARTITION_CHAINS) $(FLOW_COMMON) $(addprefix flow/acq_top/,setup.tcl place.tcl) $(TOP_SDC) $(SDC_FILES) $(TOOL_FILES),$(PLATFORM_DIR) $(TOP_SCAN_MAX_LENGTH))
+	$(call stamp,$(T)/floorplan.def $(ABSTRACTS) $(PARTITION_CHAINS) $(call TOP_STAGE_FILES,place.tcl),$(PLATFORM_DIR) $(TOP_SCAN_MAX_LENGTH))
 
 $(T)/place.odb: $(T)/place.stamp
 	$(call layout_stage,acq_top,place,$(T),$(T)/synth/acq_top.v,$(TOP_SDC),$(TOP_SCAN_MAX_LENGTH))
+
+$(T)/clock.stamp: $(T)/place.odb FORCE
+	$(call stamp,$(T)/place.def $(ABSTRACTS) $(call TOP_STAGE_FILES,clock.tcl checks.tcl),$(PLATFORM_DIR))
+
+$(T)/clock.odb: $(T)/clock.stamp
+	$(call layout_stage,acq_top,clock,$(T),$(T)/synth/acq_top.v,$(TOP_SDC))
+
+$(T)/route.stamp: $(T)/clock.odb FORCE
+	$(call stamp,$(T)/clock.def $(ABSTRACTS) $(call TOP_STAGE_FILES,route.tcl checks.tcl),$(PLATFORM_DIR))
+
+$(T)/route.odb: $(T)/route.stamp
+	$(call layout_stage,acq_top,route,$(T),$(T)/synth/acq_top.v,$(TOP_SDC))
+
+# ECO on the routed layout; it writes the final database, DEF, netlist and SPEF
+$(T)/eco.stamp: $(T)/route.odb FORCE
+	$(call stamp,$(T)/route.def $(T)/route.spef $(ABSTRACTS) $(call TOP_STAGE_FILES,eco.tcl checks.tcl bumps.tcl),$(PLATFORM_DIR))
+
+$(T)/final.odb: $(T)/eco.stamp
+	$(call layout_stage,acq_top,eco,$(T),$(T)/synth/acq_top.v,$(TOP_SDC))
+
+# Stream out: the kit's cells and the routed partition are merged into the final DEF. The
+# register files have no layout and stay empty cells, at the top and inside the partition.
+$(T)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	@$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(TOP_PICTURE_LEFS) --reference-dir $(T)
+
+$(T)/gds.stamp: $(T)/final.odb FORCE
+	$(call stamp,$(T)/final.def $(KIT_GDS) $(PARTITION_GDS) $(P)/acq_accum.lef,$(PLATFORM_DIR) $(EMPTY_CELLS))
+
+$(T)/final.gds: $(T)/gds.stamp $(T)/klayout.lyt
+	@echo "gds: $@"
+	@GDS_ALLOW_EMPTY='$(EMPTY_CELLS)' $(KLAYOUT) -zz -rd design_name=acq_top -rd in_def=$(T)/final.def \
+	  -rd in_files="$(KIT_GDS) $(PARTITION_GDS)" -rd seal_file= -rd layer_map= -rd tech_file=$(T)/klayout.lyt \
+	  -rd out_file=$@ -r $(FLOW_HOME)/util/def2stream.py > $(T)/gds.log 2>&1 || { tail -20 $(T)/gds.log; rm -f $@; exit 1; }
+	@grep -E "WARNING|ERROR|All LEF|No orphan" $(T)/gds.log
+
+# Flat timing of both levels, one session a corner, on the final netlists and extracted wires.
+# The script finds the partition's netlist and SPEF beside its LEF.
+$(T)/flat.stamp: $(T)/final.odb FORCE
+	$(call stamp,$(T)/final.v $(T)/final.spef $(P)/acq_accum.v $(wildcard $(P)/acq_accum_*.spef) $(ABSTRACTS) $(call TOP_STAGE_FILES,flat_timing.tcl),$(PLATFORM_DIR))
+
+$(T)/flat/slow.summary.txt $(T)/flat/fast.summary.txt: $(T)/flat/%.summary.txt: $(T)/flat.stamp
+	$(call layout_stage,acq_top,flat_timing,$(T)/flat,$(T)/final.v,$(TOP_SDC),,$*)
+
+# Partition port budgets measured on the placed top in every partition context, and checked again
+# on the final top
+.SECONDARY: $(T)/budgets_place.stamp $(T)/budgets_final.stamp
+$(T)/budgets_%.stamp: $(T)/%.odb FORCE
+	$(call stamp,$(T)/$*.def $(wildcard $(T)/$*.spef) $(ABSTRACTS) $(call TOP_STAGE_FILES,budgets.tcl checks.tcl),$(PLATFORM_DIR))
+
+$(T)/budgets_%/budgets.txt: $(T)/budgets_%.stamp
+	$(call layout_stage,acq_top,budgets,$(T)/budgets_$*,$(T)/$*.odb,$(TOP_SDC))
 
 $(T)/%.png: $(T)/%.odb
 	$(call picture,$(T)/$*.def,$@,$(TOP_PICTURE_LEFS))
@@ -164,3 +275,11 @@ $(T)/%.png: $(T)/%.odb
 top-synth: $(T)/synth/acq_top.v
 top-floorplan: $(T)/floorplan.png
 top-place: $(T)/place.png
+top-budgets: $(T)/budgets_place/budgets.txt
+top-budgets-final: $(T)/budgets_final/budgets.txt
+top-clock: $(T)/clock.png
+top-route: $(T)/route.png
+top-eco: $(T)/final.odb
+top-gds: $(T)/final.gds
+top-flat-timing: $(T)/flat/slow.summary.txt $(T)/flat/fast.summary.txt
+top-final: $(T)/final.gds top-flat-timing top-budgets-final

@@ -95,20 +95,62 @@ set_output_delay {*}$ring_outside -min 0 [get_ports ring_out]
 # Scan ports
 # Each chain holds registers of one clock, so its ports take that clock. The west and east edges
 # lie up to 500 um from the partitions' chain ends, so the tester keeps only 20% of the period.
+# A partition's chain ends on a pin of its timing view, behind which port_clock finds no register,
+# so the clock of such a port is read from the check or the arc at that pin. Without this, the
+# ports of ring_clk chains took clk and became crossings.
+proc scan_port_clock {port} {
+  set clocks {}
+  if {[get_property $port direction] eq "input"} {
+    foreach end [get_fanout -from $port -endpoints_only] {
+      if {[get_property [get_cells -of_objects $end] ref_name] ne "acq_accum"} {
+        continue
+      }
+      foreach edge [get_timing_edges -to $end] {
+        if {[get_full_name [get_property $edge to_pin]] eq [get_full_name $end]} {
+          foreach clock [get_property [get_property $edge from_pin] clocks] {
+            lappend clocks [get_name $clock]
+          }
+        }
+      }
+    }
+  } else {
+    foreach start [get_fanin -to $port -startpoints_only] {
+      if {![get_property $start is_port] && [get_property [get_cells -of_objects $start] ref_name] eq "acq_accum"} {
+        foreach clock [get_property $start clocks] {
+          lappend clocks [get_name $clock]
+        }
+      }
+    }
+  }
+  set clocks [lsort -unique $clocks]
+  if {[llength $clocks] == 1} {
+    return [lindex $clocks 0]
+  }
+  return [port_clock $port clk]
+}
+
 set scan_share 0.2
 foreach port [get_ports {scan_en scan_in*}] {
-  set clock [port_clock $port clk]
+  set clock [scan_port_clock $port]
   set outside [expr {$clock eq "clk" ? $clk_outside : $ring_outside}]
   set period [expr {$clock eq "clk" ? $clk_period : $ring_period}]
   set_input_delay {*}$outside -max [expr {$scan_share * $period}] $port
   set_input_delay {*}$outside -min 0 $port
 }
 foreach port [get_ports scan_out*] {
-  set clock [port_clock $port clk]
+  set clock [scan_port_clock $port]
   set outside [expr {$clock eq "clk" ? $clk_outside : $ring_outside}]
   set period [expr {$clock eq "clk" ? $clk_period : $ring_period}]
   set_output_delay {*}$outside -max [expr {$scan_share * $period}] $port
   set_output_delay {*}$outside -min 0 $port
+}
+
+# Scan chains carry nothing outside scan, where scan_en is held at 0. The partitions' timing views
+# keep the checks of their scan pins, which that case analysis cannot reach, so setup from and to
+# the scan ports is not timed in func and bist. Their hold checks stay.
+if {$mode ne "scan"} {
+  set_false_path -setup -from [get_ports scan_in*]
+  set_false_path -setup -to [get_ports scan_out*]
 }
 
 # Asynchronous resets

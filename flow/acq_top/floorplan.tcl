@@ -14,13 +14,20 @@ if {[llength $partitions] != 4} {
 set partition_master [[lindex $partitions 0] getMaster]
 set partition_width [ord::dbu_to_microns [$partition_master getWidth]]
 set partition_height [ord::dbu_to_microns [$partition_master getHeight]]
+# The spine is as high as an upright 64x64 register file (28 um) and its halos, and at least 27 um.
 set channel 5.4
-set spine_height 27.0
 set margin 1.08
 set row_height 0.27
 set site_width 0.054
+set halo_x 1.5
+set halo_y 1.08
+set tallest 0.0
+foreach inst [concat [macros_of fakeregfile_64x64] [macros_of fakeregfile_32x46]] {
+  set tallest [expr {max($tallest, [ord::dbu_to_microns [[$inst getMaster] getHeight]])}]
+}
+set spine_height [expr {max(27.0, $tallest + 2 * $halo_y)}]
 set core_width [snap [expr {2 * $partition_width + $channel}] [expr {4 * $site_width}]]
-set core_height [snap [expr {2 * $partition_height + $spine_height}] [expr {2 * $row_height}]]
+set core_height [expr {ceil((2 * $partition_height + $spine_height) / (2 * $row_height) - 1e-9) * 2 * $row_height}]
 set spine_height [expr {$core_height - 2 * $partition_height}]
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
@@ -37,11 +44,15 @@ set_routing_layers -signal $routing_layers -clock $routing_layers
 # The south pair is mirrored, so every partition has its pins on the spine side.
 set spine_bottom [expr {$margin + $partition_height}]
 set spine_top [expr {$spine_bottom + $spine_height}]
-set east_x [expr {$margin + $core_width - $partition_width}]
+# The partition pins lie on its M5 tracks (pitch 0.048 um, offset 0.012 um), so each partition
+# stands on a multiple of the pitch in x, or the router finds no access to its pins.
+set m5_pitch 0.048
+set west_x [expr {ceil($margin / $m5_pitch - 1e-9) * $m5_pitch}]
+set east_x [snap_down [expr {$margin + $core_width - $partition_width}] $m5_pitch]
 set places [list \
-  nw [list $margin $spine_top R0] \
+  nw [list $west_x $spine_top R0] \
   ne [list $east_x $spine_top R0] \
-  sw [list $margin $margin MX] \
+  sw [list $west_x $margin MX] \
   se [list $east_x $margin MX]]
 set index 0
 foreach {corner place} $places {
@@ -62,9 +73,11 @@ foreach {corner place} $places {
 }
 
 # Place the spine register files at the west end
-# They lie rotated along the spine, the upper row with its pins down (R90) and the lower row
-# with its pins up (R270), so every pin edge faces the centre line. The overlap buffer and the
-# 128-point delay line take the upper row, the 64- and 32-point delay lines the lower one.
+# They stand upright in two facing pairs, as the partition's banks do: the overlap buffer with the
+# 128-point delay line, then the 64- and 32-point delay lines. The left macro of a pair is
+# mirrored (MY), so both pin edges face the channel between them, where their logic sits. Turned
+# on their sides the macros would put their M4 pins in a row along an M4 track, where the
+# end-of-line rules leave the router no clean access.
 set spine_macros [concat [macros_of fakeregfile_64x64] [macros_of fakeregfile_32x46]]
 if {[llength $spine_macros] != 4} {
   error "floorplan: expected 4 spine register files, found [llength $spine_macros]"
@@ -82,47 +95,40 @@ foreach inst $spine_macros {
     lappend ordered $inst
   }
 }
-set macro_gap 2.16
-set spine_x [expr {$margin + 8.0}]
-set upper_x $spine_x
-set lower_x $spine_x
-foreach inst $ordered row {upper upper lower lower} {
-  set length [ord::dbu_to_microns [[$inst getMaster] getHeight]]
-  set depth [ord::dbu_to_microns [[$inst getMaster] getWidth]]
-  if {$row eq "upper"} {
-    set x $upper_x
-    set y [snap_down [expr {$spine_top - $depth - 0.54}] $row_height]
-    set orient R90
-    set upper_x [expr {$upper_x + $length + $macro_gap}]
-  } else {
-    set x $lower_x
-    set y [snap [expr {$spine_bottom + 0.54}] $row_height]
-    set orient R270
-    set lower_x [expr {$lower_x + $length + $macro_gap}]
-  }
+set pair_channel 12.0
+set pair_gap 4.0
+set x [expr {$margin + 8.0}]
+foreach inst $ordered orient {MY R0 MY R0} {
+  set width [ord::dbu_to_microns [[$inst getMaster] getWidth]]
+  set height [ord::dbu_to_microns [[$inst getMaster] getHeight]]
+  set y [snap_down [expr {$spine_bottom + ($spine_height - $height) / 2}] 0.048]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+  set x [expr {$x + $width + ($orient eq "MY" ? $pair_channel : $pair_gap)}]
 
-  # Move the macro so that its pins fall on M5 tracks (pitch 0.048 um, offset 0.012 um)
+  # Move the macro so that its pins fall on M5 tracks across the edge and on M4 tracks along it
+  # (both at a pitch of 0.048 um and an offset of 0.012 um). Pins off the M4 tracks leave the
+  # router with off-grid stubs on M4 and end-of-line faults that it cannot clear.
   foreach iterm [$inst getITerms] {
     if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} {
       set box [$iterm getBBox]
-      set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+      set centre_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set centre_y [expr {([$box yMin] + [$box yMax]) / 2}]
       break
     }
   }
   set pitch [ord::microns_to_dbu 0.048]
   set offset [ord::microns_to_dbu 0.012]
-  set shift [expr {($offset - $centre) % $pitch}]
+  set shift_x [expr {($offset - $centre_x) % $pitch}]
+  set shift_y [expr {($offset - $centre_y) % $pitch}]
   lassign [$inst getLocation] inst_x inst_y
   $inst setPlacementStatus PLACED
-  $inst setLocation [expr {$inst_x + $shift}] $inst_y
+  $inst setLocation [expr {$inst_x + $shift_x}] [expr {$inst_y + $shift_y}]
   $inst setPlacementStatus FIRM
-  flow_log [format "spine macro %s at %.3f %.3f %s" [$inst getName] [ord::dbu_to_microns [expr {$inst_x + $shift}]] $y $orient]
+  flow_log [format "spine macro %s at %.3f %.3f %s" [$inst getName] [ord::dbu_to_microns [expr {$inst_x + $shift_x}]] \
+    [ord::dbu_to_microns [expr {$inst_y + $shift_y}]] $orient]
 }
 
 # Keep rows clear around the macros and partitions, and place taps
-set halo_x 1.5
-set halo_y 1.08
 tapcell -distance 25 \
   -tapcell_master TAPCELL_ASAP7_75t_R \
   -endcap_master TAPCELL_ASAP7_75t_R \

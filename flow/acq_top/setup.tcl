@@ -19,22 +19,34 @@ foreach vt $thresholds {
 read_lef $platform/lef/fakeregfile_64x64.lef
 read_lef $platform/lef/fakeregfile_32x46.lef
 
-# Read the partition abstract (LEF and slow timing view of the placed partition)
+# Read the partition's LEF and its timing view at each corner
 set partition_lef [lsearch -inline -glob $::env(FLOW_ABSTRACTS) *.lef]
-set partition_lib [lsearch -inline -glob $::env(FLOW_ABSTRACTS) *_slow.lib]
 read_lef $partition_lef
-
-# Read the slow corner, register files and partition last
-set slow_libraries {}
-foreach vt {LVT RVT SLVT} {
-  foreach group {AO_%s_SS_nldm_211120.lib.gz INVBUF_%s_SS_nldm_220122.lib.gz OA_%s_SS_nldm_211120.lib.gz SIMPLE_%s_SS_nldm_211120.lib.gz SEQ_%s_SS_nldm_220123.lib} {
-    lappend slow_libraries $platform/lib/NLDM/asap7sc7p5t_[format $group $vt]
-  }
+proc partition_library {corner} {
+  return [lsearch -inline -glob $::env(FLOW_ABSTRACTS) *_$corner.lib]
 }
-lappend slow_libraries $platform/lib/NLDM/fakeregfile_64x64.lib
-lappend slow_libraries $platform/lib/NLDM/fakeregfile_32x46.lib
-lappend slow_libraries $partition_lib
-foreach library $slow_libraries {
+
+# List the libraries of each corner, register files and partition last
+# A session reads the slow corner, or the one that FLOW_CORNER names. The clock and later stages
+# read the fast one as well.
+proc corner_libraries {platform corner} {
+  set tag [dict get {slow SS typical TT fast FF} $corner]
+  set libraries {}
+  foreach vt {LVT RVT SLVT} {
+    foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz SIMPLE_%s_%s_nldm_211120.lib.gz SEQ_%s_%s_nldm_220123.lib} {
+      lappend libraries $platform/lib/NLDM/asap7sc7p5t_[format $group $vt $tag]
+    }
+  }
+  lappend libraries $platform/lib/NLDM/fakeregfile_64x64.lib
+  lappend libraries $platform/lib/NLDM/fakeregfile_32x46.lib
+  lappend libraries [partition_library $corner]
+  return $libraries
+}
+set corner [expr {[info exists ::env(FLOW_CORNER)] && $::env(FLOW_CORNER) ne "" ? $::env(FLOW_CORNER) : "slow"}]
+set slow_libraries [corner_libraries $platform slow]
+set fast_libraries [corner_libraries $platform fast]
+set corner_libraries [corner_libraries $platform $corner]
+foreach library $corner_libraries {
   read_liberty $library
 }
 

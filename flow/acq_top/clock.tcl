@@ -1,0 +1,50 @@
+# Top clock tree
+
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] checks.tcl]
+read_db $results/place.odb
+set_routing_layers -signal $routing_layers -clock $routing_layers
+foreach library $fast_libraries {
+  read_liberty $library
+}
+read_modes $sdc $modes $slow_libraries $fast_libraries
+
+# Build the trees of clk and ring_clk
+# Clock wires are estimated on M5 (19 ohm/um) rather than the kit's 51 ohm/um mean, which
+# overstates the tree's latency. The partitions' clock pins are sinks whose insertion delay comes
+# from their timing views, so that their registers are balanced against the spine's. Without a
+# skew bound the builder spends skew on timing. The register files stay on their wrappers' clock
+# gates, which are sinks of the register tree: taken off the gates for the build and put back
+# after, as ungated macros need, they were clocked 155 ps after the registers.
+set_wire_rc -clock -layer M5
+set max_skew 40
+clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
+  -root_buf BUFx12f_ASAP7_75t_R -max_skew $max_skew
+
+# Count port budgets from the tree from here on
+set ::clock_tree_built 1
+reread_modes $sdc $modes
+estimate_parasitics -placement
+report_clock_skew
+report_macro_clocks clock [partition_library slow]
+
+# Buffer the scan enable
+# scan_en reaches every spine scan flop, every clock gate's test enable and the partitions' pins,
+# so its net is split into a tree of buffers before timing repair.
+repair_design
+check_buffer_tree scan_en 64
+
+# Repair setup at the slow corner and hold at both
+# The hold margin covers what hold inside a partition loses in flat timing.
+set hold_margin 8
+repair_timing -setup -setup_margin 10
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+estimate_parasitics -placement
+report_modes clock $modes
+report_design_area
+
+run_hook clock
+save_stage clock
+check_thresholds clock

@@ -1,0 +1,71 @@
+# Top routing
+
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] checks.tcl]
+read_db $results/clock.odb
+set_routing_layers -signal $routing_layers -clock $routing_layers
+foreach library $fast_libraries {
+  read_liberty $library
+}
+
+# Read every mode with the tree in place
+set ::clock_tree_built 1
+read_modes $sdc $modes $slow_libraries $fast_libraries
+set_wire_rc -clock -layer M5
+
+# Route globally
+# A fifth of M2 to M5 is left to the detailed router. M6 carries the long spine nets along the
+# die and keeps all its tracks: with 15% held back there, 1,500 gcell edges ended over capacity
+# and the repair that follows did not finish. The route stops with an error where overflow is left.
+set_global_routing_layer_adjustment M2-M5 0.2
+set_global_routing_layer_adjustment M6-M7 0.0
+global_route -congestion_report_file $results/route.congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_modes groute $modes
+
+# Repair what the global routes changed, then legalize and route the touched nets again
+set setup_margin 10
+set hold_margin 8
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $results/route.congestion_repaired.rpt
+estimate_parasitics -global_routing
+report_modes repaired $modes
+check_buffer_tree scan_en 64
+
+# Read the congestion map before the detailed route
+report_congestion $results/route.congestion_repaired.rpt
+
+# Fill every row ahead of the detailed route, so that the router sees the fill
+# Each threshold has its own implant, so fill comes in all three. Decaps go in now, because
+# decaps added after routing can break spacing to wires.
+filler_placement {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx1_ASAP7_75t_* DECAPx2_ASAP7_75t_*
+  DECAPx4_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx10_ASAP7_75t_*}
+global_connect
+check_placement
+
+# Route in detail on M2 to M7, with M1 only inside the cells' pins
+detailed_route -output_drc $results/route.drc.rpt \
+  -bottom_routing_layer M2 -top_routing_layer M7 \
+  -droute_end_iter 64 -verbose 1
+set violations [count_route_violations $results/route.drc.rpt]
+flow_log "detailed route: $violations violations"
+
+run_hook route
+save_stage route
+check_thresholds route
+
+# Time the routed layout on extracted wires
+# The database and DEF are saved first, since extraction drops the router's patches. The SPEF
+# serves the ECO stage and flat timing.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $results/route.spef
+read_spef $results/route.spef
+report_modes route $modes
+report_design_area
+if {$violations > 0} {
+  error "route: $violations detailed route violations are left"
+}
