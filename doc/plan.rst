@@ -355,6 +355,116 @@ and the drops of the two levels add, so the limit is split as 0.75% in the
 partition and 2.25% at the top. The top's grid is fed at points along the M9
 straps under each bump pad.
 
+Partition budgets
+-----------------
+
+Every partition port is registered at its pin, so a budget only has to cover
+the spine's side of each path: the register that launches or captures it, the
+wire along the spine and its repeaters. The budgets are measured on the placed
+top (``make top-budgets``), at SS with placement estimates and ideal clocks, in
+all four placed contexts, and checked again on the routed top with extracted
+wires and the clock trees (``make top-budgets-final``). The input delay of a
+port is the latest arrival at the partition pin from the spine's launching
+register. The output delay is the period less the required time at the pin for
+the spine's capturing register. Once the trees are built, both count from the
+partition's mean clock arrival, which is its clock pin's arrival plus the
+insertion delay of its timing view. The ``clk`` ports are timed in ``func``
+(the BIST pins in ``bist``), the ring ports in ``func`` and the scan ports in
+``scan``, where both clocks run at 5,000 ps.
+
+A budget is the worst placed delay of the four contexts plus a fifth of the
+period, rounded up to 5% of the period. The margin covers the growth from the
+placed to the routed top, which was up to 18% of the period (``bist_fail``),
+because the routed top adds hold buffers at the spine registers and clocks the
+partitions' registers 60 to 70 ps before the spine's. Each input and output
+keeps a minimum delay of 0, so a partition must meet hold with no help from the
+spine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port group
+     - direction
+     - worst delay of the four contexts, placed
+     - budget (% of period)
+     - margin (% of period)
+     - worst delay of the four contexts, routed
+   * - ``bin_*``
+     - input
+     - 448 ps (44.8%)
+     - 65
+     - 20.2
+     - 526 ps (52.6%)
+   * - ``config_accept``
+     - input
+     - 389 ps (38.9%)
+     - 60
+     - 21.1
+     - 409 ps (40.9%)
+   * - ``rst_n``
+     - input
+     - 343 ps (34.3%)
+     - 55
+     - 20.7
+     - 422 ps (42.2%)
+   * - ``bist_enable``, ``bist_write``, ``bist_read``, ``bist_address``, ``bist_background``
+     - input
+     - 464 ps (46.4%)
+     - 70
+     - 23.6
+     - 511 ps (51.1%)
+   * - ``report_ready``
+     - input
+     - 392 ps (39.2%)
+     - 60
+     - 20.8
+     - 516 ps (51.6%)
+   * - ``bist_fail``
+     - output
+     - 364 ps (36.4%)
+     - 60
+     - 23.6
+     - 544 ps (54.4%)
+   * - ``report_valid``, ``report_data``
+     - output
+     - 549 ps (54.9%)
+     - 75
+     - 20.1
+     - 626 ps (62.6%)
+   * - ``ring_rst_n``, ``ring_in``, ``ring_shift``, ``ring_capture``, ``ring_update``
+     - input
+     - 704 ps (7.0%)
+     - 30
+     - 23.0
+     - 873 ps (8.7%)
+   * - ``ring_out``
+     - output
+     - 4,359 ps (43.6%)
+     - 65
+     - 21.4
+     - 4,476 ps (44.8%)
+   * - ``scan_en``, ``scan_in``
+     - input
+     - 1,641 ps (32.8%)
+     - 55
+     - 22.2
+     - 2,170 ps (43.4%)
+   * - ``scan_out``
+     - output
+     - 1,715 ps (34.3%)
+     - 55
+     - 20.7
+     - 2,248 ps (45.0%)
+
+Every routed delay lies within its budget, the nearest by 5.6% of the period
+(``bist_fail`` of ``u_accum_se``). The east pair sees the latest BIST and ``config_accept`` inputs,
+because the BIST controller and the channel select stand west of the spine
+centre, and the west pair the latest report outputs, which travel to the
+report merge at the east end. ``ring_out`` of ``u_accum_se`` is the last
+segment of the ring, so its delay is set by the top's own 4 ns output delay at
+the west pin. The two orientations differ by under 1% of the period in every
+group.
+
 FFT delay lines
 ---------------
 

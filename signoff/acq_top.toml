@@ -96,8 +96,20 @@ reason = "the shadow changes only on a ring update and then stays still for at l
 [[crossing]]
 scheme = "reset"
 from = ["u_ring_reset_sync.g_pipeline.pipeline[1]"]
-to = ["u_accum_ne.ring_rst_n", "u_accum_nw.ring_rst_n", "u_accum_se.ring_rst_n", "u_accum_sw.ring_rst_n", "u_ring_segment.u_ring_reset_sync.meta"]
-reason = "the synchronized ring reset reaches each segment's clk side only through that segment's own two-flop reset synchronizer"
+to = ["u_ring_segment.u_ring_reset_sync.meta"]
+reason = "the synchronized ring reset reaches the spine segment's clk side only through that segment's own two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["u_ring_reset_sync.g_pipeline.pipeline[1]"]
+to = ["u_accum_ne.ring_rst_n", "u_accum_nw.ring_rst_n", "u_accum_se.ring_rst_n", "u_accum_sw.ring_rst_n"]
+reason = "inside each partition ring_rst_n reaches the clk side only through the partition segment's own two-flop reset synchronizer, which the partition's sign-off lists"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["scan"]
+reason = "in scan both resets are asynchronous at the pins as in func, and pass the same two-flop synchronizers"
 
 [[crossing]]
 scheme = "other"
