@@ -168,3 +168,14 @@ and sign-off steps of the Makefile.
        clock only for a BIST write.
      - The collar unit bench counts exactly one port clock per BIST access;
        IR drop with BIST activity is not yet run.
+   * - L1
+     - Layout of the top: the spine's register files, rotated along the
+       spine with their pin edges toward its centre line, put their M4 pins
+       across the M4 routing direction, and detailed routing stopped with
+       3,272 violations there.
+     - medium
+     - The four register files stand upright at the west end in two facing
+       pairs, which makes the spine 30.24 um high and the top 514.30 x
+       137.16 um (3.75:1, within the 4:1 outline's tolerance of the check).
+     - The top's routed layout (0 violations); the top floorplan check still
+       expects rotated macros and is listed in ``signoff/pending``.

@@ -633,8 +633,9 @@ for 54% starting utilization at an aspect of 5:1 from its cell area (4,944
 um2) and its eight register files (1,873 um2), which gives a core of 251.21 x
 50.22 um and, with a 1.08 um margin for the pins, a die of 253.37 x 52.38 um
 (4.84:1). The top stacks two partitions, the spine and two more: 2 x 52.38 +
-27.0 um of spine gives a core 131.76 um high, and two partitions with a 5.4 um
-channel give 512.14 um, so the die is 514.30 x 133.92 um (3.84:1).
+30.24 um of spine gives a core 135.0 um high, and two partitions with a 5.35 um
+channel give 512.14 um, so the die is 514.30 x 137.16 um (3.75:1). The spine's
+height is set by its register files, which stand upright in two facing pairs.
 
 .. list-table::
    :header-rows: 1
@@ -650,8 +651,8 @@ channel give 512.14 um, so the die is 514.30 x 133.92 um (3.84:1).
      - 54.0%
      - M1 to M5, supply pins on M6
    * - ``acq_top``
-     - 514.30 x 133.92
-     - 512.14 x 131.76
+     - 514.30 x 137.16
+     - 512.14 x 135.0
      - spine rows only
      - M1 to M7, power on M8 and M9
 
@@ -674,9 +675,11 @@ Top
 The north pair ``u_accum_nw`` and ``u_accum_ne`` sits above the spine in R0,
 the south pair ``u_accum_sw`` and ``u_accum_se`` below it in MX, so every
 partition's pin edge faces the spine. The channel between the two partitions
-of a row is 5.4 um, one strap pitch. The spine's four register files lie along
-it at the west end, rotated so that their pin edges face the spine's centre
-line, and moved so that their pins fall on M5 tracks. The FFT follows them
+of a row is 5.35 um, with the partitions moved onto the M5 track pitch. The
+spine's four register files stand upright at the west end in two facing
+pairs (MY and R0), their M4 pin edges toward each other. Rotated along the
+spine, as first planned, their pins lay across the M4 routing direction and
+the router left 3,272 violations there. The FFT follows them
 eastward, with the power unit and bin bus launch at the centre and the report
 merge at the east end. Samples, the ring, the clocks, the resets, ``scan_en``
 and ``scan_in`` are on the west edge; reports and ``scan_out`` on the east

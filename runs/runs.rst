@@ -70,6 +70,26 @@ empty where the stage does not reach them.
      -
      -
      - 30,450 spine cells, die 514.30 x 133.92 um
+   * - 4
+     - 5a82c5c
+     - ``acq_accum``
+     - routed, ECO, sign-off PASS
+     - +39.2 / +39.2 / +1639
+     - 0
+     - +10.6 (FF)
+     - none (747 tracks over derated capacity, all edges with free tracks)
+     - 0
+     - 36,741 cells, 66.2%
+   * - 5
+     - 8905bf9
+     - ``acq_top``
+     - routed, ECO, sign-off FAIL
+     - +48.6 / +48.6 / +316
+     - 0
+     - +8.9 (FF); flat: -87.1 in scan and bist
+     - 1 gcell edge over derated capacity
+     - 0
+     - 45,247 cells placed, die 514.30 x 137.16 um
 
 Records
 -------
@@ -77,7 +97,13 @@ Records
 * ``01_first_synthesis.rst``: cell counts and the choice of ``HYPOTHESES``.
 * ``02_placement.rst``: both levels placed, worst paths and what fixed them.
 * ``03_mutants.rst``: mutant and coverage runs of both benches.
+* ``04_partition_backend.rst``: the partition from clock tree to GDS and its
+  sign-off.
+* ``05_top_backend.rst``: the top from clock tree to GDS, flat timing and the
+  top's sign-off.
+* ``06_rtl_freeze.rst``: the frozen RTL and each level's areas.
 
-Pictures: ``acq_accum_place.png`` and ``acq_top_place.png``, made by ``make
-accum-place top-place`` (``flow/common/picture.tcl``) and scaled to 1,000
-pixels wide.
+Pictures: ``acq_accum_place.png``, ``acq_top_place.png``,
+``acq_accum_route.png`` and ``acq_top_route.png``, made by the Makefile's
+picture rule (``flow/common/picture.tcl``) and scaled to 1,000 pixels wide.
+``excerpts/`` keeps short excerpts of the stage logs and sign-off reports.

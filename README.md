@@ -11,33 +11,46 @@ of each dwell. A register ring on its own clock carries configuration, memory
 BIST control and status. The design is built as two levels: the partition
 `acq_accum`, placed four times, and the top `acq_top` with the spine.
 
-![Placed top: the spine between the four partitions](runs/acq_top_place.png)
+![Routed top: the spine between the four partitions](runs/acq_top_route.png)
 
-The design is **not signed off**. Both levels are placed; routing, the full
-sign-off run, flat timing and IR drop are still open. The figures below come
-from commit 4512f39 (RTL, constraints and flow) unless the run says otherwise.
+## Status
+
+The partition `acq_accum` is **signed off**: `signoff run
+signoff/acq_accum.toml` gave SIGNOFF PASS on the layout built from commit
+5a82c5c (runs/04_partition_backend.rst, figures in runs/signoff.csv).
+
+The top `acq_top` is **not signed off**. It is routed to GDS with positive
+slack in every mode and corner, no router or DRC violation and a clean LVS,
+but its full sign-off run (on the layout of commit 8905bf9) still fails
+crossings (entries missing), parasitics and power (a renamed scan driver),
+levels (it ran before the partition's passing run) and record. Flat timing
+across both levels shows hold misses in `scan` and `bist`. Every open item
+stands in `signoff/pending` with its figure; runs/05_top_backend.rst has the
+details.
+
+The RTL is frozen at commit 4512f39 (runs/06_rtl_freeze.rst): from there on
+an RTL change needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
 | target (specification) | measured | run |
 |---|---|---|
-| main clock 1.0 GHz, setup at SS with OCV | placed, before the clock tree: +57.2 ps partition, +33.2 ps top (func and bist) | runs/02_placement.rst |
-| one 256-bin block every 256 cycles | 256 cycles a block, sustained | top bench `workload` (sign-off bench, d7db6bb) |
+| main clock 1.0 GHz, setup at SS with 5% OCV, extracted | partition +39.2 ps; top +48.6 ps (func and bist); flat +28.9 ps | sign-off runs, runs/04, runs/05 |
+| hold at SS and FF | partition +10.6 ps; top +8.9 ps; flat: misses in `scan` and `bist` (open) | sign-off runs, runs/05 |
+| one 256-bin block every 256 cycles | 256 cycles a block, sustained | top bench `workload` |
 | bin to last accumulator write within 10 cycles | 9 cycles free bank, 10 for a colliding pair | `make bin-latency` |
-| SLVT at most 28% of cells | 3.9% partition, 6.8% top | runs/02_placement.rst |
+| SLVT at most 28% of cells | 3.7% partition, 6.2% top (placed) | `make check-floorplan-accum check-floorplan-top` |
 | partition starting utilization 54% | 54.0% | `make check-floorplan-accum` |
-| partition near 5:1, pins on the spine edge | 253.37 x 52.38 um (4.84:1), every pin south | `make check-floorplan-accum` |
-| top 4:1, no pins on the long edges | 514.30 x 133.92 um (3.84:1), pins west and east only | `make check-floorplan-top` |
+| partition near 5:1, every pin on the spine edge | 253.37 x 52.38 um (4.84:1), every pin south | `make check-floorplan-accum` |
+| top 4:1, no pins on the long edges | 514.30 x 137.16 um (3.75:1), pins west and east only | top sign-off, `make check-floorplan-top` |
 | channels between partitions at most 10 um | 5.4 um | `make check-floorplan-top` |
-| scan chains of at most 400 flops | longest 375; 28 chains a partition, 130 at the top | `make check-floorplan-accum check-floorplan-top` |
-| partition cells (limit 48,000), top (limit 40,000) | 28,798 and 30,450 | runs/01_first_synthesis.rst |
-| routing M1 to M5 (partition), M1 to M7 and power on M8, M9 (top) | set in the flow; not routed yet | |
-| static IR drop within 3% per rail | not run | |
-| budgets in every placed context, flat timing in all modes | not run | |
-| coverage at least 90% of lines and branches | pass at both levels | runs/03_mutants.rst |
-| mutants | partition pass; top 22 of 30 caught, open | runs/03_mutants.rst |
-
-Every open item stands in `signoff/pending` with its figure.
+| routing M1 to M5 (partition), M1 to M7 with power on M8, M9 (top) | partition signals on M2 to M5; top on M2 to M7 | sign-off routing |
+| static IR drop within 3% per rail (0.75% partition, 2.25% top) | partition 0.436%; top not measured yet (open) | partition sign-off |
+| scan chains of at most 400 flops, partition chains on the spine edge | longest 375; 28 a partition, 130 at the top; all flushed | `make scan-shift-accum scan-shift-top` |
+| budgets in every placed context | every routed port delay within its budget, nearest by 5.6% of the period | doc/plan.rst, Partition budgets |
+| cells (limits 48,000 partition, 40,000 top) | 28,790 and 30,523 synthesized | sign-off size |
+| coverage at least 90% of lines and branches | partition pass; top 100% | sign-off coverage |
+| mutants | partition 29 of 30 and 20 of 20; top 29 of 30 and 20 of 20 | runs/03_mutants.rst |
 
 ## Building and testing
 
@@ -49,11 +62,12 @@ with room (the layouts take a few GB).
 
 | command | what it does |
 |---|---|
-| `make accum-place`, `make top-place` | synthesis, floorplan, scan insertion and placement of a level, with a picture |
+| `make accum-final`, `make top-final` | a level from synthesis to GDS and views, with pictures |
 | `make accum-equivalence` | proves the placed partition equal to the RTL |
+| `make top-flat-timing` | flat timing across both levels with extracted parasitics |
 | `make check-floorplan-accum check-floorplan-top` | holds the layouts to the floorplan and scan targets |
-| `make xcheck-accum xcheck-top bin-latency` | four-state reset check and the bin latency test |
-| `signoff run signoff/acq_top.toml --only design,bench` | the top testbench in all its runs |
+| `make xcheck-accum xcheck-top bin-latency scan-shift-accum scan-shift-top` | reset X checks, bin latency, scan flush |
+| `signoff run signoff/acq_accum.toml`, then `signoff/acq_top.toml` | the sign-off of each level |
 | `bash .ci/run` | what CI runs on every landing |
 
 The specification is `doc/plan.rst` with `doc/interface.rst`; the review of
