@@ -39,13 +39,13 @@ an RTL change needs a reason from a report, a review or a failing test.
 | hold at SS and FF | partition +10.6 ps; top +8.9 ps; flat: misses in `scan` and `bist` (open) | sign-off runs, runs/05 |
 | one 256-bin block every 256 cycles | 256 cycles a block, sustained | top bench `workload` |
 | bin to last accumulator write within 10 cycles | 9 cycles free bank, 10 for a colliding pair | `make bin-latency` |
-| SLVT at most 28% of cells | 3.7% partition, 6.2% top (placed) | `make check-floorplan-accum check-floorplan-top` |
+| SLVT at most 28% of cells | 3.7% partition, 6.2% top spine (placed) | `make check-floorplan-accum check-floorplan-top` |
 | partition starting utilization 54% | 54.0% | `make check-floorplan-accum` |
 | partition near 5:1, every pin on the spine edge | 253.37 x 52.38 um (4.84:1), every pin south | `make check-floorplan-accum` |
-| top 4:1, no pins on the long edges | 514.30 x 137.16 um (3.75:1), pins west and east only | top sign-off, `make check-floorplan-top` |
-| channels between partitions at most 10 um | 5.4 um | `make check-floorplan-top` |
+| top 4:1, no pins on the long edges | 514.30 x 137.16 um (3.75:1), pins west and east only | `make check-floorplan-top` (fails on the upright spine register files, listed) |
+| channels between partitions at most 10 um | 5.35 um | `make check-floorplan-top` |
 | routing M1 to M5 (partition), M1 to M7 with power on M8, M9 (top) | partition signals on M2 to M5; top on M2 to M7 | sign-off routing |
-| static IR drop within 3% per rail (0.75% partition, 2.25% top) | partition 0.436%; top not measured yet (open) | partition sign-off |
+| static IR drop within 3% per rail (0.75% partition, 2.25% top) | partition 0.436%; top 10.3% (open) | sign-off ir, runs/05 |
 | scan chains of at most 400 flops, partition chains on the spine edge | longest 375; 28 a partition, 130 at the top; all flushed | `make scan-shift-accum scan-shift-top` |
 | budgets in every placed context | every routed port delay within its budget, nearest by 5.6% of the period | doc/plan.rst, Partition budgets |
 | cells (limits 48,000 partition, 40,000 top) | 28,790 and 30,523 synthesized | sign-off size |
