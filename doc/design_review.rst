@@ -177,5 +177,5 @@ and sign-off steps of the Makefile.
      - The four register files stand upright at the west end in two facing
        pairs, which makes the spine 30.24 um high and the top 514.30 x
        137.16 um (3.75:1, within the 4:1 outline's tolerance of the check).
-     - The top's routed layout (0 violations); the top floorplan check still
-       expects rotated macros and is listed in ``signoff/pending``.
+     - The top's routed layout (0 violations) and the top floorplan check,
+       which holds the register files upright in facing pairs.

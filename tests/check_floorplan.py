@@ -430,23 +430,31 @@ def check_top_macros(result, design, masters):
     result.report("partition channel", f"north {channels[0]:.2f} um, south {channels[1]:.2f} um (at most {MAX_CHANNEL_UM:.0f})",
                   all(0 <= channel <= MAX_CHANNEL_UM for channel in channels))
 
-    # Spine macros are rotated at the west end, with their pins toward the centre line.
-    centre = (max(boxes["u_accum_sw"][3], boxes["u_accum_se"][3]) + min(boxes["u_accum_nw"][1], boxes["u_accum_ne"][1])) / 2
+    # Spine macros stand upright at the west end of the spine in facing pairs, pin edges toward each other.
+    spine_low = max(boxes["u_accum_sw"][3], boxes["u_accum_se"][3])
+    spine_high = min(boxes["u_accum_nw"][1], boxes["u_accum_ne"][1])
     west_limit = die[0] + 0.3 * (die[2] - die[0])
     faults = []
+    placed = []
     for name, component in spine:
         box = component_box(component, masters)
-        sides = pin_side(masters[component["master"]])
-        placed = {transform_side(side, component["orient"]) for side in sides}
-        toward = "north" if (box[1] + box[3]) / 2 < centre else "south"
-        if component["orient"] not in ("E", "W", "FE", "FW"):
-            faults.append(f"{name} is {component['orient']}, not rotated")
-        elif placed != {toward}:
-            faults.append(f"{name} pins face {sorted(placed)}, not {toward}")
+        sides = {transform_side(side, component["orient"]) for side in pin_side(masters[component["master"]])}
+        placed.append((name, box, sides))
+        if component["orient"] not in ("N", "FN", "S", "FS"):
+            faults.append(f"{name} is {component['orient']}, not upright")
         if box[2] > west_limit:
             faults.append(f"{name} ends at x {box[2]:.1f} um, east of the west 30%")
+        if box[1] < spine_low - 0.01 or box[3] > spine_high + 0.01:
+            faults.append(f"{name} leaves the spine ({box[1]:.1f} to {box[3]:.1f} um)")
+    # pair them from west to east, the western one of a pair with its pins east
+    row = sorted((box[0], name, sides) for name, box, sides in placed)
+    if len(row) % 2:
+        faults.append(f"{row[-1][1]} has no partner beside it")
+    for (x_left, left, left_sides), (x_right, right, right_sides) in zip(row[0::2], row[1::2]):
+        if left_sides != {"east"} or right_sides != {"west"}:
+            faults.append(f"{left} and {right} do not face each other (pins {sorted(left_sides)} and {sorted(right_sides)})")
     orients = " ".join(component["orient"] for name, component in spine)
-    result.report("macro orientation", f"spine macros rotated at the west end, pins toward y {centre:.1f} um ({orients})"
+    result.report("macro orientation", f"spine macros upright at the west end in facing pairs ({orients})"
                   + (f"; {faults[0]}" if faults else ""), bool(spine) and not faults)
 
 

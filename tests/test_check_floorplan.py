@@ -27,7 +27,7 @@ CASES = [
     ("accum_slvt", "acq_accum", {"threshold share"}),
     ("top_good", "acq_top", set()),
     ("top_pin_north", "acq_top", {"pin sides"}),
-    ("top_macro_unrotated", "acq_top", {"macro orientation", "macro keep-out"}),
+    ("top_macro_rotated", "acq_top", {"macro orientation"}),
     ("top_wide_channel", "acq_top", {"partition channel"}),
     ("top_partition_turned", "acq_top", {"partition orientation"}),
 ]

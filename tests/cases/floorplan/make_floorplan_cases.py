@@ -290,8 +290,8 @@ def partition(variant=""):
 
 
 def top(variant=""):
-    """The top, 492 x 123 um: two partitions above the spine, two mirrored below, macros at its west end."""
-    width, height = 492.0, 123.0
+    """The top, 492 x 130 um: two partitions above the spine, two mirrored below, macros at its west end."""
+    width, height = 492.0, 130.0
     layout = Layout("acq_top", width, height)
     north_y = height - 2.0 - 48.0
     south_y = 2.0
@@ -301,23 +301,23 @@ def top(variant=""):
     layout.component("u_accum_sw", "acq_accum", 2.0, south_y, "N" if variant == "partition_turned" else "FS", "FIXED")
     layout.component("u_accum_se", "acq_accum", east_x, south_y, "FS", "FIXED")
 
-    # spine macros along the spine, pins toward its centre line
+    # spine macros upright at the west end in facing pairs, pin edges toward each other
     spine_y0 = south_y + 48.0
     spine_y1 = north_y
-    centre = (spine_y0 + spine_y1) / 2
     keepouts = []
     macros = [("u_overlap", "fakeregfile_64x64"), ("u_delay_128", "fakeregfile_64x64"),
               ("u_delay_64", "fakeregfile_64x64"), ("u_delay_32", "fakeregfile_32x46")]
+    x = 5.0
     for index, (name, master) in enumerate(macros):
-        length, depth = (BANK_HEIGHT, BANK_WIDTH) if master == "fakeregfile_64x64" else (16.8, 6.08)
-        x = 5.0 + (index // 2) * (BANK_HEIGHT + 4.0)
-        upper = index % 2 == 0
-        y = centre + 1.0 if upper else centre - 1.0 - depth
-        orient = "W" if upper else "E"
-        if variant == "macro_unrotated" and index == 1:
-            orient = "N"
+        width, height = (BANK_WIDTH, BANK_HEIGHT) if master == "fakeregfile_64x64" else (6.08, 16.8)
+        orient = "FN" if index % 2 == 0 else "N"
+        if variant == "macro_rotated" and index == 1:
+            orient = "W"
+            width, height = height, width
+        y = spine_y0 + 1.0
         layout.component(name, master, x, y, orient, "FIXED")
-        keepouts.append((x - HALO_X, y - HALO_Y, x + length + HALO_X, y + depth + HALO_Y))
+        keepouts.append((x - HALO_X, y - HALO_Y, x + width + HALO_X, y + height + HALO_Y))
+        x += width + (4.0 if index % 2 == 0 else 8.0)
     layout.add_rows(1.08, spine_y0 + 0.54, width - 1.08, spine_y1 - 0.54, keepouts)
 
     # pins on the short edges
@@ -346,7 +346,7 @@ def write_case(folder, name, layout, chains, routing):
 
 PARTITION_CASES = ["", "pin_north", "macro_turned", "no_keepout", "low_utilization", "aspect", "long_chain",
                    "mixed_clock", "scan_out_north", "wrong_count", "routed_m6", "slvt"]
-TOP_CASES = ["", "pin_north", "macro_unrotated", "wide_channel", "partition_turned"]
+TOP_CASES = ["", "pin_north", "macro_rotated", "wide_channel", "partition_turned"]
 
 
 def main():

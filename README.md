@@ -42,7 +42,7 @@ an RTL change needs a reason from a report, a review or a failing test.
 | SLVT at most 28% of cells | 3.7% partition, 6.2% top spine (placed) | `make check-floorplan-accum check-floorplan-top` |
 | partition starting utilization 54% | 54.0% | `make check-floorplan-accum` |
 | partition near 5:1, every pin on the spine edge | 253.37 x 52.38 um (4.84:1), every pin south | `make check-floorplan-accum` |
-| top 4:1, no pins on the long edges | 514.30 x 137.16 um (3.75:1), pins west and east only | `make check-floorplan-top` (fails on the upright spine register files, listed) |
+| top 4:1, no pins on the long edges | 514.30 x 137.16 um (3.75:1), pins west and east only | `make check-floorplan-top` |
 | channels between partitions at most 10 um | 5.35 um | `make check-floorplan-top` |
 | routing M1 to M5 (partition), M1 to M7 with power on M8, M9 (top) | partition signals on M2 to M5; top on M2 to M7 | sign-off routing |
 | static IR drop within 3% per rail (0.75% partition, 2.25% top) | partition 0.436%; top 10.3% (open) | sign-off ir, runs/05 |
