@@ -64,39 +64,54 @@ set clk_outside [at_mean_arrival clk]
 set ring_outside [at_mean_arrival ring_clk]
 
 # Budgets in the main clock
-# The spine keeps 60% of the period for its repeater and the wire to the pin, and the partition
-# needs the rest only for the wire from the pin to its pin register.
-set clk_share 0.6
-set clk_inputs [get_ports {rst_n bin_* config_accept bist_enable bist_write bist_read bist_address* bist_background* report_ready}]
-set clk_outputs [get_ports {bist_fail report_valid report_data*}]
-set_input_delay {*}$clk_outside -max [expr {$clk_share * $clk_period}] $clk_inputs
-set_input_delay {*}$clk_outside -min 0 $clk_inputs
-set_output_delay {*}$clk_outside -max [expr {$clk_share * $clk_period}] $clk_outputs
-set_output_delay {*}$clk_outside -min 0 $clk_outputs
+# Each share is the spine's worst placed delay to or from the pin in the four partition contexts,
+# plus a fifth of the period for the routed top, so the partition keeps the rest for the wire
+# between its pin and its pin register.
+set clk_input_shares {
+  bin_* 0.65
+  config_accept 0.60
+  rst_n 0.55
+  {bist_enable bist_write bist_read bist_address* bist_background*} 0.70
+  report_ready 0.60
+}
+set clk_output_shares {
+  bist_fail 0.60
+  {report_valid report_data*} 0.75
+}
+foreach {ports share} $clk_input_shares {
+  set_input_delay {*}$clk_outside -max [expr {$share * $clk_period}] [get_ports $ports]
+  set_input_delay {*}$clk_outside -min 0 [get_ports $ports]
+}
+foreach {ports share} $clk_output_shares {
+  set_output_delay {*}$clk_outside -max [expr {$share * $clk_period}] [get_ports $ports]
+  set_output_delay {*}$clk_outside -min 0 [get_ports $ports]
+}
 
 # Budgets in the ring clock
-set ring_share 0.5
+set ring_input_share 0.30
+set ring_output_share 0.65
 set ring_inputs [get_ports {ring_rst_n ring_in ring_shift ring_capture ring_update}]
 set ring_outputs [get_ports ring_out]
-set_input_delay {*}$ring_outside -max [expr {$ring_share * $ring_period}] $ring_inputs
+set_input_delay {*}$ring_outside -max [expr {$ring_input_share * $ring_period}] $ring_inputs
 set_input_delay {*}$ring_outside -min 0 $ring_inputs
-set_output_delay {*}$ring_outside -max [expr {$ring_share * $ring_period}] $ring_outputs
+set_output_delay {*}$ring_outside -max [expr {$ring_output_share * $ring_period}] $ring_outputs
 set_output_delay {*}$ring_outside -min 0 $ring_outputs
 
 # Scan ports
 # Each chain holds registers of one clock, so its ports take that clock's budget.
+set scan_share 0.55
 foreach port [get_ports {scan_en scan_in*}] {
   set clock [port_clock $port clk]
   set outside [expr {$clock eq "clk" ? $clk_outside : $ring_outside}]
   set period [expr {$clock eq "clk" ? $clk_period : $ring_period}]
-  set_input_delay {*}$outside -max [expr {0.5 * $period}] $port
+  set_input_delay {*}$outside -max [expr {$scan_share * $period}] $port
   set_input_delay {*}$outside -min 0 $port
 }
 foreach port [get_ports scan_out*] {
   set clock [port_clock $port clk]
   set outside [expr {$clock eq "clk" ? $clk_outside : $ring_outside}]
   set period [expr {$clock eq "clk" ? $clk_period : $ring_period}]
-  set_output_delay {*}$outside -max [expr {0.5 * $period}] $port
+  set_output_delay {*}$outside -max [expr {$scan_share * $period}] $port
   set_output_delay {*}$outside -min 0 $port
 }
 
@@ -110,7 +125,7 @@ set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks ring_clk] 
 
 # ring_rst_n also enters a clk synchronizer straight from its pin. Its bound adds the crossing
 # bound to the budget that the port already leaves outside.
-set_max_delay [expr {$ring_share * $ring_period + $crossing_bound}] -ignore_clock_latency \
+set_max_delay [expr {$ring_input_share * $ring_period + $crossing_bound}] -ignore_clock_latency \
   -from [get_ports ring_rst_n] -to [get_clocks clk]
 
 # Hold between the two clocks has no meaning, since they are asynchronous.

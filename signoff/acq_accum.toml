@@ -19,17 +19,44 @@ sdc = ["constraints/acq_accum.sdc"]
 name = "scan"
 sdc = ["constraints/acq_accum.sdc"]
 
-# Port budgets as the constraints set them: the ring and scan ports leave half their clock's
-# period outside, the rest 60%. Named entries come ahead of the catch-all.
+# Port budgets as the constraints set them, by port group (derived in doc/plan.rst). Named
+# entries come ahead of the catch-all.
 [[timing.port]]
-name = ["ring_*", "scan_*"]
-input_pct = [0, 50]
-output_pct = [0, 50]
+name = ["bin_*"]
+input_pct = [0, 65]
+
+[[timing.port]]
+name = ["config_accept", "report_ready"]
+input_pct = [0, 60]
+
+[[timing.port]]
+name = ["rst_n"]
+input_pct = [0, 55]
+
+[[timing.port]]
+name = ["bist_enable", "bist_write", "bist_read", "bist_address*", "bist_background*"]
+input_pct = [0, 70]
+
+[[timing.port]]
+name = ["bist_fail"]
+output_pct = [0, 60]
+
+[[timing.port]]
+name = ["report_valid", "report_data*"]
+output_pct = [0, 75]
+
+[[timing.port]]
+name = ["ring_rst_n", "ring_in", "ring_shift", "ring_capture", "ring_update"]
+input_pct = [0, 30]
+
+[[timing.port]]
+name = ["ring_out"]
+output_pct = [0, 65]
 
 [[timing.port]]
 name = ["*"]
-input_pct = [0, 60]
-output_pct = [0, 60]
+input_pct = [0, 55]
+output_pct = [0, 55]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
