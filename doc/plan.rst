@@ -352,8 +352,40 @@ plus the ``macro_mw`` set in the configuration.
 
 The specification allows 3% of static drop per rail for both levels together,
 and the drops of the two levels add, so the limit is split as 0.75% in the
-partition and 2.25% at the top. The top's grid is fed at points along the M9
-straps under each bump pad.
+partition and 2.25% at the top. The top's grid is fed at points 2 um apart
+along the M9 straps under each bump pad. The supply bumps are 16 um pads at a
+35 um pitch, VDD and VSS alternating, 15 columns by 4 rows centred on the die.
+
+At the top, sign-off counts each partition with the power of its own run and
+draws that current at the middle of each of the partition's supply pin shapes,
+and a register file's current at the middle of each of its M4 supply bars. The
+grid is shaped for this:
+
+.. list-table::
+   :header-rows: 1
+
+   * - grid
+     - worst drop at the top
+     - where
+   * - partition pins on M6 (ten straps a net), M8 and M9 1.6 um at 10.8 um,
+       partitions at 73 mW
+     - 10.3%
+     - partitions' middles
+   * - the same, partitions at their own run's 47.8 mW
+     - 6.7%
+     - partitions' middles
+   * - partition pins on M7 (47 straps a net), M8 and M9 1.7 um at 5.4 um
+     - 4.4%
+     - spine 32 x 46 file
+   * - and M5 and M7 straps beside each spine file's middle
+     - 1.9% (VSS), 1.4% (VDD)
+     - spine 32 x 46 file
+
+The first row is the sign-off's figure for the routed top of commit f251a99.
+The others are estimates made outside the flow with OpenROAD's grid analysis
+and the kit's layer resistances on that routed top, its grid rebuilt each time,
+with the cell powers of that sign-off run. In the last two the partitions read
+0.4%. The sign-off figure of each later run stands in ``runs/``.
 
 Partition budgets
 -----------------
@@ -649,7 +681,7 @@ height is set by its register files, which stand upright in two facing pairs.
      - 253.37 x 52.38
      - 251.21 x 50.22
      - 54.0%
-     - M1 to M5, supply pins on M6
+     - M1 to M5, supply pins on M7
    * - ``acq_top``
      - 514.30 x 137.16
      - 512.14 x 135.0
@@ -665,9 +697,11 @@ upright along the north edge in four facing pairs, one pair of banks for each
 hypothesis pair, with their M4 pin edges toward each other, so the bank logic
 sits between and below each pair. Each macro keeps a halo of 1.5 um at its
 sides and 1.08 um above and below, which leaves the rows beside it long enough
-for taps. The grid has M1 and M2 rails, M5 straps 0.12 um wide at a 5.4 um
-pitch and M6 straps 0.288 um wide at the same pitch, which are the partition's
-supply pins; the register files' M4 supply bars join the M5 straps.
+for taps. The grid has M1 and M2 rails, M5 straps 0.12 um wide at a 2.7 um
+pitch, M6 straps 0.288 um wide at a 5.4 um pitch along the rows, and M7 straps
+0.544 um wide at a 5.4 um pitch across them, 47 for each net, which are the
+partition's supply pins. The register files' M4 supply bars join the M5
+straps. M6 and M7 carry no signals in the partition.
 
 Top
 ~~~
@@ -685,9 +719,25 @@ merge at the east end. Samples, the ring, the clocks, the resets, ``scan_en``
 and ``scan_in`` are on the west edge; reports and ``scan_out`` on the east
 edge; no pin is on the long edges.
 
-The top's grid repeats the partition's layers up to M6 over the spine, adds M7
-straps 0.544 um wide and M8 and M9 straps 1.6 um wide at a 10.8 um pitch over
-the whole die, and reaches the partitions' M6 supply pins from M7.
+The top's grid repeats the partition's layers up to M6 over the spine and adds
+M7 straps 0.544 um wide at a 10.8 um pitch there, which stop at the
+partitions. M8 and M9 straps 1.7 um wide, 1.0 um apart, at a 5.4 um pitch for
+each pair cover the whole die, and the M8 straps cross the partitions' M7
+supply pins. Each spine register file has a VDD and a VSS strap on M5 and on M7
+beside its middle (see Power and IR drop).
+
+Clock trees
+-----------
+
+Each level builds trees for ``clk`` and ``ring_clk`` from its clock ports, with
+a skew bound of 40 ps. The register files hang on the register tree behind
+their wrappers' clock gates, and at the top the partitions' clock pins are
+sinks whose insertion delay comes from their timing views. At the port
+registers (those behind an input or ahead of an output) the latest arrival at
+SS must lie within 30 ps of the mean of those registers, 3% of the period, and
+the insertion delay must stay under 400 ps in the partition and 700 ps at the
+top, where the partition's tree follows the top's. ``make check-clocks-accum``
+and ``make check-clocks-top`` check the final layouts.
 
 Scan
 ----

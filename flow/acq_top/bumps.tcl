@@ -2,8 +2,8 @@
 
 # Write the feed points of the supply bumps for the IR drop analysis
 # The bumps stand on a square grid centred on the die, VDD and VSS alternating in both directions.
-# Each pad feeds its own net's M9 straps where they lie wholly under it, at three points along
-# each strap, so that the drop in the thin M9 under a pad is counted.
+# Each pad feeds its own net's M9 straps where they lie wholly under it, at points 2 um apart
+# along each strap, as the pad touches the strap along its whole width.
 proc write_bump_sources {file pitch pad} {
   set block [ord::get_db_block]
   set die [$block getDieArea]
@@ -45,7 +45,7 @@ proc write_bump_sources {file pitch pad} {
         if {abs($centre - $x) > ($pad - $strap_width) / 2} {
           continue
         }
-        foreach offset [list [expr {-$pad * 3 / 8}] 0 [expr {$pad * 3 / 8}]] {
+        for {set offset [expr {1.0 - $pad / 2}]} {$offset < $pad / 2} {set offset [expr {$offset + 2.0}]} {
           set point_y [expr {$y + $offset}]
           if {$point_y > $bottom && $point_y < $top} {
             dict lappend points $net [format {["M9", %.3f, %.3f]} $centre $point_y]
