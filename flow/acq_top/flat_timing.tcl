@@ -8,8 +8,11 @@ set platform $::env(PLATFORM_DIR)
 set results $::env(FLOW_RESULTS)
 file mkdir $results
 set_thread_count $::env(FLOW_THREADS)
-set corner $::env(FLOW_CORNER)
+lassign [split $::env(FLOW_CORNER) _] corner mode
 set tag [dict get {slow SS typical TT fast FF} $corner]
+if {$mode ni {func scan bist}} {
+  error "flat timing: unknown mode '$mode' in $::env(FLOW_CORNER)"
+}
 
 # Read the technology and cells, without the partition's LEF
 # The partition enters as its netlist, so no view of it may stand beside that.
@@ -57,25 +60,23 @@ foreach inst $partitions {
   read_spef -path $inst $partition_spef
 }
 
-# Read the constraints of every mode, one scene a mode at this corner
-# Port loads are set after the top's SPEF, which is read once more so that they count.
+# Read the constraints of one mode at this corner
+# Each mode has a session of its own. With all three loaded as scenes of one session, the scan
+# scene took clock latencies inside the partitions 100 ps shorter than the same scene alone,
+# which showed hold misses of up to 87 ps that the scene alone does not have.
 set ::clock_tree_built 1
-set modes {func scan bist}
-foreach mode $modes {
-  set ::SIGNOFF_MODE $mode
-  read_sdc -mode $mode $::env(FLOW_SDC)
-}
-foreach mode $modes {
-  define_scene ${mode}_$corner -mode $mode -liberty $libraries
-}
+set ::SIGNOFF_MODE $mode
+read_sdc -mode $mode $::env(FLOW_SDC)
+define_scene ${mode}_$corner -mode $mode -liberty $libraries
 unset ::SIGNOFF_MODE
+set modes [list $mode]
 
-# Hold the BIST enable chain at each mode's value by name
+# Hold the BIST enable chain at the mode's value by name
 # The constraints find the chain from the partitions' bist_enable pins, which are module pins in
 # this netlist, so they find no register here.
 set enable_chain [get_cells -quiet {u_bist_controller.bist_enable* u_repeater_*.out_bist_enable* u_accum_*/bist_enable_pin*}]
 flow_log "flat timing: [llength $enable_chain] registers in the BIST enable chain"
-foreach mode {func bist} {
+if {$mode ne "scan"} {
   set_mode $mode
   set_register_case $enable_chain [expr {$mode eq "bist"}]
 }
@@ -83,7 +84,7 @@ read_spef $top_spef
 
 # Report each mode, the worst paths of the whole and the worst per partition instance
 # A partition's paths are those inside it, those entering it through its pins and those leaving it.
-set summary [open $results/$corner.summary.txt w]
+set summary [open $results/${corner}_$mode.summary.txt w]
 puts $summary [format "%-5s %-3s %-6s %-12s %-9s %10s %12s" mode at check part paths wns_ps tns_ps]
 foreach mode $modes {
   set scene ${mode}_$corner
