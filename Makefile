@@ -252,12 +252,13 @@ $(T)/final.gds: $(T)/gds.stamp $(T)/klayout.lyt
 	  -rd out_file=$@ -r $(FLOW_HOME)/util/def2stream.py > $(T)/gds.log 2>&1 || { tail -20 $(T)/gds.log; rm -f $@; exit 1; }
 	@grep -E "WARNING|ERROR|All LEF|No orphan" $(T)/gds.log
 
-# Flat timing of both levels, one session a corner, on the final netlists and extracted wires.
-# The script finds the partition's netlist and SPEF beside its LEF.
+# Flat timing of both levels, one session a corner and mode, on the final netlists and extracted
+# wires. The script finds the partition's netlist and SPEF beside its LEF.
+FLAT_RUNS := $(foreach corner,slow fast,$(foreach mode,func scan bist,$(corner)_$(mode)))
 $(T)/flat.stamp: $(T)/final.odb FORCE
 	$(call stamp,$(T)/final.v $(T)/final.spef $(P)/acq_accum.v $(wildcard $(P)/acq_accum_*.spef) $(ABSTRACTS) $(call TOP_STAGE_FILES,flat_timing.tcl),$(PLATFORM_DIR))
 
-$(T)/flat/slow.summary.txt $(T)/flat/fast.summary.txt: $(T)/flat/%.summary.txt: $(T)/flat.stamp
+$(FLAT_RUNS:%=$(T)/flat/%.summary.txt): $(T)/flat/%.summary.txt: $(T)/flat.stamp
 	$(call layout_stage,acq_top,flat_timing,$(T)/flat,$(T)/final.v,$(TOP_SDC),,$*)
 
 # Partition port budgets measured on the placed top in every partition context, and checked again
@@ -281,5 +282,40 @@ top-clock: $(T)/clock.png
 top-route: $(T)/route.png
 top-eco: $(T)/final.odb
 top-gds: $(T)/final.gds
-top-flat-timing: $(T)/flat/slow.summary.txt $(T)/flat/fast.summary.txt
+top-flat-timing: $(FLAT_RUNS:%=$(T)/flat/%.summary.txt)
 top-final: $(T)/final.gds top-flat-timing top-budgets-final
+
+# Clock tree targets at the port registers of each level, from the final layouts (doc/plan.rst)
+PORT_SKEW_PS := 30
+ACCUM_INSERTION_PS := 400
+TOP_INSERTION_PS := 700
+.PHONY: check-clocks-accum check-clocks-top test-check-clock-tree handoff signoff
+
+check-clocks-accum: $(A)/final.odb
+	python3 tests/check_clock_tree.py --arrivals $(A)/final.port_clocks.txt --clocks clk ring_clk \
+	  --max-skew $(PORT_SKEW_PS) --max-insertion $(ACCUM_INSERTION_PS)
+
+check-clocks-top: $(T)/final.odb
+	python3 tests/check_clock_tree.py --arrivals $(T)/final.port_clocks.txt --clocks clk ring_clk \
+	  --max-skew $(PORT_SKEW_PS) --max-insertion $(TOP_INSERTION_PS)
+
+test-check-clock-tree:
+	python3 tests/test_check_clock_tree.py
+
+# Hand-off views of both levels: GDS, LEF, Liberty, netlist, SPEF and the constraints of each mode
+HANDOFF := $(BUILD)/handoff
+handoff: accum-final top-final
+	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/acq_accum $(HANDOFF)/acq_top
+	cp $(A)/final.gds $(A)/views/acq_accum.lef $(A)/views/acq_accum.v $(A)/views/acq_accum_*.lib \
+	  $(A)/views/acq_accum_*.spef $(A)/views/acq_accum_*.sdc $(HANDOFF)/acq_accum/
+	cp $(T)/final.gds $(T)/final.def $(T)/final.v $(T)/final.spef $(T)/final_*.sdc $(HANDOFF)/acq_top/
+	@ls -l $(HANDOFF)/acq_accum $(HANDOFF)/acq_top
+
+# Both levels from a clean checkout to GDS, the sign-off of each, partition first, and the
+# project's own checks on the final layouts
+signoff: accum-final
+	signoff run signoff/acq_accum.toml
+	$(MAKE) top-final handoff
+	signoff run signoff/acq_top.toml
+	$(MAKE) check-floorplan-accum check-floorplan-top check-clocks-accum check-clocks-top \
+	  scan-shift-accum scan-shift-top xcheck-accum xcheck-top bin-latency

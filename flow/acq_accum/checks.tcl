@@ -166,3 +166,36 @@ proc nets_changed_since {places} {
   }
   return [dict values $nets]
 }
+
+# Write the rising clock arrival of every port register, at the slow corner (latest) and the fast
+# one (earliest), for the clock tree check. Port registers are those behind an input or ahead of
+# an output, clock ports and the scan enable aside.
+proc write_port_clocks {stage} {
+  set inputs [get_ports -filter "direction == input"]
+  set inputs [lsearch -all -inline -not -regexp [lmap port $inputs {get_full_name $port}] {^(clk|ring_clk|scan_en)$}]
+  set outputs [lmap port [get_ports -filter "direction == output"] {get_full_name $port}]
+  set cells {}
+  foreach pin [get_fanout -from [get_ports $inputs] -endpoints_only -flat] {
+    dict set cells [get_full_name [get_property $pin instance]] 1
+  }
+  foreach pin [get_fanin -to [get_ports $outputs] -startpoints_only -flat] {
+    if {[get_property $pin is_register_clock]} {
+      dict set cells [get_full_name [get_property $pin instance]] 1
+    }
+  }
+  set file [open $::results/$stage.port_clocks.txt w]
+  puts $file "# clock register_clock_pin latest_ps earliest_ps"
+  set count 0
+  foreach clock {clk ring_clk} {
+    foreach pin [get_pins -of_objects [all_registers -clock $clock -edge_triggered] -filter "is_register_clock"] {
+      set inst [get_property $pin instance]
+      if {![dict exists $cells [get_full_name $inst]] || [string match fakeregfile_* [get_property $inst ref_name]]} {
+        continue
+      }
+      puts $file [format "%s %s %.1f %.1f" $clock [get_full_name $pin] [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
+      incr count
+    }
+  }
+  close $file
+  flow_log "$stage: clock arrivals of $count port registers written"
+}

@@ -24,6 +24,7 @@ reread_modes $sdc $modes
 estimate_parasitics -placement
 report_clock_skew
 report_macro_clocks clock fakeregfile_64x64
+write_port_clocks clock
 check_buffer_tree scan_en 64
 
 # Repair setup at the slow corner and hold at both

@@ -83,6 +83,7 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $results/final.spef
 read_spef $results/final.spef
 report_modes final $modes
+write_port_clocks final
 if {$violations > 0} {
   error "eco: $violations detailed route violations are left"
 }

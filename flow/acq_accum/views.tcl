@@ -26,3 +26,15 @@ if {$corner eq "slow"} {
   write_verilog -remove_cells {TAPCELL_ASAP7_75t_* FILLER* DECAP*} $views/$level.v
 }
 flow_log "views written at the $corner corner"
+
+# Write the constraints of every mode for hand-off, port drivers included
+if {$corner eq "slow"} {
+  set ::env(SDC_PORT_DRIVERS) 1
+  foreach mode $modes {
+    set ::SIGNOFF_MODE $mode
+    read_sdc -mode handoff_$mode $sdc
+    write_sdc -mode handoff_$mode $views/${level}_$mode.sdc
+  }
+  unset ::SIGNOFF_MODE
+  flow_log "constraints of [join $modes {, }] written"
+}

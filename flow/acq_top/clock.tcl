@@ -27,6 +27,7 @@ reread_modes $sdc $modes
 estimate_parasitics -placement
 report_clock_skew
 report_macro_clocks clock [partition_library slow]
+write_port_clocks clock
 
 # Buffer the scan enable
 # scan_en reaches every spine scan flop, every clock gate's test enable and the partitions' pins,

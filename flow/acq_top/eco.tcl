@@ -82,6 +82,12 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $results/final.spef
 read_spef $results/final.spef
 report_modes final $modes
+write_port_clocks final
+
+# Write the constraints of every mode for hand-off
+foreach mode $modes {
+  write_sdc -mode $mode $results/final_$mode.sdc
+}
 if {$violations > 0} {
   error "eco: $violations detailed route violations are left"
 }
