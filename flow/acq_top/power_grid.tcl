@@ -41,7 +41,9 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $m9_cut_pitch
 
 # Join the partition supplies
-define_pdn_grid -name partitions -voltage_domains CORE -macro -cells acq_accum
+# The halo keeps the spine's M7 straps 0.27 um off the partitions' M7 obstruction. Trimmed at the
+# obstruction itself, they ended 0.07 um from it, under the 0.072 um spacing of wide M7.
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells acq_accum -halo {0.2 0.2 0.2 0.2}
 add_pdn_connect -grid partitions -layers {M7 M8}
 
 # Join the register file supplies
