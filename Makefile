@@ -315,7 +315,12 @@ handoff: accum-final top-final
 # project's own checks on the final layouts
 signoff: accum-final
 	signoff run signoff/acq_accum.toml
-	$(MAKE) top-final handoff
+	$(MAKE) top-final top-power-sources handoff
 	signoff run signoff/acq_top.toml
 	$(MAKE) check-floorplan-accum check-floorplan-top check-clocks-accum check-clocks-top \
 	  scan-shift-accum scan-shift-top xcheck-accum xcheck-top bin-latency
+
+# Copy the bump feed points of the final top into its sign-off configuration
+.PHONY: top-power-sources
+top-power-sources: $(T)/final.odb
+	python3 flow/acq_top/power_sources.py $(T)/power_sources.toml signoff/acq_top.toml
