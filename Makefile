@@ -69,10 +69,10 @@ define file_list
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 endef
 
-# Picture of a layout: $(call picture,DEF,PNG,LEFS)
+# Picture of a layout: $(call picture,DEF,PNG,LEFS[,SCRIPT])
 define picture
 	@QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(3)" PICTURE_DEF=$(1) PICTURE_PNG=$(2) \
-	  $(OPENROAD) -no_init -exit flow/common/picture.tcl > $(2:.png=.picture.log) 2>&1 || { tail $(2:.png=.picture.log); exit 1; }
+	  $(OPENROAD) -no_init -exit $(if $(4),$(4),flow/common/picture.tcl) > $(2:.png=.picture.log) 2>&1 || { tail $(2:.png=.picture.log); exit 1; }
 	@echo "picture: $(2)"
 endef
 
@@ -271,7 +271,7 @@ $(T)/budgets_%/budgets.txt: $(T)/budgets_%.stamp
 	$(call layout_stage,acq_top,budgets,$(T)/budgets_$*,$(T)/$*.odb,$(TOP_SDC))
 
 $(T)/%.png: $(T)/%.odb
-	$(call picture,$(T)/$*.def,$@,$(TOP_PICTURE_LEFS))
+	$(call picture,$(T)/$*.def,$@,$(TOP_PICTURE_LEFS),flow/acq_top/picture.tcl)
 
 top-synth: $(T)/synth/acq_top.v
 top-floorplan: $(T)/floorplan.png
