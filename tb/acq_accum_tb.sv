@@ -731,14 +731,23 @@ module acq_accum_tb;
     bist_operation(0, 0, 0, zero);
   endtask
 
+  // Print the first march's start and end, the window of the power run under BIST
+  bit march_timed = 1'b0;
+
   task automatic run_bist(string label, bit wrong_read, bit fail_expected);
     bus_idle(64);
     note($sformatf("%s: BIST starts", label));
     @(negedge clk);
     bist_enable = 1'b1;
     repeat (8) @(negedge clk);
+    if (!march_timed)
+      $display("FIGURE bist_start_ns %0d", $time);
     march(1'b0, wrong_read);
     march(1'b1, 1'b0);
+    if (!march_timed) begin
+      $display("FIGURE bist_end_ns %0d", $time);
+      march_timed = 1'b1;
+    end
     repeat (16) @(negedge clk);
     if (bist_fail !== fail_expected)
       fail($sformatf("%s: bist_fail %b, expected %b", label, bist_fail, fail_expected));
