@@ -420,82 +420,86 @@ spine.
      - worst delay of the four contexts, placed
      - budget (% of period)
      - margin (% of period)
-     - worst delay of the four contexts, routed
+     - worst delay of the four contexts, final routed top
    * - ``bin_*``
      - input
      - 448 ps (44.8%)
      - 65
      - 20.2
-     - 526 ps (52.6%)
+     - 549 ps (54.9%)
    * - ``config_accept``
      - input
      - 389 ps (38.9%)
      - 60
      - 21.1
-     - 409 ps (40.9%)
+     - 440 ps (44.0%)
    * - ``rst_n``
      - input
      - 343 ps (34.3%)
      - 55
      - 20.7
-     - 422 ps (42.2%)
+     - 362 ps (36.2%)
    * - ``bist_enable``, ``bist_write``, ``bist_read``, ``bist_address``, ``bist_background``
      - input
      - 464 ps (46.4%)
      - 70
      - 23.6
-     - 511 ps (51.1%)
+     - 559 ps (55.9%)
    * - ``report_ready``
      - input
      - 392 ps (39.2%)
      - 60
      - 20.8
-     - 516 ps (51.6%)
+     - 588 ps (58.8%)
    * - ``bist_fail``
      - output
      - 364 ps (36.4%)
      - 60
      - 23.6
-     - 544 ps (54.4%)
+     - 421 ps (42.1%)
    * - ``report_valid``, ``report_data``
      - output
      - 549 ps (54.9%)
      - 75
      - 20.1
-     - 626 ps (62.6%)
+     - 693 ps (69.3%)
    * - ``ring_rst_n``, ``ring_in``, ``ring_shift``, ``ring_capture``, ``ring_update``
      - input
      - 704 ps (7.0%)
      - 30
      - 23.0
-     - 873 ps (8.7%)
+     - 999 ps (10.0%)
    * - ``ring_out``
      - output
      - 4,359 ps (43.6%)
      - 65
      - 21.4
-     - 4,476 ps (44.8%)
+     - 4,413 ps (44.1%)
    * - ``scan_en``, ``scan_in``
      - input
      - 1,641 ps (32.8%)
      - 55
      - 22.2
-     - 2,170 ps (43.4%)
+     - 2,359 ps (47.2%)
    * - ``scan_out``
      - output
      - 1,715 ps (34.3%)
      - 55
      - 20.7
-     - 2,248 ps (45.0%)
+     - 2,344 ps (46.9%)
 
-Every routed delay lies within its budget, the nearest by 5.6% of the period
-(``bist_fail`` of ``u_accum_se``). The east pair sees the latest BIST and ``config_accept`` inputs,
-because the BIST controller and the channel select stand west of the spine
-centre, and the west pair the latest report outputs, which travel to the
-report merge at the east end. ``ring_out`` of ``u_accum_se`` is the last
-segment of the ring, so its delay is set by the top's own 4 ns output delay at
-the west pin. The two orientations differ by under 1% of the period in every
-group.
+Every routed delay of the final top lies within its budget, the nearest by
+1.2% of the period (``report_ready`` of ``u_accum_sw``, 58.8% against 60%).
+The routed delays come from ``make top-budgets-final`` on the top built with
+the partition that has these budgets, and the placed ones from the placed top
+from which the budgets were derived. The east pair sees the latest BIST and ``config_accept``
+inputs, because the BIST controller and the channel select stand west of the
+spine centre, and the west pair the latest report outputs and ``report_ready``,
+which travel to and from the report merge at the east end. ``ring_out`` of
+``u_accum_se`` is the last segment of the ring, so its delay is set by the
+top's own 4 ns output delay at the west pin. Flat timing across both levels,
+which times these paths through the partitions' netlists, meets setup and hold
+in every mode at SS and FF.
 
 FFT delay lines
 ---------------

@@ -90,6 +90,26 @@ empty where the stage does not reach them.
      - 1 gcell edge over derated capacity
      - 0
      - 45,247 cells placed, die 514.30 x 137.16 um
+   * - 6
+     - 8e722eb
+     - ``acq_accum``
+     - derived budgets, supply pins on M7; routed, ECO, sign-off PASS
+     - +41.4 / +41.4 / +1041 (sign-off +28.9)
+     - 0
+     - +9.1 (FF; sign-off +8.7)
+     - none (1,069 tracks over derated capacity, all edges with free tracks)
+     - 0
+     - 28,842 cells synthesized, 6,315 um2
+   * - 7
+     - f6cc18e
+     - ``acq_top``
+     - wider grid on the new partition views; routed, ECO, sign-off PASS
+     - +31.3 / +31.3 / +324 (sign-off +41.3)
+     - 0
+     - +8.2 (FF; sign-off +8.0); flat +8.2 in every mode
+     - none (22 tracks over derated capacity, all edges with free tracks)
+     - 0
+     - 30,463 cells synthesized, IR 1.90%
 
 Records
 -------
@@ -102,8 +122,13 @@ Records
 * ``05_top_backend.rst``: the top from clock tree to GDS, flat timing and the
   top's sign-off.
 * ``06_rtl_freeze.rst``: the frozen RTL and each level's areas.
+* ``07_second_pass.rst``: the partition budgets, the supply pins on M7, the
+  top's IR drop, flat timing by mode, the clock check and both passing
+  sign-offs.
 
 Pictures: ``acq_accum_place.png``, ``acq_top_place.png``,
 ``acq_accum_route.png`` and ``acq_top_route.png``, made by the Makefile's
-picture rule (``flow/common/picture.tcl``) and scaled to 1,000 pixels wide.
+picture rule (``flow/common/picture.tcl``, and ``flow/acq_top/picture.tcl``
+for the top, which leaves out the M8 and M9 straps) and scaled to 1,000
+pixels wide. The routed pictures show the layouts of runs 6 and 7.
 ``excerpts/`` keeps short excerpts of the stage logs and sign-off reports.

@@ -15,18 +15,17 @@ BIST control and status. The design is built as two levels: the partition
 
 ## Status
 
-The partition `acq_accum` is **signed off**: `signoff run
-signoff/acq_accum.toml` gave SIGNOFF PASS on the layout built from commit
-5a82c5c (runs/04_partition_backend.rst, figures in runs/signoff.csv).
+Both levels are **signed off**. `signoff run signoff/acq_accum.toml` and then
+`signoff run signoff/acq_top.toml` each gave SIGNOFF PASS, the top with its
+`levels` check on the partition's passing run (runs/07_second_pass.rst,
+figures in runs/signoff.csv). Both layouts come from the flow of commit
+f6cc18e; a clean build of that commit (`make accum-final`, then `make
+top-final`, from an empty `build/`) gave the same DEFs and netlists. Flat
+timing across both levels meets setup and hold in `func`, `scan` and `bist`
+at SS and FF.
 
-The top `acq_top` is **not signed off**. It is routed to GDS with positive
-slack in every mode and corner, no router or DRC violation and a clean LVS,
-but its full sign-off run (on the layout of commit 8905bf9) still fails
-crossings (entries missing), parasitics and power (a renamed scan driver),
-levels (it ran before the partition's passing run) and record. Flat timing
-across both levels shows hold misses in `scan` and `bist`. Every open item
-stands in `signoff/pending` with its figure; runs/05_top_backend.rst has the
-details.
+One item stays open in `signoff/pending`: the IR drop under memory BIST has
+been run for the partition (0.69%, within its 0.75%) but not yet for the top.
 
 The RTL is frozen at commit 4512f39 (runs/06_rtl_freeze.rst): from there on
 an RTL change needs a reason from a report, a review or a failing test.
@@ -35,22 +34,23 @@ an RTL change needs a reason from a report, a review or a failing test.
 
 | target (specification) | measured | run |
 |---|---|---|
-| main clock 1.0 GHz, setup at SS with 5% OCV, extracted | partition +39.2 ps; top +48.6 ps (func and bist); flat +28.9 ps | sign-off runs, runs/04, runs/05 |
-| hold at SS and FF | partition +10.6 ps; top +8.9 ps; flat: misses in `scan` and `bist` (open) | sign-off runs, runs/05 |
+| main clock 1.0 GHz, setup at SS with 5% OCV, extracted | partition +28.9 ps; top +41.3 ps; flat +31.3 ps | sign-off runs, `make top-flat-timing`, runs/07 |
+| hold at SS and FF | partition +8.7 ps; top +8.0 ps; flat +8.2 ps (FF) in all three modes | sign-off runs, runs/07 |
 | one 256-bin block every 256 cycles | 256 cycles a block, sustained | top bench `workload` |
 | bin to last accumulator write within 10 cycles | 9 cycles free bank, 10 for a colliding pair | `make bin-latency` |
-| SLVT at most 28% of cells | 3.7% partition, 6.2% top spine (placed) | `make check-floorplan-accum check-floorplan-top` |
+| SLVT at most 28% of cells | 4.6% partition, 6.1% top spine (routed) | `make check-floorplan-accum check-floorplan-top` |
 | partition starting utilization 54% | 54.0% | `make check-floorplan-accum` |
 | partition near 5:1, every pin on the spine edge | 253.37 x 52.38 um (4.84:1), every pin south | `make check-floorplan-accum` |
 | top 4:1, no pins on the long edges | 514.30 x 137.16 um (3.75:1), pins west and east only | `make check-floorplan-top` |
 | channels between partitions at most 10 um | 5.35 um | `make check-floorplan-top` |
-| routing M1 to M5 (partition), M1 to M7 with power on M8, M9 (top) | partition signals on M2 to M5; top on M2 to M7 | sign-off routing |
-| static IR drop within 3% per rail (0.75% partition, 2.25% top) | partition 0.436%; top 10.3% (open) | sign-off ir, runs/05 |
+| routing M1 to M5 (partition), M1 to M7 with power on M8, M9 (top) | partition signals on M2 to M5, supply pins on M7; top on M2 to M7 | sign-off routing |
+| static IR drop within 3% per rail (0.75% partition, 2.25% top) | partition 0.53%; top 1.90%; partition under BIST 0.69% | sign-off ir, runs/07 |
 | scan chains of at most 400 flops, partition chains on the spine edge | longest 375; 28 a partition, 130 at the top; all flushed | `make scan-shift-accum scan-shift-top` |
-| budgets in every placed context | every routed port delay within its budget, nearest by 5.6% of the period | doc/plan.rst, Partition budgets |
-| cells (limits 48,000 partition, 40,000 top) | 28,790 and 30,523 synthesized | sign-off size |
-| coverage at least 90% of lines and branches | partition pass; top 100% | sign-off coverage |
-| mutants | partition 29 of 30 and 20 of 20; top 29 of 30 and 20 of 20 | runs/03_mutants.rst |
+| clock skew and insertion at the port registers (30 ps; 400 ps partition, 700 ps top) | partition 25.6 ps, 316.5 ps; top 11.4 ps, 602.4 ps | `make check-clocks-accum check-clocks-top` |
+| budgets in every placed context | every routed port delay within its budget, nearest by 1.2% of the period | doc/plan.rst, Partition budgets |
+| cells (limits 48,000 partition, 40,000 top) | 28,842 and 30,463 synthesized | sign-off size |
+| coverage at least 90% of lines and branches | pass at both levels | sign-off coverage |
+| mutants | pass at both levels | sign-off mutants, runs/03_mutants.rst |
 
 ## Building and testing
 
@@ -62,13 +62,20 @@ with room (the layouts take a few GB).
 
 | command | what it does |
 |---|---|
-| `make accum-final`, `make top-final` | a level from synthesis to GDS and views, with pictures |
+| `make signoff` | both levels from a clean checkout to GDS, both sign-offs and the project's own checks |
+| `make accum-final`, then `make top-final` | a level from synthesis to GDS and views (run them as two calls, so that the top takes the routed partition's views) |
+| `make handoff` | gathers GDS, LEF, Liberty, netlists, SPEF and the constraints of each mode of both levels in `build/handoff/` |
 | `make accum-equivalence` | proves the placed partition equal to the RTL |
-| `make top-flat-timing` | flat timing across both levels with extracted parasitics |
+| `make top-flat-timing` | flat timing across both levels with extracted parasitics, one session a corner and mode |
 | `make check-floorplan-accum check-floorplan-top` | holds the layouts to the floorplan and scan targets |
+| `make check-clocks-accum check-clocks-top` | holds the port registers' clock arrivals to the skew and insertion targets |
 | `make xcheck-accum xcheck-top bin-latency scan-shift-accum scan-shift-top` | reset X checks, bin latency, scan flush |
 | `signoff run signoff/acq_accum.toml`, then `signoff/acq_top.toml` | the sign-off of each level |
+| `signoff run signoff/acq_accum_bist.toml --only power,ir` | the partition's power and IR drop under memory BIST |
 | `bash .ci/run` | what CI runs on every landing |
+
+Give every make call of one build the same `THREADS` (4 by default), since
+synthesis counts it among its inputs.
 
 The specification is `doc/plan.rst` with `doc/interface.rst`; the review of
 the plan is `doc/design_review.rst`. The reference model is `model/`.
