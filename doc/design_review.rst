@@ -166,8 +166,10 @@ and sign-off steps of the Makefile.
      - medium
      - In BIST a macro's read clock runs only for a BIST read and its write
        clock only for a BIST write.
-     - The collar unit bench counts exactly one port clock per BIST access;
-       IR drop with BIST activity is not yet run.
+     - The collar unit bench counts exactly one port clock per BIST access.
+       Power and IR over one march (``signoff/acq_accum_bist.toml``,
+       ``signoff/acq_top_bist.toml``): 60.9 mW and 0.69% in the partition,
+       282 mW and 1.45% at the top.
    * - L1
      - Layout of the top: the spine's register files, rotated along the
        spine with their pin edges toward its centre line, put their M4 pins
@@ -179,3 +181,15 @@ and sign-off steps of the Makefile.
        137.16 um (3.75:1, within the 4:1 outline's tolerance of the check).
      - The top's routed layout (0 violations) and the top floorplan check,
        which holds the register files upright in facing pairs.
+   * - L2
+     - Power grid of the top: sign-off draws a partition's whole current at
+       the middle of each of its supply pin shapes. With ten M6 pins a net
+       that put about 100 mA on ten points along each partition's middle,
+       and the top read 10.3% of drop against its 2.25% share.
+     - high
+     - The partition's supply pins are 47 M7 straps a net across its length,
+       the top's M8 and M9 straps are 1.7 um wide at a 5.4 um pair pitch, and
+       each spine register file has M5 and M7 straps beside its middle, where
+       its current is drawn.
+     - ``signoff`` ir at the top: 1.90% (VSS), 1.42% (VDD); the partitions
+       0.4% of it.

@@ -72,7 +72,12 @@ IR drop under memory BIST
 first march of the bench's ``bist`` run (3,294 to 4,576 ns), in which every
 bank is read or written on each cycle. The partition draws 60.9 mW there,
 against 47.6 mW in the workload, and drops 0.69% (VDD) and 0.62% (VSS),
-within its 0.75%.
+within its 0.75%. ``signoff/acq_top_bist.toml`` does the same at the top over
+one march of the bench's ``bist_idle`` run (7,603 to 8,883 ns, the march's
+1,280 cycles from the ring write that starts it), each partition counted at
+those 60.9 mW: 282 mW, and 1.45% (VDD) and 1.25% (VSS) of drop, within 2.25%.
+The two levels' drops under BIST add to 2.14%, within the 3% of the
+specification.
 
 Flat timing
 -----------
@@ -177,5 +182,6 @@ cycles for a free bank and 10 for the second of a colliding pair
 Open
 ----
 
-The top's IR drop under memory BIST is not signed off yet; it stays in
-``signoff/pending`` (``bist_ir``).
+Nothing is left in ``signoff/pending``. The IR drop under BIST rests on
+partial runs (``--only power,ir``) of their own configurations, beside the
+two whole runs.

@@ -529,11 +529,18 @@ module acq_top_tb;
     check_ring("drop counts after the flood", status, expected, '1);
   endtask
 
+  // One pass of March C- (10N) over 64 rows with two backgrounds, at 1 GHz
+  localparam int MARCH_NS = 2 * 10 * 64;
+
   task automatic run_bist_idle();
     ring_vector_t status;
 
     // run BIST from reset with no samples at all
+    // The march starts a few cycles after the ring update, and the figures give the window of the
+    // power run under BIST.
     u_ring.write(rings[0]);
+    $display("FIGURE bist_start_ns %0d", $time);
+    $display("FIGURE bist_end_ns %0d", $time + MARCH_NS);
     u_ring.read(rings[1], status);
     check_ring("status while BIST runs", status, readback(rings[0], STATUS_BUSY | STATUS_BIST_RUNNING), '1);
 

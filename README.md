@@ -24,8 +24,10 @@ top-final`, from an empty `build/`) gave the same DEFs and netlists. Flat
 timing across both levels meets setup and hold in `func`, `scan` and `bist`
 at SS and FF.
 
-One item stays open in `signoff/pending`: the IR drop under memory BIST has
-been run for the partition (0.69%, within its 0.75%) but not yet for the top.
+Nothing is left in `signoff/pending`. The IR drop under memory BIST, which
+the sign-off's own runs do not cover (they take the functional workload), was
+run as power and IR of its own configurations: 0.69% in the partition and
+1.45% at the top.
 
 The RTL is frozen at commit 4512f39 (runs/06_rtl_freeze.rst): from there on
 an RTL change needs a reason from a report, a review or a failing test.
@@ -44,7 +46,7 @@ an RTL change needs a reason from a report, a review or a failing test.
 | top 4:1, no pins on the long edges | 514.30 x 137.16 um (3.75:1), pins west and east only | `make check-floorplan-top` |
 | channels between partitions at most 10 um | 5.35 um | `make check-floorplan-top` |
 | routing M1 to M5 (partition), M1 to M7 with power on M8, M9 (top) | partition signals on M2 to M5, supply pins on M7; top on M2 to M7 | sign-off routing |
-| static IR drop within 3% per rail (0.75% partition, 2.25% top) | partition 0.53%; top 1.90%; partition under BIST 0.69% | sign-off ir, runs/07 |
+| static IR drop within 3% per rail (0.75% partition, 2.25% top) | partition 0.53%; top 1.90%; under BIST 0.69% and 1.45% | sign-off ir, runs/07 |
 | scan chains of at most 400 flops, partition chains on the spine edge | longest 375; 28 a partition, 130 at the top; all flushed | `make scan-shift-accum scan-shift-top` |
 | clock skew and insertion at the port registers (30 ps; 400 ps partition, 700 ps top) | partition 25.6 ps, 316.5 ps; top 11.4 ps, 602.4 ps | `make check-clocks-accum check-clocks-top` |
 | budgets in every placed context | every routed port delay within its budget, nearest by 1.2% of the period | doc/plan.rst, Partition budgets |
@@ -71,7 +73,7 @@ with room (the layouts take a few GB).
 | `make check-clocks-accum check-clocks-top` | holds the port registers' clock arrivals to the skew and insertion targets |
 | `make xcheck-accum xcheck-top bin-latency scan-shift-accum scan-shift-top` | reset X checks, bin latency, scan flush |
 | `signoff run signoff/acq_accum.toml`, then `signoff/acq_top.toml` | the sign-off of each level |
-| `signoff run signoff/acq_accum_bist.toml --only power,ir` | the partition's power and IR drop under memory BIST |
+| `signoff run signoff/acq_accum_bist.toml --only power,ir`, then `signoff/acq_top_bist.toml` | power and IR drop under memory BIST |
 | `bash .ci/run` | what CI runs on every landing |
 
 Give every make call of one build the same `THREADS` (4 by default), since
