@@ -385,7 +385,9 @@ The first row is the sign-off's figure for the routed top of commit f251a99.
 The others are estimates made outside the flow with OpenROAD's grid analysis
 and the kit's layer resistances on that routed top, its grid rebuilt each time,
 with the cell powers of that sign-off run. In the last two the partitions read
-0.4%. The sign-off figure of each later run stands in ``runs/``.
+0.4%. The sign-off of the layout built with this grid reads 1.90% (VSS) and
+1.42% (VDD) at the top and 0.53% in the partition, and over one march of
+memory BIST 1.45% at the top and 0.69% in the partition (``runs/07_second_pass.rst``).
 
 Partition budgets
 -----------------

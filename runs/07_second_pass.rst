@@ -153,8 +153,10 @@ The partition's whole run with ``--record`` gave SIGNOFF PASS (27 checks,
 PASS (29 checks), with ``levels`` on that partition run, ``crossings`` with the
 entries written in the first pass, and each partition counted at its own run's
 47.6 mW: setup +41.3 ps, hold +8.0 ps, 230 mW, IR drop 1.42% and 1.90%.
-``excerpts/acq_accum_signoff.txt`` and ``excerpts/acq_top_signoff.txt`` keep
-the status lines.
+Both whole runs were repeated with ``--record`` on commit 89b77b8, after the
+benches began to print the BIST windows as figures, with the same verdicts and
+figures. ``excerpts/acq_accum_signoff.txt`` and ``excerpts/acq_top_signoff.txt``
+keep the status lines of those runs.
 
 ::
 
@@ -184,4 +186,8 @@ Open
 
 Nothing is left in ``signoff/pending``. The IR drop under BIST rests on
 partial runs (``--only power,ir``) of their own configurations, beside the
-two whole runs.
+two whole runs. ``make signoff``, which chains the clean build, both
+sign-offs and the own checks, was not run as one call; its parts were run one
+by one as above. A local CI run (``.ci/run``) from a fresh clone of commit
+89b77b8 with an empty ``HOME`` passed 12 of 12 steps in about 41 minutes,
+beside the sign-off runs.

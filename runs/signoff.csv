@@ -1,4 +1,6 @@
 name,figure,value
+acq_accum,bench_bist_end_ns,4576
+acq_accum,bench_bist_start_ns,3294
 acq_accum,bench_cycles,30940
 acq_accum,cell_area_um2,6315.21
 acq_accum,core_area_um2,12615.7
@@ -13,6 +15,8 @@ acq_accum,setup_slack_ns,0.028887
 acq_accum,synth_cells,28842
 acq_accum,timed_endpoints,75594
 acq_accum,wire_length_um,260493
+acq_top,bench_bist_end_ns,8883
+acq_top,bench_bist_start_ns,7603
 acq_top,bench_block_cycles,256
 acq_top,bench_workload_end_ns,14772
 acq_top,bench_workload_start_ns,7603
