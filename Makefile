@@ -306,9 +306,14 @@ test-check-clock-tree:
 HANDOFF := $(BUILD)/handoff
 handoff: accum-final top-final
 	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/acq_accum $(HANDOFF)/acq_top
-	cp $(A)/final.gds $(A)/views/acq_accum.lef $(A)/views/acq_accum.v $(A)/views/acq_accum_*.lib \
+	cp $(A)/final.gds $(HANDOFF)/acq_accum/acq_accum.gds
+	cp $(A)/views/acq_accum.lef $(A)/views/acq_accum.v $(A)/views/acq_accum_*.lib \
 	  $(A)/views/acq_accum_*.spef $(A)/views/acq_accum_*.sdc $(HANDOFF)/acq_accum/
-	cp $(T)/final.gds $(T)/final.def $(T)/final.v $(T)/final.spef $(T)/final_*.sdc $(HANDOFF)/acq_top/
+	cp $(T)/final.gds $(HANDOFF)/acq_top/acq_top.gds
+	cp $(T)/final.def $(HANDOFF)/acq_top/acq_top.def
+	cp $(T)/final.v $(HANDOFF)/acq_top/acq_top.v
+	cp $(T)/final.spef $(HANDOFF)/acq_top/acq_top.spef
+	for mode in func bist scan; do cp $(T)/final_$$mode.sdc $(HANDOFF)/acq_top/acq_top_$$mode.sdc; done
 	@ls -l $(HANDOFF)/acq_accum $(HANDOFF)/acq_top
 
 # Both levels from a clean checkout to GDS, the sign-off of each, partition first, and the
