@@ -20,14 +20,14 @@ CHECK_CELL_LEFS := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_
 CHECK_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CHECK_CELL_LEFS) \
   $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef
 
-# Layout inputs, the routed ones where they exist, else the placed ones
-SCAN_ACCUM_NETLIST ?= $(firstword $(wildcard $(CHECK_ACCUM_DIR)/route.v) $(CHECK_ACCUM_DIR)/place.v)
+# Layout inputs, the final ones where they exist, else the routed or the placed ones
+SCAN_ACCUM_NETLIST ?= $(firstword $(wildcard $(CHECK_ACCUM_DIR)/final.v $(CHECK_ACCUM_DIR)/route.v) $(CHECK_ACCUM_DIR)/place.v)
 SCAN_ACCUM_CHAINS ?= $(CHECK_ACCUM_DIR)/scan_chains.txt
-SCAN_TOP_NETLIST ?= $(firstword $(wildcard $(CHECK_TOP_DIR)/route.v) $(CHECK_TOP_DIR)/place.v)
+SCAN_TOP_NETLIST ?= $(firstword $(wildcard $(CHECK_TOP_DIR)/final.v $(CHECK_TOP_DIR)/route.v) $(CHECK_TOP_DIR)/place.v)
 SCAN_TOP_CHAINS ?= $(CHECK_TOP_DIR)/scan_chains.txt
-FLOORPLAN_ACCUM_DEF ?= $(firstword $(wildcard $(CHECK_ACCUM_DIR)/route.def) $(CHECK_ACCUM_DIR)/place.def)
-FLOORPLAN_TOP_DEF ?= $(firstword $(wildcard $(CHECK_TOP_DIR)/route.def) $(CHECK_TOP_DIR)/place.def)
-FLOORPLAN_ACCUM_LEF ?= $(CHECK_ACCUM_DIR)/acq_accum.lef
+FLOORPLAN_ACCUM_DEF ?= $(firstword $(wildcard $(CHECK_ACCUM_DIR)/final.def $(CHECK_ACCUM_DIR)/route.def) $(CHECK_ACCUM_DIR)/place.def)
+FLOORPLAN_TOP_DEF ?= $(firstword $(wildcard $(CHECK_TOP_DIR)/final.def $(CHECK_TOP_DIR)/route.def) $(CHECK_TOP_DIR)/place.def)
+FLOORPLAN_ACCUM_LEF ?= $(firstword $(wildcard $(CHECK_ACCUM_DIR)/views/acq_accum.lef) $(CHECK_ACCUM_DIR)/acq_accum.lef)
 
 # Simulation run: $(call check_sim,NAME,FILES,TOP,PLUSARGS)
 # The simulator runs in four states. The log keeps the whole run, and its first errors and last
