@@ -181,13 +181,25 @@ items), the reset X checks see no unknown output, and the bin latency is 9
 cycles for a free bank and 10 for the second of a colliding pair
 (``excerpts/own_checks.txt``).
 
+make signoff
+------------
+
+``make signoff THREADS=8`` in a fresh clone of commit fa3dd0a, from an empty
+``build/``, built both levels, gave SIGNOFF PASS for ``acq_accum`` (27
+checks) and then for ``acq_top`` (29 checks, ``levels`` on that partition
+run), with ``lock`` not applicable outside the project's own folder. It then
+stopped at the top's floorplan check, which read the placed partition
+abstract that a build straight to the routed views never writes. Commit
+2c8dbd7 points the floorplan and scan shift checks at the final DEFs and
+netlists and the routed views' LEF; in the same clone, updated to it, all the
+project's own checks then passed (floorplan 15 and 14 items, clock trees,
+scan shift of 28 and 130 chains, reset X checks, bin latency).
+
 Open
 ----
 
 Nothing is left in ``signoff/pending``. The IR drop under BIST rests on
 partial runs (``--only power,ir``) of their own configurations, beside the
-two whole runs. ``make signoff``, which chains the clean build, both
-sign-offs and the own checks, was not run as one call; its parts were run one
-by one as above. A local CI run (``.ci/run``) from a fresh clone of commit
+two whole runs. A local CI run (``.ci/run``) from a fresh clone of commit
 89b77b8 with an empty ``HOME`` passed 12 of 12 steps in about 41 minutes,
 beside the sign-off runs.

@@ -20,7 +20,9 @@ Both levels are **signed off**. `signoff run signoff/acq_accum.toml` and then
 `levels` check on the partition's passing run (runs/07_second_pass.rst,
 figures in runs/signoff.csv). Both layouts come from the flow of commit
 f6cc18e; a clean build of that commit (`make accum-final`, then `make
-top-final`, from an empty `build/`) gave the same DEFs and netlists. Flat
+top-final`, from an empty `build/`) gave the same DEFs and netlists, and
+`make signoff` in a fresh clone gave SIGNOFF PASS at both levels, its own
+checks passing once commit 2c8dbd7 had pointed them at the final layouts. Flat
 timing across both levels meets setup and hold in `func`, `scan` and `bist`
 at SS and FF.
 
