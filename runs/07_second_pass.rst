@@ -198,7 +198,9 @@ scan shift of 28 and 130 chains, reset X checks, bin latency).
 Open
 ----
 
-Nothing is left in ``signoff/pending``. The IR drop under BIST rests on
+The only row left in ``signoff/pending`` is one of the project's own checks:
+the bin latency check has not yet been seen to fail on a bad input. The IR
+drop under BIST rests on
 partial runs (``--only power,ir``) of their own configurations, beside the
 two whole runs. A local CI run (``.ci/run``) from a fresh clone of commit
 89b77b8 with an empty ``HOME`` passed 12 of 12 steps in about 41 minutes,

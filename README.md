@@ -26,7 +26,9 @@ checks passing once commit 2c8dbd7 had pointed them at the final layouts. Flat
 timing across both levels meets setup and hold in `func`, `scan` and `bist`
 at SS and FF.
 
-Nothing is left in `signoff/pending`. The IR drop under memory BIST, which
+`signoff/pending` holds one row of the project's own checks: the bin latency
+check (`make bin-latency`) has not yet been seen to fail on a bad input. The
+IR drop under memory BIST, which
 the sign-off's own runs do not cover (they take the functional workload), was
 run as power and IR of its own configurations: 0.69% in the partition and
 1.45% at the top.
