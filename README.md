@@ -28,10 +28,9 @@ at SS and FF.
 
 `signoff/pending` holds one row of the project's own checks: the bin latency
 check (`make bin-latency`) has not yet been seen to fail on a bad input. The
-IR drop under memory BIST, which
-the sign-off's own runs do not cover (they take the functional workload), was
-run as power and IR of its own configurations: 0.69% in the partition and
-1.45% at the top.
+IR drop under memory BIST, which the whole sign-off runs do not cover (they
+take the functional workload), was run as power and IR of its own
+configurations: 0.69% in the partition and 1.45% at the top.
 
 The RTL is frozen at commit 4512f39 (runs/06_rtl_freeze.rst): from there on
 an RTL change needs a reason from a report, a review or a failing test.
