@@ -32,3 +32,9 @@ name = "ring_clk"
 modes = ["scan"]
 period_ns = 5.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline at RTL freeze: the frozen cells and eight register files at 54% starting
+# utilization, a 5:1 to 5.2:1 shape and the pin margin
+[[goal]]
+figure = "die_area_um2"
+max = 13300

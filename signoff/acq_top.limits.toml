@@ -55,3 +55,9 @@ output_ns = [0.0, 4.0]
 [[goal]]
 figure = "bench_block_cycles"
 max = 256
+
+# Outline at RTL freeze: four partitions, the spine and a channel of at most 10 um in a
+# 4:1 outline
+[[goal]]
+figure = "die_area_um2"
+max = 71500
