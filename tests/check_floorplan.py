@@ -22,16 +22,17 @@ TARGETS = {
         "utilization": 54.0,
         "utilization_tolerance": 2.0,
         "aspect": 5.0,
+        "aspect_tolerance": 0.05,
         "top_layer": "M5",
         "scan_chains": package_value("ACCUM_SCAN_CHAINS"),
     },
     "acq_top": {
         "aspect": 4.0,
+        "aspect_tolerance": 0.02,
         "top_layer": "M7",
         "scan_chains": package_value("TOP_SCAN_CHAINS"),
     },
 }
-ASPECT_TOLERANCE = 0.10
 MAX_CHAIN_FLOPS = 400
 MAX_CHANNEL_UM = 10.0
 MAX_SLVT_PERCENT = 28.0
@@ -366,9 +367,10 @@ def check_aspect(result, level, design):
     height = y1 - y0
     aspect = width / height
     target = TARGETS[level]["aspect"]
-    ok = abs(aspect / target - 1.0) <= ASPECT_TOLERANCE
+    tolerance = TARGETS[level]["aspect_tolerance"]
+    ok = abs(aspect / target - 1.0) <= tolerance
     result.report("die aspect", f"{aspect:.2f}:1 ({width:.2f} x {height:.2f} um; target {target:.0f}:1 "
-                  f"+- {100 * ASPECT_TOLERANCE:.0f}%)", ok)
+                  f"+- {100 * tolerance:.0f}%)", ok)
 
 
 def check_partition_macros(result, design, masters):

@@ -30,6 +30,7 @@ CASES = [
     ("top_macro_rotated", "acq_top", {"macro orientation"}),
     ("top_wide_channel", "acq_top", {"partition channel"}),
     ("top_partition_turned", "acq_top", {"partition orientation"}),
+    ("top_aspect", "acq_top", {"die aspect"}),
 ]
 
 

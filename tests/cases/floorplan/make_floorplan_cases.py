@@ -290,8 +290,8 @@ def partition(variant=""):
 
 
 def top(variant=""):
-    """The top, 492 x 130 um: two partitions above the spine, two mirrored below, macros at its west end."""
-    width, height = 492.0, 130.0
+    """The top, 520 x 130 um: two partitions above the spine, two mirrored below, macros at its west end."""
+    width, height = (487.5, 130.0) if variant == "aspect" else (520.0, 130.0)
     layout = Layout("acq_top", width, height)
     north_y = height - 2.0 - 48.0
     south_y = 2.0
@@ -346,7 +346,7 @@ def write_case(folder, name, layout, chains, routing):
 
 PARTITION_CASES = ["", "pin_north", "macro_turned", "no_keepout", "low_utilization", "aspect", "long_chain",
                    "mixed_clock", "scan_out_north", "wrong_count", "routed_m6", "slvt"]
-TOP_CASES = ["", "pin_north", "macro_rotated", "wide_channel", "partition_turned"]
+TOP_CASES = ["", "pin_north", "macro_rotated", "wide_channel", "partition_turned", "aspect"]
 
 
 def main():
