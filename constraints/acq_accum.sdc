@@ -68,15 +68,15 @@ set ring_outside [at_mean_arrival ring_clk]
 # plus a fifth of the period for the routed top, so the partition keeps the rest for the wire
 # between its pin and its pin register.
 set clk_input_shares {
-  bin_* 0.65
-  config_accept 0.60
-  rst_n 0.55
-  {bist_enable bist_write bist_read bist_address* bist_background*} 0.70
-  report_ready 0.60
+  bin_* 0.70
+  config_accept 0.70
+  rst_n 0.65
+  {bist_enable bist_write bist_read bist_address* bist_background*} 0.75
+  report_ready 0.70
 }
 set clk_output_shares {
-  bist_fail 0.60
-  {report_valid report_data*} 0.75
+  bist_fail 0.65
+  {report_valid report_data*} 0.60
 }
 foreach {ports share} $clk_input_shares {
   set_input_delay {*}$clk_outside -max [expr {$share * $clk_period}] [get_ports $ports]
@@ -99,7 +99,7 @@ set_output_delay {*}$ring_outside -min 0 $ring_outputs
 
 # Scan ports
 # Each chain holds registers of one clock, so its ports take that clock's budget.
-set scan_share 0.55
+set scan_share 0.60
 foreach port [get_ports {scan_en scan_in*}] {
   set clock [port_clock $port clk]
   set outside [expr {$clock eq "clk" ? $clk_outside : $ring_outside}]

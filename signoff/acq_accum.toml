@@ -23,27 +23,27 @@ sdc = ["constraints/acq_accum.sdc"]
 # entries come ahead of the catch-all.
 [[timing.port]]
 name = ["bin_*"]
-input_pct = [0, 65]
-
-[[timing.port]]
-name = ["config_accept", "report_ready"]
-input_pct = [0, 60]
-
-[[timing.port]]
-name = ["rst_n"]
-input_pct = [0, 55]
-
-[[timing.port]]
-name = ["bist_enable", "bist_write", "bist_read", "bist_address*", "bist_background*"]
 input_pct = [0, 70]
 
 [[timing.port]]
+name = ["config_accept", "report_ready"]
+input_pct = [0, 70]
+
+[[timing.port]]
+name = ["rst_n"]
+input_pct = [0, 65]
+
+[[timing.port]]
+name = ["bist_enable", "bist_write", "bist_read", "bist_address*", "bist_background*"]
+input_pct = [0, 75]
+
+[[timing.port]]
 name = ["bist_fail"]
-output_pct = [0, 60]
+output_pct = [0, 65]
 
 [[timing.port]]
 name = ["report_valid", "report_data*"]
-output_pct = [0, 75]
+output_pct = [0, 60]
 
 [[timing.port]]
 name = ["ring_rst_n", "ring_in", "ring_shift", "ring_capture", "ring_update"]
@@ -55,8 +55,8 @@ output_pct = [0, 65]
 
 [[timing.port]]
 name = ["*"]
-input_pct = [0, 55]
-output_pct = [0, 55]
+input_pct = [0, 60]
+output_pct = [0, 60]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 

@@ -13,13 +13,17 @@ foreach library $fast_libraries {
 set ::clock_tree_built 1
 read_modes $sdc $modes $slow_libraries $fast_libraries
 read_spef $results/route.spef
+# The budgets count from the register nearest the mean clock arrival, which is chosen when the
+# constraints are read, so they are read again on each new estimate of the wires.
+reread_modes $sdc $modes
 report_modes eco_start $modes
 
 # Find the scenes that miss
-# Setup needs no margin on extracted wires. Hold keeps the 8 ps of the earlier stages, for the
-# 4 to 6 ps that flat timing reads worse inside the partition. A trial run may raise the hold
-# margin by FLOW_ECO_HOLD_MARGIN, to exercise the repair on a layout that meets timing.
-set setup_margin 0
+# Setup keeps 15 ps, because sign-off's extraction has read up to 12.5 ps less setup than this
+# one. Hold keeps the 8 ps of the earlier stages, for the 4 to 6 ps that flat timing reads worse
+# inside the partition. A trial run may raise the hold margin by FLOW_ECO_HOLD_MARGIN, to
+# exercise the repair on a layout that meets timing.
+set setup_margin 15
 set hold_margin 8
 if {[info exists ::env(FLOW_ECO_HOLD_MARGIN)] && $::env(FLOW_ECO_HOLD_MARGIN) ne ""} {
   set hold_margin $::env(FLOW_ECO_HOLD_MARGIN)
@@ -82,6 +86,7 @@ save_stage final
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $results/final.spef
 read_spef $results/final.spef
+reread_modes $sdc $modes
 report_modes final $modes
 write_port_clocks final
 if {$violations > 0} {

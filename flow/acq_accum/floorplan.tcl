@@ -6,10 +6,13 @@ link_design $level
 set scan_chains [llength [get_ports scan_in*]]
 
 # Size the core from the synthesized cells and the register files
-# The partition starts at 54% utilization with a 5:1 outline. Rows are 0.27 um high and sites
-# 0.054 um wide, and the margin keeps a ring of tracks between core and die for the pins.
+# The partition starts at 54% utilization. Its core is shaped at 5.35:1, which gives a die of
+# about 5.15:1, so that four partitions, the spine and the channel make a 4:1 top. Rows are
+# 0.27 um high and sites 0.054 um wide, and the margin keeps a ring of tracks between core and
+# die for the pins. The height is a whole number of row pairs and the width is rounded up to
+# four sites, so the utilization stays at or below 54%.
 set utilization 0.54
-set aspect 5.0
+set aspect 5.35
 set margin 1.08
 set row_height 0.27
 set site_width 0.054
@@ -25,8 +28,8 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_width [snap [expr {sqrt($core_area * $aspect)}] [expr {4 * $site_width}]]
-set core_height [snap [expr {$core_area / $core_width}] [expr {2 * $row_height}]]
+set core_height [snap [expr {sqrt($core_area / $aspect)}] [expr {2 * $row_height}]]
+set core_width [expr {ceil($core_area / $core_height / (4 * $site_width) - 1e-9) * 4 * $site_width}]
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 flow_log [format "cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, die %.2f x %.2f um" \

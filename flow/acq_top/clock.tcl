@@ -23,8 +23,10 @@ clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7
 
 # Count port budgets from the tree from here on
 set ::clock_tree_built 1
-reread_modes $sdc $modes
 estimate_parasitics -placement
+# The budgets count from the register nearest the mean clock arrival, which is chosen when the
+# constraints are read, so they are read again on each new estimate of the wires.
+reread_modes $sdc $modes
 report_clock_skew
 report_macro_clocks clock [partition_library slow]
 write_port_clocks clock
@@ -43,6 +45,7 @@ repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
 estimate_parasitics -placement
+reread_modes $sdc $modes
 report_modes clock $modes
 report_design_area
 

@@ -13,6 +13,9 @@ foreach library $fast_libraries {
 set ::clock_tree_built 1
 read_modes $sdc $modes $slow_libraries $fast_libraries
 read_spef $results/route.spef
+# The budgets count from the register nearest the mean clock arrival, which is chosen when the
+# constraints are read, so they are read again on each new estimate of the wires.
+reread_modes $sdc $modes
 report_modes eco_start $modes
 
 # Find the scenes that miss
@@ -81,6 +84,7 @@ save_stage final
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $results/final.spef
 read_spef $results/final.spef
+reread_modes $sdc $modes
 report_modes final $modes
 write_port_clocks final
 

@@ -21,6 +21,9 @@ set_global_routing_layer_adjustment M2-M5 0.2
 set_global_routing_layer_adjustment M6-M7 0.0
 global_route -congestion_report_file $results/route.congestion.rpt -verbose
 estimate_parasitics -global_routing
+# The budgets count from the register nearest the mean clock arrival, which is chosen when the
+# constraints are read, so they are read again on each new estimate of the wires.
+reread_modes $sdc $modes
 report_modes groute $modes
 
 # Repair what the global routes changed, then legalize and route the touched nets again
@@ -33,6 +36,7 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $results/route.congestion_repaired.rpt
 estimate_parasitics -global_routing
+reread_modes $sdc $modes
 report_modes repaired $modes
 check_buffer_tree scan_en 64
 
@@ -64,6 +68,7 @@ check_thresholds route
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $results/route.spef
 read_spef $results/route.spef
+reread_modes $sdc $modes
 report_modes route $modes
 report_design_area
 if {$violations > 0} {
