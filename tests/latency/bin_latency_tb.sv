@@ -212,6 +212,8 @@ module bin_latency_tb;
   endfunction
 
   int failures;
+  int free_limit;
+  int second_limit;
   int kept_channel [32];
   write_event_t writes [PARTITIONS][BANKS][$];
   bit used [PARTITIONS][BANKS][$];
@@ -257,6 +259,15 @@ module bin_latency_tb;
 
     failures = 0;
     $display("bin latency: acq_top, bases 0 to 15, %0d blocks", BLOCKS);
+
+    // Take the limits from +free_limit and +second_limit, else the specification's
+    if (!$value$plusargs("free_limit=%d", free_limit))
+      free_limit = FREE_LIMIT;
+    if (!$value$plusargs("second_limit=%d", second_limit))
+      second_limit = SECOND_LIMIT;
+    if (free_limit != FREE_LIMIT || second_limit != SECOND_LIMIT)
+      $display("bin latency: limits of %0d and %0d cycles, specification %0d and %0d", free_limit, second_limit,
+               FREE_LIMIT, SECOND_LIMIT);
 
     // Reset both domains
     repeat (16) @(posedge ring_clk);
@@ -408,9 +419,9 @@ module bin_latency_tb;
     $display("bin latency: FFT output register to partition input register: %0d to %0d cycles (plan %0d)",
              pin_min, pin_max, PIN_PLANNED);
     $display("bin latency: free bank, %0d updates: %0d to %0d cycles to the write (limit %0d, plan %0d)",
-             free_count, free_min, free_max, FREE_LIMIT, FREE_PLANNED);
+             free_count, free_min, free_max, free_limit, FREE_PLANNED);
     $display("bin latency: second of a colliding pair, %0d updates: %0d to %0d cycles to the write (limit %0d)",
-             second_count, second_min, second_max, SECOND_LIMIT);
+             second_count, second_min, second_max, second_limit);
     if (missing > 0) begin
       $error("%0d bins or writes could not be matched", missing);
       failures++;
@@ -419,12 +430,12 @@ module bin_latency_tb;
       $error("no %s measured", free_count == 0 ? "free-bank update" : "colliding pair");
       failures++;
     end
-    if (free_max > FREE_LIMIT) begin
-      $error("a free-bank update took %0d cycles, over %0d", free_max, FREE_LIMIT);
+    if (free_max > free_limit) begin
+      $error("a free-bank update took %0d cycles, over %0d", free_max, free_limit);
       failures++;
     end
-    if (second_max > SECOND_LIMIT) begin
-      $error("the second of a colliding pair took %0d cycles, over %0d", second_max, SECOND_LIMIT);
+    if (second_max > second_limit) begin
+      $error("the second of a colliding pair took %0d cycles, over %0d", second_max, second_limit);
       failures++;
     end
     if (failures == 0)
