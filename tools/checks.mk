@@ -32,17 +32,34 @@ FLOORPLAN_ACCUM_LEF ?= $(firstword $(wildcard $(CHECK_ACCUM_DIR)/views/acq_accum
 # Simulation run: $(call check_sim,NAME,FILES,TOP,PLUSARGS)
 # The simulator runs in four states. The log keeps the whole run, and its first errors and last
 # lines are shown.
+check_sim_run = $(POPPY) sim --timescale 1ns/1ps --threads $(CHECKS_THREADS) --build-threads $(CHECKS_THREADS) \
+  --seed $(CHECKS_SEED) --top $(3) $(2) $(4) > $(CHECKS_DIR)/$(1).log 2>&1; status=$$?; \
+  grep -A1 "^\(ERROR\|FATAL\)" $(CHECKS_DIR)/$(1).log | head -n 20; tail -n 30 $(CHECKS_DIR)/$(1).log; \
+  echo "$(1): exit $$status, log $(CHECKS_DIR)/$(1).log"
+
 define check_sim
 	@mkdir -p $(CHECKS_DIR)
 	@echo "simulate: $(1)"
-	@$(POPPY) sim --timescale 1ns/1ps --threads $(CHECKS_THREADS) --build-threads $(CHECKS_THREADS) \
-	  --seed $(CHECKS_SEED) --top $(3) $(2) $(4) > $(CHECKS_DIR)/$(1).log 2>&1; status=$$?; \
-	  grep -A1 "^\(ERROR\|FATAL\)" $(CHECKS_DIR)/$(1).log | head -n 20; tail -n 30 $(CHECKS_DIR)/$(1).log; \
-	  echo "$(1): exit $$status, log $(CHECKS_DIR)/$(1).log"; test $$status -eq 0
+	@$(call check_sim_run,$(1),$(2),$(3),$(4)); test $$status -eq 0
 endef
 
-.PHONY: xcheck-accum xcheck-top bin-latency scan-shift-accum scan-shift-top \
-  check-floorplan-accum check-floorplan-top test-check-floorplan checks-models
+# Simulation run that must fail: $(call check_sim_fails,NAME,FILES,TOP,PLUSARGS,LINES)
+# It passes only if the simulator exits non-zero and the log holds each of LINES, quoted fixed
+# strings, so a run that stops early for any other reason fails.
+define check_sim_fails
+	@mkdir -p $(CHECKS_DIR)
+	@echo "simulate, expecting a failure: $(1)"
+	@$(call check_sim_run,$(1),$(2),$(3),$(4)); missing=0; \
+	  for line in $(5); do \
+	    grep -qF "$$line" $(CHECKS_DIR)/$(1).log || { echo "$(1): missing line: $$line"; missing=1; }; \
+	  done; \
+	  if [ $$status -ne 0 ] && [ $$missing -eq 0 ]; then echo "$(1): failed as expected"; \
+	  else echo "$(1): did not fail as expected"; exit 1; fi
+endef
+
+.PHONY: xcheck-accum xcheck-top bin-latency bin-latency-bad-inputs bin-latency-tight-limit \
+  bin-latency-slow-bank scan-shift-accum scan-shift-top check-floorplan-accum check-floorplan-top \
+  test-check-floorplan checks-models
 
 # Reset X check
 xcheck-accum:
@@ -52,8 +69,36 @@ xcheck-top:
 	$(call check_sim,xcheck-top,$(CHECK_RTL) $(CHECK_MACROS) $(CHECK_ICG) tests/xcheck/acq_top_xcheck.sv,acq_top_xcheck,)
 
 # Bin latency
+BIN_LATENCY_FILES := $(CHECK_MACROS) $(CHECK_ICG) tests/latency/bin_latency_tb.sv
+
 bin-latency:
-	$(call check_sim,bin-latency,$(CHECK_RTL) $(CHECK_MACROS) $(CHECK_ICG) tests/latency/bin_latency_tb.sv,bin_latency_tb,)
+	$(call check_sim,bin-latency,$(CHECK_RTL) $(BIN_LATENCY_FILES),bin_latency_tb,)
+
+# Bin latency on bad inputs
+# Both runs must fail. The tight run lowers both limits to 8 cycles, under the measured 9 and 10.
+# The slow-bank run keeps the specification's limits and puts tests/latency/slow_accum_bank.sv in
+# place of the bank, which delays every request by a cycle around a renamed copy of the bank RTL.
+# The free bank then takes exactly its limit, which passes, and the second of a pair one over.
+BIN_LATENCY_TIGHT_LINES := "a free-bank update took 9 cycles, over 8" \
+  "the second of a colliding pair took 10 cycles, over 8" "BIN LATENCY FAIL: 2 failures"
+BIN_LATENCY_SLOW_LINES := "10 to 10 cycles to the write (limit 10, plan 9)" \
+  "the second of a colliding pair took 11 cycles, over 10" "BIN LATENCY FAIL: 1 failures"
+SLOW_BANK_CORE := $(CHECKS_DIR)/slow_bank/accum_bank_core.sv
+
+bin-latency-bad-inputs: bin-latency-tight-limit bin-latency-slow-bank
+
+bin-latency-tight-limit:
+	$(call check_sim_fails,bin-latency-tight-limit,$(CHECK_RTL) $(BIN_LATENCY_FILES),bin_latency_tb,\
+	  +free_limit=8 +second_limit=8,$(BIN_LATENCY_TIGHT_LINES))
+
+bin-latency-slow-bank: $(SLOW_BANK_CORE)
+	$(call check_sim_fails,bin-latency-slow-bank,$(filter-out rtl/accum_bank.sv,$(CHECK_RTL)) $(SLOW_BANK_CORE) \
+	  tests/latency/slow_accum_bank.sv $(BIN_LATENCY_FILES),bin_latency_tb,,$(BIN_LATENCY_SLOW_LINES))
+
+$(SLOW_BANK_CORE): rtl/accum_bank.sv
+	@mkdir -p $(@D)
+	@sed 's/^module accum_bank /module accum_bank_core /' $< > $@
+	@grep -q "^module accum_bank_core " $@ || { echo "slow bank: no module accum_bank in $<"; rm -f $@; exit 1; }
 
 # Cell models for netlist runs
 # Clock gates get no model from Liberty, so tests/models holds one. Cells with supply pins alone
@@ -97,3 +142,94 @@ check-floorplan-top:
 
 test-check-floorplan:
 	python3 tests/test_check_floorplan.py
+
+# Memory BIST on the final netlists
+# Every run takes both final netlists. The slow and fast runs add the delays of the final layouts
+# at SS and FF, and the zero runs have none. The pass run starts BIST in traffic and resumes the
+# stream after it. The stuck run plants a stuck read bit in the macros of BIST_STUCK and expects
+# exactly the fail bits of BIST_EXPECT_FAIL.
+BIST_TOP_NETLIST ?= $(CHECK_TOP_DIR)/final.v
+BIST_TOP_SPEF ?= $(CHECK_TOP_DIR)/final.spef
+BIST_ACCUM_NETLIST ?= $(CHECK_ACCUM_DIR)/views/acq_accum.v
+BIST_ACCUM_SPEF_DIR ?= $(CHECK_ACCUM_DIR)/views
+BIST_CORNERS ?= slow fast
+BIST_STUCK ?= se.6,spine.0
+BIST_STUCK_BIT ?= 37
+BIST_STUCK_VALUE ?= 0
+BIST_EXPECT_FAIL ?= $(BIST_STUCK)
+BIST_DIR ?= $(CHECKS_DIR)/bist
+BIST_BENCH := rtl/acq_pkg.sv tb/top_bench_pkg.sv tb/top_ring_driver.sv tb/top_sample_source.sv \
+  tb/top_report_scoreboard.sv tests/bist/macro_march_probe.sv tests/bist/bist_netlist_tb.sv
+BIST_RUNS := $(foreach corner,$(BIST_CORNERS),pass-$(corner) stuck-$(corner))
+# Timing check violations before this time (ps) come from the start in X and fail no run
+BIST_SETTLE_PS ?= 10000
+
+.PHONY: bist-netlist $(foreach corner,zero slow fast,bist-netlist-pass-$(corner) bist-netlist-stuck-$(corner))
+.SECONDARY: $(BIST_DIR)/sdf_slow.stamp $(BIST_DIR)/sdf_fast.stamp
+
+bist-netlist: $(BIST_RUNS:%=bist-netlist-%)
+	@echo "bist-netlist: $(BIST_RUNS) passed"
+
+# Delays of the final layouts at one corner, and the mean clock arrival at the port registers
+$(BIST_DIR)/sdf_%.stamp: FORCE
+	@for file in $(BIST_TOP_NETLIST) $(BIST_TOP_SPEF) $(BIST_ACCUM_NETLIST) $(BIST_ACCUM_SPEF_DIR)/acq_accum_$*.spef; do \
+	  test -f $$file || { echo "bist-netlist: $$file is missing"; exit 1; }; done
+	$(call stamp,$(BIST_TOP_NETLIST) $(BIST_TOP_SPEF) $(BIST_ACCUM_NETLIST) $(BIST_ACCUM_SPEF_DIR)/acq_accum_$*.spef \
+	  flow/acq_top/sdf.tcl flow/common/util.tcl $(TOOL_FILES),$(PLATFORM_DIR))
+
+$(BIST_DIR)/acq_top_%.sdf: $(BIST_DIR)/sdf_%.stamp
+	@echo "sdf: $@"
+	@FLOW_RESULTS=$(BIST_DIR) FLOW_CORNER=$* FLOW_THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  FLOW_NETLIST=$(BIST_TOP_NETLIST) FLOW_TOP_SPEF=$(BIST_TOP_SPEF) FLOW_PARTITION_NETLIST=$(BIST_ACCUM_NETLIST) \
+	  FLOW_PARTITION_SPEF=$(BIST_ACCUM_SPEF_DIR)/acq_accum_$*.spef \
+	  $(LAYPNR) -exit flow/acq_top/sdf.tcl > $(BIST_DIR)/sdf_$*.log 2>&1 || { tail -20 $(BIST_DIR)/sdf_$*.log; rm -f $@; exit 1; }
+	@grep "^flow:" $(BIST_DIR)/sdf_$*.log
+
+# BIST run: $(call bist_sim,TEST,CORNER)
+# The delays take the late values at SS and the early ones at FF. A run passes on the bench's PASS
+# line and exit 0, and with delays only if every cell and wire of the SDF found its instance and
+# no timing check failed after the X start, but at the first stage of a synchronizer, whose input
+# is asynchronous by design.
+define bist_sim
+	@mkdir -p $(BIST_DIR)
+	@for file in $(CHECK_MODELS) $(BIST_ACCUM_NETLIST) $(BIST_TOP_NETLIST) \
+	  $(if $(filter zero,$(2)),,$(BIST_DIR)/acq_top_$(2).latency); do \
+	  test -f $$file || { echo "bist-netlist-$(1)-$(2): $$file is missing"; exit 1; }; done
+	@echo "simulate: bist-netlist-$(1)-$(2), log $(BIST_DIR)/$(1)_$(2).log"
+	@rm -f $(BIST_DIR)/$(1)_$(2).status $(BIST_DIR)/$(1)_$(2).violations.tsv; start=$$(date +%s); \
+	{ $(POPPY) sim --timescale 1ns/1ps --threads $(CHECKS_THREADS) --build-threads $(CHECKS_THREADS) \
+	  --seed $(CHECKS_SEED) --top bist_netlist_tb $(CHECK_MODELS) $(BIST_ACCUM_NETLIST) $(BIST_TOP_NETLIST) $(BIST_BENCH) \
+	  $(if $(filter zero,$(2)),,-sdf $(if $(filter fast,$(2)),min,max):bist_netlist_tb.dut=$(BIST_DIR)/acq_top_$(2).sdf \
+	    -tchk_report $(BIST_DIR)/$(1)_$(2).violations.tsv \
+	    $$(awk '{ printf "+%s_latency_ns=%s ", $$1, $$2 }' $(BIST_DIR)/acq_top_$(2).latency)) \
+	  $(if $(filter stuck,$(1)),+stuck=$(BIST_STUCK) +stuck_bit=$(BIST_STUCK_BIT) +stuck_value=$(BIST_STUCK_VALUE) \
+	    +expect_fail=$(BIST_EXPECT_FAIL)) 2>&1; echo $$? > $(BIST_DIR)/$(1)_$(2).status; } \
+	  | tee $(BIST_DIR)/$(1)_$(2).log | grep --line-buffered -v "^\[sdf\]"; \
+	status=$$(cat $(BIST_DIR)/$(1)_$(2).status); seconds=$$(( $$(date +%s) - start )); verdict=PASS; \
+	grep -q "^BIST NETLIST PASS" $(BIST_DIR)/$(1)_$(2).log || verdict=FAIL; \
+	test "$$status" = 0 || verdict=FAIL; \
+	if [ $(2) != zero ]; then \
+	  annotation=$$(grep -o "^\[sdf\] .*parse errors [0-9]*" $(BIST_DIR)/$(1)_$(2).log | cut -d";" -f1-3,8); \
+	  echo "sdf$${annotation#*)}"; \
+	  echo "$$annotation" | grep -q "(0 not found, 0 CELLTYPE mismatch).*, 0 unresolved)" \
+	    || { echo "bist-netlist-$(1)-$(2): the SDF did not annotate every cell and wire"; verdict=FAIL; }; \
+	  grep -q "parse errors 0" $(BIST_DIR)/$(1)_$(2).log \
+	    || { echo "bist-netlist-$(1)-$(2): the SDF did not parse"; verdict=FAIL; }; \
+	  test -f $(BIST_DIR)/$(1)_$(2).violations.tsv \
+	    || { echo "bist-netlist-$(1)-$(2): no timing check report"; verdict=FAIL; }; \
+	  awk -F'\t' -v settle=$(BIST_SETTLE_PS) 'NR > 1 { total++; if ($$1 < settle) next; \
+	      if ($$2 ~ /_sync\.meta/) { synchronizer++; next } late++; if (late <= 10) print "  " $$0 } \
+	    END { printf "timing checks: %d violations, %d after %d ps, of which %d at synchronizer first stages\n", \
+	      total, late + synchronizer, settle, synchronizer; exit late > 0 }' \
+	    $(BIST_DIR)/$(1)_$(2).violations.tsv 2>/dev/null \
+	    || { echo "bist-netlist-$(1)-$(2): timing checks failed after $(BIST_SETTLE_PS) ps"; verdict=FAIL; }; \
+	fi; \
+	echo "bist-netlist-$(1)-$(2): $$verdict in $$seconds s (exit $$status), log $(BIST_DIR)/$(1)_$(2).log"; \
+	test $$verdict = PASS
+endef
+
+define bist_rule
+bist-netlist-$(1)-$(2): checks-models $(if $(filter zero,$(2)),,$(BIST_DIR)/acq_top_$(2).sdf)
+	$$(call bist_sim,$(1),$(2))
+endef
+$(foreach corner,zero slow fast,$(foreach test,pass stuck,$(eval $(call bist_rule,$(test),$(corner)))))
