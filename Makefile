@@ -78,7 +78,7 @@ endef
 
 .PHONY: accum-synth accum-floorplan accum-place accum-equivalence accum-clock accum-route accum-eco \
   accum-gds accum-views accum-final top-synth top-floorplan top-place top-budgets top-clock \
-  top-route top-eco top-gds top-flat-timing top-budgets-final top-final FORCE
+  top-route top-eco top-gds top-views top-flat-timing top-budgets-final top-final FORCE
 FORCE:
 
 # Partition
@@ -252,6 +252,19 @@ $(T)/final.gds: $(T)/gds.stamp $(T)/klayout.lyt
 	  -rd out_file=$@ -r $(FLOW_HOME)/util/def2stream.py > $(T)/gds.log 2>&1 || { tail -20 $(T)/gds.log; rm -f $@; exit 1; }
 	@grep -E "WARNING|ERROR|All LEF|No orphan" $(T)/gds.log
 
+# Views for the chip from the final layout: the LEF, the netlist, the constraints of each mode, and
+# a timing view and SPEF at each corner, one session a corner
+$(T)/views.stamp: $(T)/final.odb FORCE
+	$(call stamp,$(T)/final.def $(ABSTRACTS) $(call TOP_STAGE_FILES,views.tcl),$(PLATFORM_DIR))
+
+$(T)/views/acq_top.lef $(T)/views/acq_top.v $(T)/views/acq_top_slow.lib &: $(T)/views.stamp
+	$(call layout_stage,acq_top,views,$(T),$(T)/final.v,$(TOP_SDC),,slow)
+
+$(T)/views/acq_top_typical.lib $(T)/views/acq_top_fast.lib: $(T)/views/acq_top_%.lib: $(T)/views.stamp
+	$(call layout_stage,acq_top,views,$(T),$(T)/final.v,$(TOP_SDC),,$*)
+
+TOP_VIEWS := $(addprefix $(T)/views/,acq_top.lef acq_top.v acq_top_slow.lib acq_top_typical.lib acq_top_fast.lib)
+
 # Flat timing of both levels, one session a corner and mode, on the final netlists and extracted
 # wires. The script finds the partition's netlist and SPEF beside its LEF.
 FLAT_RUNS := $(foreach corner,slow fast,$(foreach mode,func scan bist,$(corner)_$(mode)))
@@ -282,8 +295,9 @@ top-clock: $(T)/clock.png
 top-route: $(T)/route.png
 top-eco: $(T)/final.odb
 top-gds: $(T)/final.gds
+top-views: $(TOP_VIEWS)
 top-flat-timing: $(FLAT_RUNS:%=$(T)/flat/%.summary.txt)
-top-final: $(T)/final.gds top-flat-timing top-budgets-final
+top-final: $(T)/final.gds $(TOP_VIEWS) top-flat-timing top-budgets-final
 
 # Clock tree targets at the port registers of each level, from the final layouts (doc/plan.rst)
 PORT_SKEW_PS := 30
@@ -302,28 +316,90 @@ check-clocks-top: $(T)/final.odb
 test-check-clock-tree:
 	python3 tests/test_check_clock_tree.py
 
-# Hand-off views of both levels: GDS, LEF, Liberty, netlist, SPEF and the constraints of each mode
+# Hand-off of both levels
+# Each level gives its GDS, DEF, database, LEF, netlist, the constraints of each mode, and a
+# Liberty view and SPEF at each corner. The database can be read only by the layout tool that
+# wrote it, so the DEF goes with it.
 HANDOFF := $(BUILD)/handoff
+HANDOFF_LEVELS := acq_accum acq_top
+HANDOFF_CORNERS := slow typical fast
+HANDOFF_MODES := func bist scan
+handoff_views = $(1).lef $(1).v $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib $(1)_$(corner).spef) \
+  $(foreach mode,$(HANDOFF_MODES),$(1)_$(mode).sdc)
+.PHONY: handoff-readback test-handoff-readback
+
 handoff: accum-final top-final
-	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/acq_accum $(HANDOFF)/acq_top
-	cp $(A)/final.gds $(HANDOFF)/acq_accum/acq_accum.gds
-	cp $(A)/views/acq_accum.lef $(A)/views/acq_accum.v $(A)/views/acq_accum_*.lib \
-	  $(A)/views/acq_accum_*.spef $(A)/views/acq_accum_*.sdc $(HANDOFF)/acq_accum/
-	cp $(T)/final.gds $(HANDOFF)/acq_top/acq_top.gds
-	cp $(T)/final.def $(HANDOFF)/acq_top/acq_top.def
-	cp $(T)/final.v $(HANDOFF)/acq_top/acq_top.v
-	cp $(T)/final.spef $(HANDOFF)/acq_top/acq_top.spef
-	for mode in func bist scan; do cp $(T)/final_$$mode.sdc $(HANDOFF)/acq_top/acq_top_$$mode.sdc; done
-	@ls -l $(HANDOFF)/acq_accum $(HANDOFF)/acq_top
+	@rm -rf $(HANDOFF) $(HANDOFF).readback && mkdir -p $(addprefix $(HANDOFF)/,$(HANDOFF_LEVELS))
+	@set -e; for level in $(HANDOFF_LEVELS); do \
+	  echo "handoff: $$level"; \
+	  for kind in gds def odb; do cp $(BUILD)/$$level/final.$$kind $(HANDOFF)/$$level/$$level.$$kind; done; \
+	  for file in $(call handoff_views,$${level}); do cp $(BUILD)/$$level/views/$$file $(HANDOFF)/$$level/; done; \
+	done
+	@cp doc/handoff.rst $(HANDOFF)/README.rst
+	@$(MAKE) --no-print-directory handoff-readback HANDOFF_READ=$(HANDOFF)
+	@{ echo "commit $$(git rev-parse HEAD)"; \
+	  if [ -n "$$(git status --porcelain)" ]; then echo "working tree dirty:"; git status --porcelain; else echo "working tree clean"; fi; \
+	  echo "partition budgets: acq_accum/acq_accum_MODE.sdc (from constraints/acq_accum.sdc) and doc/plan.rst, Partition budgets"; \
+	  echo; echo "bytes file"; \
+	  cd $(HANDOFF) && find . -type f ! -name files.txt -printf '%s %P\n' | sort -k 2; } > $(HANDOFF)/files.txt
+	@cat $(HANDOFF)/files.txt
+
+# Read every LEF and Liberty view of a hand-off folder back in a layout session
+HANDOFF_READ ?= $(HANDOFF)
+handoff-readback:
+	@test -d $(HANDOFF_READ) || { echo "handoff-readback: no folder $(HANDOFF_READ)"; exit 1; }
+	$(call layout_stage,handoff,readback,$(HANDOFF_READ).readback,$(HANDOFF_READ),)
+
+# Damage a copy of the views in four ways, and see the read-back refuse each copy after passing
+# the sound one
+HANDOFF_TEST := $(BUILD)/handoff_test
+HANDOFF_DAMAGE := truncated_lef truncated_liberty missing_pin unmarked_supply
+test-handoff-readback:
+	@test -f $(HANDOFF)/acq_top/acq_top.lef || { echo "test-handoff-readback: run make handoff first"; exit 1; }
+	@rm -rf $(HANDOFF_TEST) && mkdir -p $(HANDOFF_TEST)
+	@set -e; for damage in sound $(HANDOFF_DAMAGE); do \
+	  for level in $(HANDOFF_LEVELS); do \
+	    mkdir -p $(HANDOFF_TEST)/$$damage/$$level; \
+	    cp $(HANDOFF)/$$level/*.lef $(HANDOFF)/$$level/*.lib $(HANDOFF_TEST)/$$damage/$$level/; \
+	  done; \
+	done
+	@lef=$(HANDOFF_TEST)/truncated_lef/acq_accum/acq_accum.lef; head -c $$(($$(stat -c %s $$lef) / 2)) $(HANDOFF)/acq_accum/acq_accum.lef > $$lef
+	@lib=$(HANDOFF_TEST)/truncated_liberty/acq_top/acq_top_typical.lib; head -c $$(($$(stat -c %s $$lib) / 2)) $(HANDOFF)/acq_top/acq_top_typical.lib > $$lib
+	@sed -i '/^  PIN ring_out$$/,/^  END ring_out$$/d' $(HANDOFF_TEST)/missing_pin/acq_accum/acq_accum.lef
+	@sed -i '/^  PIN VDD$$/,/^  END VDD$$/{/USE POWER/d}' $(HANDOFF_TEST)/unmarked_supply/acq_top/acq_top.lef
+	@$(MAKE) --no-print-directory handoff-readback HANDOFF_READ=$(HANDOFF_TEST)/sound
+	@set -e; for damage in $(HANDOFF_DAMAGE); do \
+	  if $(MAKE) --no-print-directory handoff-readback HANDOFF_READ=$(HANDOFF_TEST)/$$damage > $(HANDOFF_TEST)/$$damage.log 2>&1; then \
+	    echo "test-handoff-readback: $$damage passed the read-back"; exit 1; \
+	  fi; \
+	  echo "test-handoff-readback: $$damage refused, $$(grep -m1 'readback fault' $(HANDOFF_TEST)/$$damage.readback/readback.log)"; \
+	done
 
 # Both levels from a clean checkout to GDS, the sign-off of each, partition first, and the
-# project's own checks on the final layouts
+# project's own checks on the final layouts. The partition's sign-off runs beside the top's build,
+# and the own checks beside the top's sign-off, which needs the partition's report. Only one
+# sign-off runs at a time. SIGNOFF_FLAGS passes options such as --release to both.
+SIGNOFF_FLAGS ?=
+# The four BIST netlist runs take about an hour each and run side by side, one thread each.
+OWN_CHECKS := check-floorplan-accum check-floorplan-top check-clocks-accum check-clocks-top \
+  scan-shift-accum scan-shift-top xcheck-accum xcheck-top bin-latency bin-latency-bad-inputs
+.PHONY: signoff-accum signoff-top signoff-top-inputs own-checks
 signoff: accum-final
-	signoff run signoff/acq_accum.toml
-	$(MAKE) top-final top-power-sources handoff
-	signoff run signoff/acq_top.toml
-	$(MAKE) check-floorplan-accum check-floorplan-top check-clocks-accum check-clocks-top \
-	  scan-shift-accum scan-shift-top xcheck-accum xcheck-top bin-latency
+	$(MAKE) -j2 --no-print-directory signoff-accum signoff-top-inputs
+	$(MAKE) --no-print-directory checks-models
+	$(MAKE) -j6 --no-print-directory signoff-top own-checks bist-netlist CHECKS_THREADS=1
+
+signoff-accum:
+	signoff run signoff/acq_accum.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+
+signoff-top-inputs:
+	$(MAKE) -j1 --no-print-directory top-final top-power-sources handoff
+
+signoff-top:
+	signoff run signoff/acq_top.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+
+own-checks:
+	$(MAKE) -j1 --no-print-directory $(OWN_CHECKS)
 
 # Copy the bump feed points of the final top into its sign-off configuration
 .PHONY: top-power-sources

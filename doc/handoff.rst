@@ -1,0 +1,118 @@
+Bhilai-ACQ hand-off
+===================
+
+The hand-off carries both levels of Bhilai-ACQ as blocks for the next level of
+integration: the accumulation partition ``acq_accum``, placed four times in the
+top, and the top ``acq_top``, which the chip places once. ``make handoff``
+builds it in ``build/handoff/`` from the final layouts of both levels, with one
+folder a level. The file ``README.rst`` in that folder is a copy of this page.
+
+Files
+-----
+
+Every file of a level is named after the level (``LEVEL`` below). The views
+come from the final layout: ``flow/acq_accum/views.tcl`` writes the partition's
+and ``flow/acq_top/views.tcl`` the top's, one session a corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+   * - ``LEVEL.gds``
+     - layout with the kit's cells merged, and the partition's layout in the top's
+   * - ``LEVEL.def``, ``LEVEL.odb``
+     - final layout, as DEF and as the layout tool's database
+   * - ``LEVEL.lef``
+     - abstract: pins, supply pins and obstructions
+   * - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+     - timing view of the ``func`` mode at SS, TT and FF
+   * - ``LEVEL_slow.spef``, ``LEVEL_typical.spef``, ``LEVEL_fast.spef``
+     - extracted wires of the final layout, written in each corner's session
+   * - ``LEVEL.v``
+     - final netlist, without taps, fillers and decaps
+   * - ``LEVEL_func.sdc``, ``LEVEL_bist.sdc``, ``LEVEL_scan.sdc``
+     - constraints of each mode, with the port drivers
+   * - ``files.txt``
+     - size in bytes of every file, the commit that the hand-off was built from
+       and whether the working tree had changes
+
+The database can be read only by the team's layout tool (``tools/README.rst``),
+so the DEF goes with it. The timing views are written without the port drivers,
+because the level above counts its own. The constraints keep them, so that you
+can time the level alone as it was signed off.
+
+Pins
+----
+
+The sizes below are those of the LEF views of run 8 (``runs/runs.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - size
+     - signal pins
+     - supply pins
+   * - ``acq_accum``
+     - 262.008 x 50.760 um
+     - south edge, M5
+     - ``VDD`` and ``VSS`` on M7 straps across the block, 0.544 um wide at a
+       5.4 um pair pitch
+   * - ``acq_top``
+     - 531.576 x 133.920 um
+     - west and east edges, M4 and M6
+     - ``VDD`` and ``VSS`` on the M9 straps, 1.7 um wide at a 5.4 um pair pitch
+
+The top's supply pins are the M9 straps of its grid (``flow/acq_top/power_grid.tcl``),
+where the bumps land. They carry ``USE POWER`` and ``USE GROUND``. The M8 straps
+below them are part of the obstruction. The abstract blocks every layer in use
+over the whole block, but the top's LEF leaves M9 out of that obstruction,
+because M9 holds nothing but the supply straps, which must stay reachable. The
+partition's M7 supply pins stay under its M7 obstruction, and the top's grid
+joins them through vias from M8.
+
+Budgets
+-------
+
+The partition's port budgets go with it as its constraints. Each
+``acq_accum_MODE.sdc`` is written from ``constraints/acq_accum.sdc``, which sets
+the input and output delays of each port group as a share of the period. The
+table of budgets, with the delays measured in every placed and routed context,
+is in ``doc/plan.rst``, section Partition budgets.
+
+Read-back
+---------
+
+``make handoff`` reads every LEF and Liberty view back in a session of the
+layout tool (``flow/handoff/readback.tcl``) and fails if a read prints a warning
+or an error. It also checks that each timing view has exactly the signal pins of
+the LEF with the same directions, that the signal pins lie on the level's edges,
+that the supply pins have their use and layer, and that one instance of each
+level links. Its log is ``build/handoff.readback/readback.log``. To read another
+hand-off folder back, run ``make handoff-readback HANDOFF_READ=FOLDER``.
+
+``make test-handoff-readback`` shows that the read-back refuses a damaged copy.
+It passes the sound views, and then fails each of four copies: a LEF cut in
+half, a Liberty view cut in half, a LEF without one pin and a LEF whose ``VDD``
+pin lost its ``USE POWER``.
+
+Limits
+------
+
+Note the following when you use the views:
+
+- The timing views hold the ``func`` mode alone. In them ``scan_en`` is held at
+  0 and has no check, the top's scan inputs carry hold checks only, and the
+  BIST enable registers keep their ``func`` value. Time ``scan`` and ``bist``
+  with the netlist, the SPEF and the mode's constraints.
+- Path exceptions with ``-through`` or ``-to`` are left out of the timing views,
+  so a view may be tighter than the level.
+- The clock insertion of a level is given as a range (minimum and maximum clock
+  tree path) at each clock pin. The level above cannot remove the pessimism of
+  the clock path that it shares with the level.
+- The top's timing views are built on the partition's timing views, not on its
+  netlist, so the partitions are abstracted twice in them.
+- The kit's extraction rules have a single RC corner, so the three SPEF files
+  of a level come from the same extraction and differ only in rounding.
+- The read-back does not read the constraints, the netlists or the GDS.
