@@ -175,7 +175,7 @@ $(BIST_DIR)/sdf_%.stamp: FORCE
 	@for file in $(BIST_TOP_NETLIST) $(BIST_TOP_SPEF) $(BIST_ACCUM_NETLIST) $(BIST_ACCUM_SPEF_DIR)/acq_accum_$*.spef; do \
 	  test -f $$file || { echo "bist-netlist: $$file is missing"; exit 1; }; done
 	$(call stamp,$(BIST_TOP_NETLIST) $(BIST_TOP_SPEF) $(BIST_ACCUM_NETLIST) $(BIST_ACCUM_SPEF_DIR)/acq_accum_$*.spef \
-	  flow/acq_top/sdf.tcl flow/common/util.tcl $(TOOL_FILES),$(PLATFORM_DIR))
+	  flow/acq_top/sdf.tcl flow/common/util.tcl tests/bist/sdf_cond.py $(TOOL_FILES),$(PLATFORM_DIR))
 
 $(BIST_DIR)/acq_top_%.sdf: $(BIST_DIR)/sdf_%.stamp
 	@echo "sdf: $@"
@@ -184,6 +184,7 @@ $(BIST_DIR)/acq_top_%.sdf: $(BIST_DIR)/sdf_%.stamp
 	  FLOW_PARTITION_SPEF=$(BIST_ACCUM_SPEF_DIR)/acq_accum_$*.spef \
 	  $(LAYPNR) -exit flow/acq_top/sdf.tcl > $(BIST_DIR)/sdf_$*.log 2>&1 || { tail -20 $(BIST_DIR)/sdf_$*.log; rm -f $@; exit 1; }
 	@grep "^flow:" $(BIST_DIR)/sdf_$*.log
+	@python3 tests/bist/sdf_cond.py $@ $@ || { rm -f $@; exit 1; }
 
 # BIST run: $(call bist_sim,TEST,CORNER)
 # The delays take the late values at SS and the early ones at FF. A run passes on the bench's PASS
