@@ -44,10 +44,8 @@ if {$mode ne "scan"} {
   set_case_analysis 0 [get_ports scan_en]
 }
 
-# Hold the BIST enable pin register at the mode's value. In scan it shifts like any other register.
-if {$mode ne "scan"} {
-  set_register_case [registers_behind [get_ports bist_enable]] [expr {$mode eq "bist"}]
-}
+# The BIST enable pin register is left free in every mode, so that the banks' switch between the
+# functional side and memory BIST is timed at speed (runs/13_bist_switch.rst).
 
 # Drivers and loads
 # Every input is driven across the spine edge by a repeater register of the top, modelled as a

@@ -44,22 +44,12 @@ if {$mode ne "scan"} {
   set_case_analysis 0 [get_ports scan_en]
 }
 
-# Find the BIST enable chain from the partitions' bist_enable pins: the pair repeater registers
-# ahead of them, the controller register ahead of those and, where the partitions are timed flat,
-# their pin registers. Each of these registers has bist_enable in its name.
-set partition_pins [get_pins -quiet */bist_enable]
-set repeaters [registers_ahead_named $partition_pins *bist_enable*]
-set controllers {}
-if {[llength $repeaters]} {
-  set controllers [registers_ahead_named [get_pins -of_objects $repeaters -filter "direction == input"] *bist_enable*]
-}
-set pin_registers [registers_behind_named $repeaters *bist_enable*]
-
-# Hold every register of the BIST enable chain at the mode's value. In scan they shift like any
-# other register.
-if {$mode ne "scan"} {
-  set_register_case [concat $controllers $repeaters $pin_registers] [expr {$mode eq "bist"}]
-}
+# The BIST enable chain (controller register, pair repeaters, partition pin registers) is left
+# free in every mode. The register files change hands between the functional side and memory BIST
+# on its edges, so the switch into and out of BIST is timed at speed, like both sides of every
+# collar. Held at a constant, those paths went untimed, and the register files of a layout saw
+# address and enable changes inside their setup and hold windows at the switch
+# (runs/13_bist_switch.rst).
 
 # Drivers and loads
 # The neighbouring blocks drive every input with a mid-size buffer (BUFx4) and load every output

@@ -71,14 +71,11 @@ define_scene ${mode}_$corner -mode $mode -liberty $libraries
 unset ::SIGNOFF_MODE
 set modes [list $mode]
 
-# Hold the BIST enable chain at the mode's value by name
-# The constraints find the chain from the partitions' bist_enable pins, which are module pins in
-# this netlist, so they find no register here.
+# The BIST enable chain is left free in every mode, as in the constraints
 set enable_chain [get_cells -quiet {u_bist_controller.bist_enable* u_repeater_*.out_bist_enable* u_accum_*/bist_enable_pin*}]
-flow_log "flat timing: [llength $enable_chain] registers in the BIST enable chain"
+flow_log "flat timing: [llength $enable_chain] registers in the BIST enable chain, timed in every mode"
 if {$mode ne "scan"} {
   set_mode $mode
-  set_register_case $enable_chain [expr {$mode eq "bist"}]
 }
 read_spef $top_spef
 
