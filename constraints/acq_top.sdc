@@ -159,6 +159,17 @@ set crossing_bound [expr {min($clk_period, $ring_period)}]
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 
+# Each partition's ring_rst_n pin also enters a clk synchronizer inside the partition, and the
+# partition's constraints bound that path by the ring input share of the period outside the pin
+# (0.30, as in constraints/acq_accum.sdc) plus one crossing bound inside. Flat timing takes the
+# same bound through the pin, so that the two levels agree on it.
+set partition_ring_input_share 0.30
+set partition_ring_resets [get_pins -quiet */ring_rst_n]
+if {[llength $partition_ring_resets]} {
+  set_max_delay [expr {$partition_ring_input_share * $ring_period + $crossing_bound}] -ignore_clock_latency \
+    -through $partition_ring_resets -to [get_clocks clk]
+}
+
 # Hold between the two clocks has no meaning, since they are asynchronous.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
