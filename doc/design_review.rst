@@ -177,17 +177,29 @@ and sign-off steps of the Makefile.
        3,272 violations there.
      - medium
      - The four register files stand upright at the west end in two facing
-       pairs, which makes the spine 30.24 um high and the top 514.30 x
-       137.16 um (3.75:1, within the 4:1 outline's tolerance of the check).
+       pairs, which makes the spine 30.24 um high.
      - The top's routed layout (0 violations) and the top floorplan check,
        which holds the register files upright in facing pairs.
+   * - L3
+     - Outline of the top: with 5:1 partitions and the 30.24 um spine the
+       top was 514.30 x 137.16 um (3.75:1), 6% short of the 4:1 slot that the
+       beamformer and the demodulator bank leave, and the top floorplan check
+       passed it only because its aspect tolerance was 10%.
+     - high
+     - The partition's core is shaped at 5.35:1 in whole row pairs (die
+       262.01 x 50.76 um, 5.16:1), which makes the top 531.58 x 133.92 um
+       (3.97:1). The floorplan check holds the top to 4:1 within 2% and the
+       partition to 5:1 within 5%.
+     - ``make check-floorplan-top`` and ``check-floorplan-accum`` on the
+       final layouts; ``tests/test_check_floorplan.py`` case ``top_aspect``
+       (3.75:1) fails the die aspect check.
    * - L2
      - Power grid of the top: sign-off draws a partition's whole current at
        the middle of each of its supply pin shapes. With ten M6 pins a net
        that put about 100 mA on ten points along each partition's middle,
        and the top read 10.3% of drop against its 2.25% share.
      - high
-     - The partition's supply pins are 47 M7 straps a net across its length,
+     - The partition's supply pins are M7 straps across its length (48 a net),
        the top's M8 and M9 straps are 1.7 um wide at a 5.4 um pair pitch, and
        each spine register file has M5 and M7 straps beside its middle, where
        its current is drawn.

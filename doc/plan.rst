@@ -407,12 +407,10 @@ insertion delay of its timing view. The ``clk`` ports are timed in ``func``
 ``scan``, where both clocks run at 5,000 ps.
 
 A budget is the worst placed delay of the four contexts plus a fifth of the
-period, rounded up to 5% of the period. The margin covers the growth from the
-placed to the routed top, which was up to 18% of the period (``bist_fail``),
-because the routed top adds hold buffers at the spine registers and clocks the
-partitions' registers 60 to 70 ps before the spine's. Each input and output
-keeps a minimum delay of 0, so a partition must meet hold with no help from the
-spine.
+period, rounded up to 5% of the period. The placed delays come from the first
+top placed on the 4:1 outline (runs/09_outlines.rst). Each input and output
+keeps a minimum delay of 0, so a partition must meet hold with no help from
+the spine.
 
 .. list-table::
    :header-rows: 1
@@ -425,79 +423,84 @@ spine.
      - worst delay of the four contexts, final routed top
    * - ``bin_*``
      - input
-     - 448 ps (44.8%)
-     - 65
-     - 20.2
-     - 549 ps (54.9%)
+     - 500 ps (50.0%)
+     - 70
+     - 20.0
+     - 513 ps (51.3%)
    * - ``config_accept``
      - input
-     - 389 ps (38.9%)
-     - 60
-     - 21.1
-     - 440 ps (44.0%)
+     - 467 ps (46.7%)
+     - 70
+     - 23.3
+     - 414 ps (41.4%)
    * - ``rst_n``
      - input
-     - 343 ps (34.3%)
-     - 55
-     - 20.7
-     - 362 ps (36.2%)
+     - 450 ps (45.0%)
+     - 65
+     - 20.0
+     - 475 ps (47.5%)
    * - ``bist_enable``, ``bist_write``, ``bist_read``, ``bist_address``, ``bist_background``
      - input
-     - 464 ps (46.4%)
-     - 70
-     - 23.6
-     - 559 ps (55.9%)
+     - 513 ps (51.3%)
+     - 75
+     - 23.7
+     - 571 ps (57.1%)
    * - ``report_ready``
      - input
-     - 392 ps (39.2%)
-     - 60
-     - 20.8
-     - 588 ps (58.8%)
+     - 473 ps (47.3%)
+     - 70
+     - 22.7
+     - 595 ps (59.5%)
    * - ``bist_fail``
      - output
-     - 364 ps (36.4%)
-     - 60
-     - 23.6
-     - 421 ps (42.1%)
+     - 431 ps (43.1%)
+     - 65
+     - 21.9
+     - 473 ps (47.3%)
    * - ``report_valid``, ``report_data``
      - output
-     - 549 ps (54.9%)
-     - 75
+     - 399 ps (39.9%)
+     - 60
      - 20.1
-     - 693 ps (69.3%)
+     - 592 ps (59.2%)
    * - ``ring_rst_n``, ``ring_in``, ``ring_shift``, ``ring_capture``, ``ring_update``
      - input
-     - 704 ps (7.0%)
+     - 860 ps (8.6%)
      - 30
-     - 23.0
-     - 999 ps (10.0%)
+     - 21.4
+     - 953 ps (9.5%)
    * - ``ring_out``
      - output
-     - 4,359 ps (43.6%)
+     - 4,332 ps (43.3%)
      - 65
-     - 21.4
-     - 4,413 ps (44.1%)
+     - 21.7
+     - 4,445 ps (44.5%)
    * - ``scan_en``, ``scan_in``
      - input
-     - 1,641 ps (32.8%)
-     - 55
-     - 22.2
-     - 2,359 ps (47.2%)
+     - 1,781 ps (35.6%)
+     - 60
+     - 24.4
+     - 2,410 ps (48.2%)
    * - ``scan_out``
      - output
-     - 1,715 ps (34.3%)
-     - 55
-     - 20.7
-     - 2,344 ps (46.9%)
+     - 1,859 ps (37.2%)
+     - 60
+     - 22.8
+     - 2,099 ps (42.0%)
 
 Every routed delay of the final top lies within its budget, the nearest by
-1.2% of the period (``report_ready`` of ``u_accum_sw``, 58.8% against 60%).
-The routed delays come from ``make top-budgets-final`` on the top built with
-the partition that has these budgets, and the placed ones from the placed top
-from which the budgets were derived. The east pair sees the latest BIST and ``config_accept``
-inputs, because the BIST controller and the channel select stand west of the
-spine centre, and the west pair the latest report outputs and ``report_ready``,
-which travel to and from the report merge at the east end. ``ring_out`` of
+0.8% of the period (the report outputs, 59.2% against 60%). The routed delays
+come from ``make top-budgets-final`` on the top built with the partition that
+has these budgets. A placed delay is not a fixed property of the spine. The
+top's placement and repair meet each whole path, so the spine's side grows
+where the partition's side is short. The report outputs took 39.9% in the
+first placed top and 60.6% in the second, which was placed on the views of the
+partition with these budgets, once the partition's report outputs had lost
+hold buffers. The check on the routed top is therefore the one that holds.
+The east pair sees the latest BIST and ``config_accept`` inputs, because the
+BIST controller and the channel select stand west of the spine centre, and
+the west pair the latest report outputs and ``report_ready``, which travel to
+and from the report merge at the east end. ``ring_out`` of
 ``u_accum_se`` is the last segment of the ring, so its delay is set by the
 top's own 4 ns output delay at the west pin. Flat timing across both levels,
 which times these paths through the partitions' netlists, meets setup and hold
@@ -666,14 +669,17 @@ cycles of margin.
 Floorplan
 ---------
 
-The outlines follow from the synthesized area. The partition's core is sized
-for 54% starting utilization at an aspect of 5:1 from its cell area (4,944
-um2) and its eight register files (1,873 um2), which gives a core of 251.21 x
-50.22 um and, with a 1.08 um margin for the pins, a die of 253.37 x 52.38 um
-(4.84:1). The top stacks two partitions, the spine and two more: 2 x 52.38 +
-30.24 um of spine gives a core 135.0 um high, and two partitions with a 5.35 um
-channel give 512.14 um, so the die is 514.30 x 137.16 um (3.75:1). The spine's
-height is set by its register files, which stand upright in two facing pairs.
+The outlines follow from the synthesized area and from the top's slot, which
+is 4:1 because the beamformer and the demodulator bank abut its long edges.
+The partition's core is sized for 54% starting utilization from its cell area
+(4,945 um2) and its eight register files (1,873 um2), and shaped at 5.35:1 in
+whole row pairs, which gives a core of 259.85 x 48.60 um and, with a 1.08 um
+margin for the pins, a die of 262.01 x 50.76 um (5.16:1, 13,299.5 um2). The top
+stacks two partitions, the spine and two more: 2 x 50.76 + 30.24 um of spine
+gives a core 131.76 um high, and two partitions with a 5.35 um channel give
+529.42 um, so the die is 531.58 x 133.92 um (3.97:1, 71,189 um2). The
+spine's height is set by its register files, which stand upright in two
+facing pairs. A partition of 5:1 (253.37 x 52.38 um) made a top of 3.75:1.
 
 .. list-table::
    :header-rows: 1
@@ -684,13 +690,13 @@ height is set by its register files, which stand upright in two facing pairs.
      - starting utilization
      - routing
    * - ``acq_accum``
-     - 253.37 x 52.38
-     - 251.21 x 50.22
+     - 262.01 x 50.76
+     - 259.85 x 48.60
      - 54.0%
      - M1 to M5, supply pins on M7
    * - ``acq_top``
-     - 514.30 x 137.16
-     - 512.14 x 135.0
+     - 531.58 x 133.92
+     - 529.42 x 131.76
      - spine rows only
      - M1 to M7, power on M8 and M9
 
@@ -705,7 +711,7 @@ sits between and below each pair. Each macro keeps a halo of 1.5 um at its
 sides and 1.08 um above and below, which leaves the rows beside it long enough
 for taps. The grid has M1 and M2 rails, M5 straps 0.12 um wide at a 2.7 um
 pitch, M6 straps 0.288 um wide at a 5.4 um pitch along the rows, and M7 straps
-0.544 um wide at a 5.4 um pitch across them, 47 for each net, which are the
+0.544 um wide at a 5.4 um pitch across them, 48 for each net, which are the
 partition's supply pins. The register files' M4 supply bars join the M5
 straps. M6 and M7 carry no signals in the partition.
 
@@ -744,6 +750,14 @@ SS must lie within 30 ps of the mean of those registers, 3% of the period, and
 the insertion delay must stay under 400 ps in the partition and 700 ps at the
 top, where the partition's tree follows the top's. ``make check-clocks-accum``
 and ``make check-clocks-top`` check the final layouts.
+
+The top's ``clk`` pin is on the west edge, and the builder's own trunk runs on
+M6 and M7 from it to a first branch point near the spine's centre. Most of the
+top's insertion lies below that point, in balancing the spine's registers
+against the partitions' (the partition pin's arrival plus the insertion of
+its timing view). A trunk of the project's own from the pin to the centre,
+with the tree grown from its end, made the insertion longer and broke flat
+timing, so the stock tree stays (runs/09_outlines.rst).
 
 Scan
 ----

@@ -110,6 +110,26 @@ empty where the stage does not reach them.
      - none (22 tracks over derated capacity, all edges with free tracks)
      - 0
      - 30,463 cells synthesized, IR 1.90%
+   * - 8
+     - 6ed02ad
+     - ``acq_accum``
+     - 5.35:1 core (die 262.01 x 50.76 um), budgets from the 4:1 top, ECO to 15 ps; sign-off PASS
+     - +11.3 / +11.3 / +1011 (sign-off +12.9)
+     - 0
+     - +9.2 (FF; sign-off +8.9)
+     - none (1,150 gcell edges over derated capacity, all with free tracks)
+     - 0
+     - 28,779 cells synthesized, 13,299.5 um2 die, IR 0.53%
+   * - 8
+     - 6ed02ad
+     - ``acq_top``
+     - 4:1 outline (531.58 x 133.92 um) on the new partition views; routed, ECO, sign-off PASS
+     - +52.4 / +52.4 / +195.5 (sign-off +62.5); flat +33.1 / +33.1 / +219.8
+     - 0
+     - +8.2 (FF; sign-off +7.9); flat +8.2 in every mode
+     - 14 gcells one track over what detailed routing can fill, at the west register files
+     - 0
+     - 30,530 cells synthesized, 71,189 um2 die
 
 Records
 -------
@@ -125,10 +145,20 @@ Records
 * ``07_second_pass.rst``: the partition budgets, the supply pins on M7, the
   top's IR drop, flat timing by mode, the clock check and both passing
   sign-offs.
+* ``08_bin_latency_and_ci.rst``: the bin latency check failing on two bad
+  inputs, and CI in three lanes side by side.
+* ``09_outlines.rst``: the 4:1 outline, the budget reference read on stale
+  wires, the budgets from the new top and the clock trunk trial.
+* ``10_third_signoff.rst``: both sign-offs on the 4:1 outline, flat timing,
+  BIST power and IR, and the own checks.
+* ``11_bist_netlist.rst``: memory BIST over the ring on both final netlists,
+  with and without the layouts' delays, and a stuck-bit run.
+* ``13_bist_switch.rst``: the cause of the BIST netlist miss at SS, the
+  switch into and out of memory BIST, and timing it at speed.
 
 Pictures: ``acq_accum_place.png``, ``acq_top_place.png``,
 ``acq_accum_route.png`` and ``acq_top_route.png``, made by the Makefile's
 picture rule (``flow/common/picture.tcl``, and ``flow/acq_top/picture.tcl``
 for the top, which leaves out the M8 and M9 straps) and scaled to 1,000
-pixels wide. The routed pictures show the layouts of runs 6 and 7.
+pixels wide. The pictures show the layouts of run 8.
 ``excerpts/`` keeps short excerpts of the stage logs and sign-off reports.

@@ -15,46 +15,69 @@ BIST control and status. The design is built as two levels: the partition
 
 ## Status
 
-Both levels are **signed off**. `signoff run signoff/acq_accum.toml` and then
-`signoff run signoff/acq_top.toml` each gave SIGNOFF PASS, the top with its
-`levels` check on the partition's passing run (runs/07_second_pass.rst,
-figures in runs/signoff.csv). Both layouts come from the flow of commit
-f6cc18e; a clean build of that commit (`make accum-final`, then `make
-top-final`, from an empty `build/`) gave the same DEFs and netlists, and
-`make signoff` in a fresh clone gave SIGNOFF PASS at both levels, its own
-checks passing once commit 2c8dbd7 had pointed them at the final layouts. Flat
-timing across both levels meets setup and hold in `func`, `scan` and `bist`
-at SS and FF.
+Both levels are **signed off** on the 4:1 outline (run 8). `signoff run
+--record` on commit 65d015e gave SIGNOFF PASS for `signoff/acq_accum.toml`
+and then for `signoff/acq_top.toml`, the top with its `levels` check on the
+partition's passing run (runs/10_third_signoff.rst, figures in
+runs/signoff.csv). Both layouts come from the flow of commit 6ed02ad
+(runs/09_outlines.rst), built from an empty `build/`. Flat timing across both
+levels meets setup and hold in `func`, `scan` and `bist` at SS and FF, and
+every routed port delay of the top lies within the partition's budgets.
 
-`signoff/pending` holds one row of the project's own checks: the bin latency
-check (`make bin-latency`) has not yet been seen to fail on a bad input. The
-IR drop under memory BIST, which the whole sign-off runs do not cover (they
-take the functional workload), was run as power and IR of its own
-configurations: 0.69% in the partition and 1.45% at the top.
+`signoff/pending` holds one own check, `bist_netlist_timing`. `make
+bist-netlist` runs memory BIST over the ring on both final netlists, with the
+layouts' delays at SS and FF: on run 8 every register file saw the whole
+march and the status read back as expected, but both runs at SS failed the
+rule on the simulator's timing checks at one register file
+(runs/11_bist_netlist.rst). The cause is the switch of the register files
+between the functional side and memory BIST, which the modes held by case
+analysis and so never timed at speed (runs/13_bist_switch.rst). No release is
+tagged while that item is open. The IR drop under memory BIST, which the whole
+sign-off runs do not cover (they take the functional workload), was run as
+power and IR of its own configurations: 0.70% in the partition and 1.36% at
+the top.
+
+Known weaknesses, each written up in its run record:
+
+- The register files have typical views only, so every timing, power and IR
+  figure through them is an estimate, as sign-off notes.
+- The window's position reset mutant survives, because no test can observe
+  it (runs/07_second_pass.rst).
+- A placed top is not a stable source of the partition's budgets: the report
+  outputs took 39.9% of the period in one placed top and 60.6% in the next.
+  The routed top meets every budget, the report outputs by only 0.8% of the
+  period (runs/09_outlines.rst).
+- The partition's `clk` port registers lie 28.9 ps from their mean, against
+  the own bound of 30 ps.
+- The partition's and the top's IR drops come from separate runs; their sum
+  is an estimate.
+- The top's Liberty views cover `func` only, and the partition's LEF keeps its
+  M7 supply pins under its M7 obstruction (doc/handoff.rst).
 
 The RTL is frozen at commit 4512f39 (runs/06_rtl_freeze.rst): from there on
 an RTL change needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
-| target (specification) | measured | run |
+| target (specification) | measured (run 8, flow of commit 6ed02ad, signed off on commit 65d015e) | run |
 |---|---|---|
-| main clock 1.0 GHz, setup at SS with 5% OCV, extracted | partition +28.9 ps; top +41.3 ps; flat +31.3 ps | sign-off runs, `make top-flat-timing`, runs/07 |
-| hold at SS and FF | partition +8.7 ps; top +8.0 ps; flat +8.2 ps (FF) in all three modes | sign-off runs, runs/07 |
+| main clock 1.0 GHz, setup at SS with 5% OCV, extracted | partition +12.9 ps; top +62.5 ps; flat +33.1 ps | sign-off runs, `make top-flat-timing`, runs/10 |
+| hold at SS and FF | partition +8.9 ps; top +7.9 ps; flat +8.2 ps (FF) in all three modes | sign-off runs, runs/10 |
 | one 256-bin block every 256 cycles | 256 cycles a block, sustained | top bench `workload` |
-| bin to last accumulator write within 10 cycles | 9 cycles free bank, 10 for a colliding pair | `make bin-latency` |
-| SLVT at most 28% of cells | 4.6% partition, 6.1% top spine (routed) | `make check-floorplan-accum check-floorplan-top` |
+| bin to last accumulator write within 10 cycles | 9 cycles free bank, 10 for a colliding pair; fails on two bad inputs as it should | `make bin-latency bin-latency-bad-inputs`, runs/08 |
+| SLVT at most 28% of cells | 5.4% partition, 10.9% top spine (routed) | `make check-floorplan-accum check-floorplan-top` |
 | partition starting utilization 54% | 54.0% | `make check-floorplan-accum` |
-| partition near 5:1, every pin on the spine edge | 253.37 x 52.38 um (4.84:1), every pin south | `make check-floorplan-accum` |
-| top 4:1, no pins on the long edges | 514.30 x 137.16 um (3.75:1), pins west and east only | `make check-floorplan-top` |
+| partition near 5:1 (own bound 5%), every pin on the spine edge | 262.01 x 50.76 um (5.16:1), every pin south | `make check-floorplan-accum`, runs/09 |
+| top 4:1 (own bound 2%), no pins on the long edges | 531.58 x 133.92 um (3.97:1), pins west and east only | `make check-floorplan-top`, runs/09 |
+| die area goals: partition at most 13,300 um2, top at most 71,500 um2 | 13,299.5 um2 and 71,189 um2 | sign-off goals, runs/10 |
 | channels between partitions at most 10 um | 5.35 um | `make check-floorplan-top` |
 | routing M1 to M5 (partition), M1 to M7 with power on M8, M9 (top) | partition signals on M2 to M5, supply pins on M7; top on M2 to M7 | sign-off routing |
-| static IR drop within 3% per rail (0.75% partition, 2.25% top) | partition 0.53%; top 1.90%; under BIST 0.69% and 1.45% | sign-off ir, runs/07 |
+| static IR drop within 3% per rail (0.75% partition, 2.25% top) | partition 0.53%; top 1.85%; under BIST 0.70% and 1.36% | sign-off ir, runs/10 |
 | scan chains of at most 400 flops, partition chains on the spine edge | longest 375; 28 a partition, 130 at the top; all flushed | `make scan-shift-accum scan-shift-top` |
-| clock skew and insertion at the port registers (30 ps; 400 ps partition, 700 ps top) | partition 25.6 ps, 316.5 ps; top 11.4 ps, 602.4 ps | `make check-clocks-accum check-clocks-top` |
-| budgets in every placed context | every routed port delay within its budget, nearest by 1.2% of the period | doc/plan.rst, Partition budgets |
-| cells (limits 48,000 partition, 40,000 top) | 28,842 and 30,463 synthesized | sign-off size |
-| coverage at least 90% of lines and branches | pass at both levels | sign-off coverage |
+| clock skew and insertion at the port registers (own targets: 30 ps; 400 ps partition, 700 ps top) | partition 28.9 ps, 323.3 ps; top 12.5 ps, 575.3 ps | `make check-clocks-accum check-clocks-top` |
+| budgets in every placed context | every routed port delay within its budget, nearest by 0.8% of the period | doc/plan.rst, Partition budgets; runs/09 |
+| cells (limits 48,000 partition, 40,000 top) | 28,779 and 30,522 synthesized | sign-off size |
+| coverage at least 90% of lines and branches | 100% at both levels | sign-off coverage |
 | mutants | pass at both levels | sign-off mutants, runs/03_mutants.rst |
 
 ## Building and testing
@@ -67,22 +90,26 @@ with room (the layouts take a few GB).
 
 | command | what it does |
 |---|---|
-| `make signoff` | both levels from a clean checkout to GDS, both sign-offs and the project's own checks |
+| `make signoff` | both levels from a clean checkout to GDS, both sign-offs, the project's own checks and the BIST netlist runs, which take about two hours on one core each; `SIGNOFF_FLAGS=--release` applies the release bars |
 | `make accum-final`, then `make top-final` | a level from synthesis to GDS and views (run them as two calls, so that the top takes the routed partition's views) |
-| `make handoff` | gathers GDS, LEF, Liberty, netlists, SPEF and the constraints of each mode of both levels in `build/handoff/` |
+| `make handoff` | gathers GDS, DEF, database, LEF, Liberty and SPEF at SS, TT and FF, netlist and the constraints of each mode of both levels in `build/handoff/`, reads every LEF and Liberty view back and lists the files in `files.txt` (doc/handoff.rst) |
+| `make test-handoff-readback` | shows the read-back refusing damaged copies of the views |
 | `make accum-equivalence` | proves the placed partition equal to the RTL |
 | `make top-flat-timing` | flat timing across both levels with extracted parasitics, one session a corner and mode |
 | `make check-floorplan-accum check-floorplan-top` | holds the layouts to the floorplan and scan targets |
 | `make check-clocks-accum check-clocks-top` | holds the port registers' clock arrivals to the skew and insertion targets |
 | `make xcheck-accum xcheck-top bin-latency scan-shift-accum scan-shift-top` | reset X checks, bin latency, scan flush |
+| `make bin-latency-bad-inputs` | runs the bin latency bench with a limit of 8 cycles and with a bank one cycle slower, and passes only if both runs fail with the expected errors |
+| `make bist-netlist` | memory BIST over the ring on both final netlists, with the layouts' delays at SS and FF (runs/11_bist_netlist.rst) |
 | `signoff run signoff/acq_accum.toml`, then `signoff/acq_top.toml` | the sign-off of each level |
 | `signoff run signoff/acq_accum_bist.toml --only power,ir`, then `signoff/acq_top_bist.toml` | power and IR drop under memory BIST |
-| `bash .ci/run` | what CI runs on every landing |
+| `bash .ci/run` | what CI runs on every landing: the short checks, then the two function sign-offs and the layout steps side by side, 4 threads each (runs/08_bin_latency_and_ci.rst) |
 
 Give every make call of one build the same `THREADS` (4 by default), since
 synthesis counts it among its inputs.
 
 The specification is `doc/plan.rst` with `doc/interface.rst`; the review of
 the plan is `doc/design_review.rst`. The reference model is `model/`.
+`doc/integration.rst` guides the integration of the block into a chip.
 `runs/` keeps the table of runs and a record of each run that decided
 something.
