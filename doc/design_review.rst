@@ -108,12 +108,17 @@ and sign-off steps of the Makefile.
    * - R10
      - The flat top SDC could not hold the partition's ``bist_enable``
        module pin by case analysis, and a constant on the controller's
-       register stops at the next register.
-     - low
-     - Case analysis on the output pin of every register of the
-       ``bist_enable`` chain, found by query, with the QN polarity.
-     - ``signoff --early`` and the sdc check in ``func`` and ``bist`` at the
-       top; flat timing in ``bist``.
+       register stops at the next register. Held by case analysis, the
+       chain's own paths, the switch of the register files into and out of
+       memory BIST, were timed in no mode at speed, and memory BIST on the
+       final netlists at SS saw a register file's inputs change inside its
+       setup and hold windows at the switch.
+     - high
+     - No mode holds the ``bist_enable`` chain: ``func`` and ``bist`` time the
+       switch and both sides of every collar at speed, and the flow repairs
+       those paths.
+     - Flat timing in every mode with the chain free; ``make bist-netlist``
+       at SS and FF (runs/13_bist_switch.rst).
    * - R11
      - Six hypotheses would give six banks a partition, 28 macros against the
        36 that the requirements fix.

@@ -436,12 +436,12 @@ Modes
    * - ``func``
      - 1.0 ns and 10.0 ns
      - 0
-     - 0
+     - free, timed at speed
      - normal operation
    * - ``bist``
      - 1.0 ns and 10.0 ns
      - 0
-     - 1
+     - free, timed at speed
      - memory BIST, started from the ring
    * - ``scan``
      - 5.0 ns, both
@@ -452,13 +452,12 @@ Modes
 The BIST enable is not a pin. It is a chain of seven registers that the ring's
 ``bist_start`` sets: ``u_bist_controller.bist_enable``, the pair repeaters
 ``u_repeater_west.out_bist_enable`` and ``u_repeater_east.out_bist_enable``,
-and ``bist_enable_pin`` in each partition. ``func`` and ``bist`` hold their
-outputs by case analysis. Because ASAP7 scan flops have only a QN output, the
-constraints set the inverse value there (QN at 1 in ``func``, 0 in ``bist``).
-The top's constraints hold the controller and repeater registers, and the
-partition's constraints hold its pin register. Flat timing (``make
-top-flat-timing``) holds all seven by name. Time the block in all three modes,
-each with the hand-off constraints of that mode.
+and ``bist_enable_pin`` in each partition. No mode holds it: the register
+files change hands between the functional side and memory BIST on its edges,
+so ``func`` and ``bist`` both time that switch at speed
+(``runs/13_bist_switch.rst``), and their constraints are the same but for the
+mode's name. Time the block in all three modes, each with the hand-off
+constraints of that mode.
 
 Resets
 ------

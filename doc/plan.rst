@@ -62,12 +62,14 @@ Levels, clocks and modes
      - 5.0 ns
      - ring segments, shadows and their handshakes
 
-The mode ``func`` holds ``scan_en`` and the BIST enable at 0, ``scan`` holds
-``scan_en`` at 1, and ``bist`` holds the BIST enable at 1. The BIST enable is
-a chain of registers (controller, pair repeater, partition pin register). The
-top is timed flat, so each mode sets case analysis on the output pin of every
-register of that chain, found by query. ASAP7 scan flops have only QN, so the
-case value there is the inverse.
+The modes ``func`` and ``bist`` hold ``scan_en`` at 0, and ``scan`` holds it
+at 1. The BIST enable is a chain of registers (controller, pair repeater,
+partition pin register) that no mode holds: the register files change hands
+between the functional side and memory BIST on its edges, so ``func`` and
+``bist`` both time that switch, and both sides of every collar, at speed
+(runs/13_bist_switch.rst). The two modes differ in the workload that power
+and IR take, not in their constraints. In ``scan`` the chain shifts like any
+other register.
 
 Setup is judged at SS (0.63 V, 100 C) with 5% OCV, hold at SS and FF, with 30
 ps setup and 8 ps hold uncertainty. The fakeregfile macros have a typical

@@ -13,10 +13,14 @@ read_modes $sdc $modes $slow_libraries $fast_libraries
 # Clock wires are estimated on M5 (19 ohm/um) rather than the kit's 51 ohm/um mean, which
 # overstates the tree's latency. Without a skew bound the builder spends skew on timing.
 # The register files hang behind the bank clock gates, which are sinks of the register tree.
+# Sign-off holds register clock pins to 60 ps of slew at TT. Aimed at that at SS, where edges are
+# slower, the builder keeps leaf nets short enough; left to the libraries' limit, a leaf of 38
+# registers in bank 3 reached 85 ps at TT once the BIST enable chain was timed.
 set_wire_rc -clock -layer M5
 set max_skew 40
+set max_sink_slew 60
 clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
-  -root_buf BUFx12f_ASAP7_75t_R -max_skew $max_skew
+  -root_buf BUFx12f_ASAP7_75t_R -max_skew $max_skew -max_sink_slew $max_sink_slew
 
 # Count port budgets from the tree from here on
 set ::clock_tree_built 1
