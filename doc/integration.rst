@@ -13,7 +13,11 @@ the final layouts of both levels on the 4:1 outline (``runs/09_outlines.rst``),
 built on the flow of commit 6ed02ad. Its figures were read from the build
 outputs of the two layouts (the final DEF, the port clock lists, the scan chain
 files, the views and the bump feed points) and from the sign-off reports of
-both levels. A new layout changes them.
+both levels. A new layout changes them: run 9 (``runs/14_switch_signoff.rst``),
+whose layouts the hand-off of commit c514ab2 carries, placed some pins
+elsewhere along the same edges and moved the clock arrivals by a few
+picoseconds, and its own figures stand in its record and in the hand-off
+files. The figures below are still those of run 8.
 
 Outline
 -------

@@ -508,6 +508,17 @@ top's own 4 ns output delay at the west pin. Flat timing across both levels,
 which times these paths through the partitions' netlists, meets setup and hold
 in every mode at SS and FF.
 
+The routed delays in the table are those of run 8. In run 9, built with the
+BIST enable chain timed (``runs/14_switch_signoff.rst``), the west
+partitions' report outputs took 68.6% (``u_accum_nw``) and 64.8%
+(``u_accum_sw``) of the period against their 60%, through chains of 14
+repeaters to the report merge at the east end, while the placed top of the
+same run gave 39.75%. Every other group stayed within its budget. In a trial
+build, a share of 75% for the report outputs left the partition 7.7 ps of
+setup after its ECO, under its 15 ps margin, and -1.1 ps of hold in its FF
+view, so it was not taken. The budget of the report outputs
+does not hold in run 9 and stands open.
+
 FFT delay lines
 ---------------
 

@@ -72,9 +72,11 @@ lane ends. A lane that breaks off between steps counts as a failure. The bin
 latency check and its bad-input runs were added to the short checks.
 
 The figures below come from ``HOME= CI=true bash .ci/run`` in a fresh clone
-of commit 97b270e, with other runs sharing the machine (load average 8
-before the run). The serial figures are two earlier local runs, one of them the run of
-commit 89b77b8 in ``07_second_pass.rst``.
+of commit c514ab2 under ``/work``, while two single-thread BIST netlist runs
+of run 9 shared the machine (15 cores). The serial figures are two earlier
+local runs, one of them the run of commit 89b77b8 in ``07_second_pass.rst``.
+That commit's CI has 15 steps: the test of ``tests/bist/sdf_cond.py`` joined
+the short checks.
 
 .. list-table::
    :header-rows: 1
@@ -82,46 +84,47 @@ commit 89b77b8 in ``07_second_pass.rst``.
    * - step
      - serial (s)
      - lanes (s)
-   * - model, floorplan and clock check tests, lock
+   * - model, floorplan, clock and SDF check tests, lock
      - 7 to 8
-     - 8
+     - 5
    * - ``bin-latency``, ``bin-latency-bad-inputs``
      - not run
-     - 3, 5
+     - 2, 2
    * - ``accum-function``
      - 381 to 512
-     - 659
+     - 226
    * - ``top-function``
      - 682 to 769
-     - 899
+     - 540
    * - ``accum-place``
      - 120 to 266
-     - 168
+     - 73
    * - ``accum-equivalence``
      - 13 to 16
-     - 23
+     - 8
    * - ``accum-floorplan-targets``
      - 6 to 7
-     - 5
+     - 3
    * - ``accum-early``
      - 404 to 474
-     - 647
+     - 192
    * - ``top-synth``
      - 11 to 14
-     - 16
+     - 6
    * - ``top-early``
      - 198 to 231
-     - 227
+     - 103
    * - whole run
      - 1,822 to 2,297 (30 to 38 min)
-     - 1,102 (18.4 min)
+     - 549 (9.2 min)
 
-Steps are slower side by side than alone, because the lanes and the other
-runs share the cores, and the layout lane (1,086 s) sets the total. A second
-run, in a throwaway clone whose bench limit was lowered to 8 cycles, took
-1,095 s, failed ``bin-latency`` and ``bin-latency-bad-inputs``, passed the
-other 12 steps and exited 1. A clone with a syntax error in the bank RTL
-failed 10 steps in 22 s and exited 1.
+The top's function lane (540 s) sets the total now, and the layout lane took
+385 s. The serial figures come from an earlier machine, so the two columns
+compare the arrangement only roughly. Earlier, with 14 steps, a throwaway
+clone whose bench limit was lowered to 8 cycles failed ``bin-latency`` and
+``bin-latency-bad-inputs``, passed the other 12 steps and exited 1, and a
+clone with a syntax error in the bank RTL failed 10 steps in 22 s and exited
+1.
 
 Top synthesis and the top's early sign-off need only the placed partition's
 abstract, not its equivalence or early sign-off, so they could start as a

@@ -94,7 +94,7 @@ extracted wires, one session a corner and mode:
 
 Every routed port delay of the final top lies within the partition's
 budgets, the nearest being the report outputs at 59.2% of the period against
-60% (``make top-budgets-final``, ``runs/excerpts/acq_top_budgets.txt``).
+60% (``make top-budgets-final``).
 
 BIST power and IR drop
 ----------------------
@@ -127,7 +127,7 @@ Own checks
 ``make check-floorplan-accum check-floorplan-top check-clocks-accum
 check-clocks-top scan-shift-accum scan-shift-top xcheck-accum xcheck-top
 bin-latency bin-latency-bad-inputs`` passed on the final layouts
-(``runs/excerpts/own_checks.txt``). The partition's ``clk`` port registers lie
+(the excerpts of commit 6c3ac42). The partition's ``clk`` port registers lie
 within 28.9 ps of their mean, against the 30 ps bound, with 323.3 ps of
 insertion. At the top they lie within 12.5 ps with 575.3 ps of insertion. The
 top's SLVT share rose from 6.1% to 10.9% of its cells.

@@ -227,9 +227,9 @@ every mode) gave that file's pins at least 214 ps of setup slack and 126 ps
 of hold slack at SS, and 21 ps of hold slack at FF, on every timed path. The
 cause, found on the same layouts rebuilt on commit 65d015e, is the switch of
 the register files between the functional side and memory BIST, which no mode
-timed at speed: ``runs/13_bist_switch.rst``. The miss stands open in
-``signoff/pending`` (``bist_netlist_timing``) until the runs pass on layouts
-that time the switch.
+timed at speed: ``runs/13_bist_switch.rst``. On the layouts of run 9, which
+time the switch, all four runs with delays pass
+(``runs/14_switch_signoff.rst``).
 
 Failing on bad input
 --------------------

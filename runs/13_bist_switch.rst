@@ -87,3 +87,19 @@ The chain is left free in every mode (``constraints/acq_top.sdc``,
 ``func`` and ``bist`` both time the switch and both sides of every collar at
 speed, and the flow repairs those paths like any other. ``scan`` is
 unchanged.
+
+Result
+------
+
+A first build with the chain free (commit e7cb324, in a build folder of its
+own) closed both levels at the flow's own timing: the partition's ECO ended
+at +15.0 ps of setup and +9.1 ps of hold at FF, and the top at +43.6 ps of
+setup in its slow view. The two failing BIST runs, repeated whole on that
+build (``make bist-netlist-stuck-slow bist-netlist-pass-slow`` with
+``BIST_TOP_NETLIST``, ``BIST_ACCUM_NETLIST`` and their SPEF pointed at copies
+of its final netlists), passed in 2,208 s and 4,263 s: in each, of 1,654
+timing check violations all but 4 came before 10 ns, and those 4 lay
+at the first flop of a synchronizer. That build missed flat timing by 18.3 ps
+and the partition's clock slew, which commits 0310e48 and c514ab2 mend; run 9
+(``runs/14_switch_signoff.rst``) is the build of all three changes, and its
+BIST netlist runs are recorded there.

@@ -130,6 +130,26 @@ empty where the stage does not reach them.
      - 14 gcells one track over what detailed routing can fill, at the west register files
      - 0
      - 30,530 cells synthesized, 71,189 um2 die
+   * - 9
+     - c514ab2
+     - ``acq_accum``
+     - BIST enable chain timed in every mode, tree aimed at 60 ps sink slew; fresh clone, sign-off PASS
+     - +2.7 after the ECO (sign-off +2.8)
+     - 0
+     - +8.8 (FF, sign-off)
+     - none
+     - 0
+     - 28,647 cells synthesized, IR 0.53%
+   * - 9
+     - c514ab2
+     - ``acq_top``
+     - BIST enable chain timed, ring reset bound through the partition pins; fresh clone, sign-off PASS
+     - +29.6 / +29.6 / +374.4 (sign-off +33.9); flat +29.2 / +29.2 / +390.2
+     - 0
+     - +7.8 (FF; sign-off +7.7); flat +7.8 in every mode
+     - 2 hot gcells at global route (14 tracks of 13 at the worst)
+     - 0
+     - 30,407 cells synthesized, 71,189 um2 die; report outputs over their budget (68.6% against 60%)
 
 Records
 -------
@@ -155,10 +175,13 @@ Records
   with and without the layouts' delays, and a stuck-bit run.
 * ``13_bist_switch.rst``: the cause of the BIST netlist miss at SS, the
   switch into and out of memory BIST, and timing it at speed.
+* ``14_switch_signoff.rst``: run 9 from a fresh clone with ``make signoff``,
+  both sign-offs, flat timing, budgets, the own checks, the BIST netlist runs,
+  BIST power and IR, and CI.
 
 Pictures: ``acq_accum_place.png``, ``acq_top_place.png``,
 ``acq_accum_route.png`` and ``acq_top_route.png``, made by the Makefile's
 picture rule (``flow/common/picture.tcl``, and ``flow/acq_top/picture.tcl``
 for the top, which leaves out the M8 and M9 straps) and scaled to 1,000
-pixels wide. The pictures show the layouts of run 8.
+pixels wide. The pictures show the layouts of run 9.
 ``excerpts/`` keeps short excerpts of the stage logs and sign-off reports.

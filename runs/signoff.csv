@@ -2,34 +2,34 @@ name,figure,value
 acq_accum,bench_bist_end_ns,4576
 acq_accum,bench_bist_start_ns,3294
 acq_accum,bench_cycles,30940
-acq_accum,cell_area_um2,6435.82
+acq_accum,cell_area_um2,6428.57
 acq_accum,core_area_um2,12628.6
 acq_accum,die_area_um2,13299.5
 acq_accum,excepted_endpoints,2297
-acq_accum,exceptions,7
-acq_accum,hold_slack_ns,0.008914
+acq_accum,exceptions,6
+acq_accum,hold_slack_ns,0.00884
 acq_accum,max_delays_ns,16.5
 acq_accum,period_ns,1
-acq_accum,power_mw,47.7058
-acq_accum,setup_slack_ns,0.012932
-acq_accum,synth_cells,28779
-acq_accum,timed_endpoints,75594
-acq_accum,wire_length_um,276876
+acq_accum,power_mw,47.7992
+acq_accum,setup_slack_ns,0.002802
+acq_accum,synth_cells,28647
+acq_accum,timed_endpoints,75615
+acq_accum,wire_length_um,275588
 acq_top,bench_bist_end_ns,8883
 acq_top,bench_bist_start_ns,7603
 acq_top,bench_block_cycles,256
 acq_top,bench_workload_end_ns,14772
 acq_top,bench_workload_start_ns,7603
-acq_top,cell_area_um2,6290.31
+acq_top,cell_area_um2,6341.13
 acq_top,core_area_um2,69755.9
 acq_top,die_area_um2,71188.7
-acq_top,excepted_endpoints,1678
+acq_top,excepted_endpoints,1690
 acq_top,exceptions,9
-acq_top,hold_slack_ns,0.007889
-acq_top,max_delays_ns,6
+acq_top,hold_slack_ns,0.007673
+acq_top,max_delays_ns,16.5
 acq_top,period_ns,1
-acq_top,power_mw,230.818
-acq_top,setup_slack_ns,0.062473
-acq_top,synth_cells,30522
-acq_top,timed_endpoints,45667
-acq_top,wire_length_um,282274
+acq_top,power_mw,230.614
+acq_top,setup_slack_ns,0.033865
+acq_top,synth_cells,30407
+acq_top,timed_endpoints,45734
+acq_top,wire_length_um,275737
