@@ -70,3 +70,45 @@ if {[info exists ::env(FLOW_SCAN_MAX_LENGTH)] && $::env(FLOW_SCAN_MAX_LENGTH) ne
   set scan_max_length $::env(FLOW_SCAN_MAX_LENGTH)
   flow_log "scan: trial bound of $scan_max_length flops a chain, over the specification's 400"
 }
+
+# Hold the top's side of the partitions' report outputs to their budget while the layout is
+# built. The routed top took 68.6% of the period there against the 60% that the partition's
+# budget leaves it, because the partitions' views give their true, shorter clock-to-output arcs
+# and the top's repair then has slack to spend on the wire. This bound, on the path from a
+# partition's clock pin through the pin to the capture register without clock latency, is the
+# view's arc at SS (about 440 ps in run 9) plus 500 ps, about 55% of the period after setup.
+# Sign-off's constraints do not hold it; make top-budgets-final checks the result.
+set report_path_bound 940
+proc flow_constraints {modes} {
+  set pins [get_pins -quiet {u_accum_*/report_valid u_accum_*/report_data*}]
+  if {![llength $pins]} {
+    return
+  }
+  foreach mode $modes {
+    if {$mode eq "scan"} {
+      continue
+    }
+    set_mode $mode
+    set_max_delay $::report_path_bound -ignore_clock_latency -through $pins -to [get_clocks clk]
+  }
+  set_mode [lindex $modes 0]
+}
+# Apply the bound each time the layout stages read the modes, and nowhere else: the budget
+# measure, the views and flat timing take the constraints as sign-off does.
+rename read_modes read_modes_of_sdc
+rename reread_modes reread_modes_of_sdc
+proc layout_stage_session {} {
+  return [expr {[file rootname [file tail [info script]]] in {place clock route eco}}]
+}
+proc read_modes {sdc modes slow_libraries {fast_libraries {}}} {
+  read_modes_of_sdc $sdc $modes $slow_libraries $fast_libraries
+  if {[layout_stage_session]} {
+    flow_constraints $modes
+  }
+}
+proc reread_modes {sdc modes} {
+  reread_modes_of_sdc $sdc $modes
+  if {[layout_stage_session]} {
+    flow_constraints $modes
+  }
+}
