@@ -516,8 +516,12 @@ repeaters to the report merge at the east end, while the placed top of the
 same run gave 39.75%. Every other group stayed within its budget. In a trial
 build, a share of 75% for the report outputs left the partition 7.7 ps of
 setup after its ECO, under its 15 ps margin, and -1.1 ps of hold in its FF
-view, so it was not taken. The budget of the report outputs
-does not hold in run 9 and stands open.
+view, so it was not taken. Instead the top's layout stages bound the top's
+side of the report paths (``flow/acq_top/setup.tcl``, a ``set_max_delay`` of
+940 ps without clock latency from the partition's clock pin through the
+report pins, which sign-off's constraints do not hold), and in run 10
+(``runs/15_report_budget.rst``) every group lies within its budget, the
+report outputs at 37.7% at most.
 
 FFT delay lines
 ---------------

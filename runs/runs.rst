@@ -150,6 +150,16 @@ empty where the stage does not reach them.
      - 2 hot gcells at global route (14 tracks of 13 at the worst)
      - 0
      - 30,407 cells synthesized, 71,189 um2 die; report outputs over their budget (68.6% against 60%)
+   * - 10
+     - 49488b9
+     - ``acq_top``
+     - top's side of the report outputs bound in its layout stages, on run 9's partition; sign-off PASS
+     - +40.1 / +40.1 / +299.1 (sign-off +49.5); flat +29.2 / +29.2 / +302.5
+     - 0
+     - +10.3 (FF; sign-off +10.1); flat +9.2 in every mode
+     - none (0 hot gcells)
+     - 0
+     - 30,407 cells synthesized; every port group within its budget, report outputs 37.7%
 
 Records
 -------
@@ -178,10 +188,12 @@ Records
 * ``14_switch_signoff.rst``: run 9 from a fresh clone with ``make signoff``,
   both sign-offs, flat timing, budgets, the own checks, the BIST netlist runs,
   BIST power and IR, and CI.
+* ``15_report_budget.rst``: run 10, the top's side of the report outputs held
+  to their budget in its layout stages, and both sign-offs.
 
 Pictures: ``acq_accum_place.png``, ``acq_top_place.png``,
 ``acq_accum_route.png`` and ``acq_top_route.png``, made by the Makefile's
 picture rule (``flow/common/picture.tcl``, and ``flow/acq_top/picture.tcl``
 for the top, which leaves out the M8 and M9 straps) and scaled to 1,000
-pixels wide. The pictures show the layouts of run 9.
+pixels wide. The pictures show the layouts of run 10 (the partition's is run 9's).
 ``excerpts/`` keeps short excerpts of the stage logs and sign-off reports.

@@ -20,16 +20,16 @@ acq_top,bench_bist_start_ns,7603
 acq_top,bench_block_cycles,256
 acq_top,bench_workload_end_ns,14772
 acq_top,bench_workload_start_ns,7603
-acq_top,cell_area_um2,6341.13
+acq_top,cell_area_um2,6280.85
 acq_top,core_area_um2,69755.9
 acq_top,die_area_um2,71188.7
 acq_top,excepted_endpoints,1690
 acq_top,exceptions,9
-acq_top,hold_slack_ns,0.007673
+acq_top,hold_slack_ns,0.010059
 acq_top,max_delays_ns,16.5
 acq_top,period_ns,1
-acq_top,power_mw,230.614
-acq_top,setup_slack_ns,0.033865
+acq_top,power_mw,231.171
+acq_top,setup_slack_ns,0.049506
 acq_top,synth_cells,30407
 acq_top,timed_endpoints,45734
-acq_top,wire_length_um,275737
+acq_top,wire_length_um,278999

@@ -15,27 +15,27 @@ BIST control and status. The design is built as two levels: the partition
 
 ## Status
 
-Both levels are **signed off** in run 9, the layouts that time the switch
-into and out of memory BIST (runs/14_switch_signoff.rst). A fresh clone of
-commit c514ab2 with an empty `build/` ran `make signoff THREADS=8
-SIGNOFF_FLAGS=--record` once: SIGNOFF PASS for `signoff/acq_accum.toml` and
-then for `signoff/acq_top.toml` (figures in runs/signoff.csv), every own
-check passed, and all four BIST netlist runs with the layouts' delays at SS
-and FF passed. Flat timing across both levels meets setup and hold in `func`,
-`scan` and `bist` at SS and FF.
+Both levels are **signed off** in run 10 (runs/15_report_budget.rst):
+`signoff run --record` gave SIGNOFF PASS for `signoff/acq_accum.toml` and
+then for `signoff/acq_top.toml` on the layouts of the flow of commit 49488b9
+(figures in runs/signoff.csv), flat timing across both levels meets setup and
+hold in `func`, `scan` and `bist` at SS and FF, every routed port delay of the
+top lies within the partition's budgets, and every own check passes.
+`signoff/pending` is empty. Run 10 keeps run 9's partition and rebuilds the
+top with its side of the report outputs held to their budget in the layout
+stages.
 
-`signoff/pending` holds one item, `report_budget`: in run 9 the routed top
-takes 68.6% of the period from the west partitions' report outputs to the
-report merge, over the 60% that the partition's budget leaves it, although
-flat timing through those paths meets (doc/plan.rst, Partition budgets). No
-release is tagged while it is open. The BIST netlist miss of run 8
-(runs/11_bist_netlist.rst) is closed: its cause was the switch of the
-register files between the functional side and memory BIST, which the modes
-held by case analysis and never timed at speed; no mode holds it now
-(runs/13_bist_switch.rst). The IR drop under memory BIST, which the whole
-sign-off runs do not cover (they take the functional workload), was run as
-power and IR of its own configurations on run 9: 0.70% in the partition and
-1.45% at the top.
+Run 9 (runs/14_switch_signoff.rst), the layouts that first time the switch
+into and out of memory BIST, ran `make signoff THREADS=8
+SIGNOFF_FLAGS=--record` once from a fresh clone of commit c514ab2 with an
+empty `build/`: both sign-offs passed, every own check passed, and all four
+BIST netlist runs with the layouts' delays at SS and FF passed, over all 36
+register files. Its routed top took 68.6% of the period for the report
+outputs against their 60% budget, which run 10 mends. The BIST netlist miss of
+run 8 had its cause in that switch, which the modes held by case analysis and
+never timed at speed (runs/13_bist_switch.rst). The IR drop under memory
+BIST, which the whole sign-off runs do not cover, was run as power and IR of
+its own configurations: 0.70% in the partition and 1.45% at the top (run 9).
 
 Known weaknesses, each written up in its run record:
 
@@ -45,16 +45,17 @@ Known weaknesses, each written up in its run record:
   it (runs/07_second_pass.rst).
 - A placed top is not a source of the report outputs' budget: they took
   39.75% of the period in the placed top of run 9 and 68.6% in its routed top
-  (runs/14_switch_signoff.rst).
-- The partition's sign-off setup slack is +2.8 ps in run 9: its ECO's 15 ps
+  (runs/14_switch_signoff.rst). The top's layout stages now hold them with a
+  bound that sign-off's constraints do not carry (runs/15_report_budget.rst).
+- The partition's sign-off setup slack is +2.8 ps in runs 9 and 10: its ECO's 15 ps
   margin covers the difference between the router's extraction and
   sign-off's with little to spare. Its clock pins reach 56.7 ps of slew at TT
   against 60 ps.
 - The partition's and the top's IR drops come from separate runs; their sum
   is an estimate.
 - The figures of doc/integration.rst (pin positions, clock arrivals, power)
-  are those of run 8; run 9 moved pins and clock arrivals, and the hand-off
-  of run 9 is read from its own files.
+  are those of run 8; runs 9 and 10 moved pins and clock arrivals, and their
+  hand-off is read from its own files.
 - The top's Liberty views cover `func` only, and the partition's LEF keeps its
   M7 supply pins under its M7 obstruction (doc/handoff.rst).
 
@@ -63,24 +64,24 @@ an RTL change needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
-| target (specification) | measured (run 9, fresh clone of commit c514ab2) | run |
+| target (specification) | measured (run 10, flow of commit 49488b9; BIST netlist runs of run 9) | run |
 |---|---|---|
-| main clock 1.0 GHz, setup at SS with 5% OCV, extracted | partition +2.8 ps; top +33.9 ps; flat +29.2 ps | sign-off runs, `make top-flat-timing`, runs/14 |
-| hold at SS and FF | partition +8.8 ps; top +7.7 ps; flat +7.8 ps (FF) in all three modes | sign-off runs, runs/14 |
+| main clock 1.0 GHz, setup at SS with 5% OCV, extracted | partition +2.8 ps; top +49.5 ps; flat +29.2 ps | sign-off runs, `make top-flat-timing`, runs/15 |
+| hold at SS and FF | partition +8.8 ps; top +10.1 ps; flat +9.2 ps (FF) in all three modes | sign-off runs, runs/15 |
 | one 256-bin block every 256 cycles | 256 cycles a block, sustained | top bench `workload` |
 | bin to last accumulator write within 10 cycles | 9 cycles free bank, 10 for a colliding pair; fails on two bad inputs as it should | `make bin-latency bin-latency-bad-inputs`, runs/08 |
-| SLVT at most 28% of cells | 8.4% partition, 8.0% top spine (routed) | `make check-floorplan-accum check-floorplan-top` |
+| SLVT at most 28% of cells | 8.4% partition, 7.8% top spine (routed) | `make check-floorplan-accum check-floorplan-top` |
 | partition starting utilization 54% | 54.0% | `make check-floorplan-accum` |
 | partition near 5:1 (own bound 5%), every pin on the spine edge | 262.01 x 50.76 um (5.16:1), every pin south | `make check-floorplan-accum`, runs/09 |
 | top 4:1 (own bound 2%), no pins on the long edges | 531.58 x 133.92 um (3.97:1), pins west and east only | `make check-floorplan-top`, runs/09 |
-| die area goals: partition at most 13,300 um2, top at most 71,500 um2 | 13,299.5 um2 and 71,189 um2 | sign-off goals, runs/14 |
+| die area goals: partition at most 13,300 um2, top at most 71,500 um2 | 13,299.5 um2 and 71,189 um2 | sign-off goals, runs/15 |
 | channels between partitions at most 10 um | 5.35 um | `make check-floorplan-top` |
 | routing M1 to M5 (partition), M1 to M7 with power on M8, M9 (top) | partition signals on M1 to M5, supply pins on M7; top on M1 to M7 | sign-off routing, `make check-floorplan-*` |
-| static IR drop within 3% per rail (0.75% partition, 2.25% top) | partition 0.53%; top 1.85%; under BIST 0.70% and 1.45% | sign-off ir, runs/14 |
+| static IR drop within 3% per rail (0.75% partition, 2.25% top) | partition 0.53%; top 1.85%; under BIST 0.70% and 1.45% (run 9) | sign-off ir, runs/14, runs/15 |
 | scan chains of at most 400 flops, partition chains on the spine edge | longest 375; 28 a partition, 130 at the top; all flushed | `make scan-shift-accum scan-shift-top` |
-| clock skew and insertion at the port registers (own targets: 30 ps; 400 ps partition, 700 ps top) | partition 21.2 ps, 327.1 ps; top 15.7 ps, 578.8 ps | `make check-clocks-accum check-clocks-top` |
-| budgets in every placed context | **not met**: report outputs 68.6% and 64.8% of the period in the west contexts against 60%; every other group within its budget | doc/plan.rst, Partition budgets; runs/14 |
-| memory BIST over all 36 macros on the final netlists | pass and stuck-bit runs pass at SS and FF with the layouts' delays | `make bist-netlist`, runs/14 |
+| clock skew and insertion at the port registers (own targets: 30 ps; 400 ps partition, 700 ps top) | partition 21.2 ps, 327.1 ps; top 6.2 ps, 584.9 ps | `make check-clocks-accum check-clocks-top` |
+| budgets in every placed context | every routed port delay within its budget; report outputs 37.7% at most against 60% (68.6% in run 9) | doc/plan.rst, Partition budgets; runs/15 |
+| memory BIST over all 36 macros on the final netlists | pass and stuck-bit runs pass at SS and FF with the layouts' delays (run 9) | `make bist-netlist`, runs/14 |
 | cells (limits 48,000 partition, 40,000 top) | 28,647 and 30,407 synthesized | sign-off size |
 | coverage at least 90% of lines and branches | 100% at both levels | sign-off coverage |
 | mutants | pass at both levels | sign-off mutants, runs/03_mutants.rst |
