@@ -134,3 +134,8 @@ layouts (floorplan and scan targets, the top's ``clk`` within 6.2 ps of its
 mean with 584.9 ps of insertion, scan shift, X checks, bin latency and its bad
 inputs; ``runs/excerpts/own_checks.txt``). The BIST netlist runs were not run
 on run 10 here; ``make signoff`` runs them.
+
+Power and IR under memory BIST at the top of run 10 (``signoff run
+signoff/acq_top_bist.toml -j 4 --only power,ir``): 282.9 mW, 1.47% on VDD
+and 1.19% on VSS, with the partition's own 0.70% of run 9 together 2.17% on
+VDD.

@@ -35,7 +35,8 @@ outputs against their 60% budget, which run 10 mends. The BIST netlist miss of
 run 8 had its cause in that switch, which the modes held by case analysis and
 never timed at speed (runs/13_bist_switch.rst). The IR drop under memory
 BIST, which the whole sign-off runs do not cover, was run as power and IR of
-its own configurations: 0.70% in the partition and 1.45% at the top (run 9).
+its own configurations: 0.70% in the partition (run 9) and 1.47% at the top
+(run 10).
 
 Known weaknesses, each written up in its run record:
 
@@ -77,7 +78,7 @@ an RTL change needs a reason from a report, a review or a failing test.
 | die area goals: partition at most 13,300 um2, top at most 71,500 um2 | 13,299.5 um2 and 71,189 um2 | sign-off goals, runs/15 |
 | channels between partitions at most 10 um | 5.35 um | `make check-floorplan-top` |
 | routing M1 to M5 (partition), M1 to M7 with power on M8, M9 (top) | partition signals on M1 to M5, supply pins on M7; top on M1 to M7 | sign-off routing, `make check-floorplan-*` |
-| static IR drop within 3% per rail (0.75% partition, 2.25% top) | partition 0.53%; top 1.85%; under BIST 0.70% and 1.45% (run 9) | sign-off ir, runs/14, runs/15 |
+| static IR drop within 3% per rail (0.75% partition, 2.25% top) | partition 0.53%; top 1.85%; under BIST 0.70% (run 9) and 1.47% | sign-off ir, runs/14, runs/15 |
 | scan chains of at most 400 flops, partition chains on the spine edge | longest 375; 28 a partition, 130 at the top; all flushed | `make scan-shift-accum scan-shift-top` |
 | clock skew and insertion at the port registers (own targets: 30 ps; 400 ps partition, 700 ps top) | partition 21.2 ps, 327.1 ps; top 6.2 ps, 584.9 ps | `make check-clocks-accum check-clocks-top` |
 | budgets in every placed context | every routed port delay within its budget; report outputs 37.7% at most against 60% (68.6% in run 9) | doc/plan.rst, Partition budgets; runs/15 |
