@@ -190,6 +190,8 @@ Records
   BIST power and IR, and CI.
 * ``15_report_budget.rst``: run 10, the top's side of the report outputs held
   to their budget in its layout stages, and both sign-offs.
+* ``16_release.rst``: release 1.0, ``make signoff`` with the release bars from
+  a fresh clone of commit 4a56b96, and the hand-off file list.
 
 Pictures: ``acq_accum_place.png``, ``acq_top_place.png``,
 ``acq_accum_route.png`` and ``acq_top_route.png``, made by the Makefile's

@@ -63,6 +63,19 @@ Known weaknesses, each written up in its run record:
 The RTL is frozen at commit 4512f39 (runs/06_rtl_freeze.rst): from there on
 an RTL change needs a reason from a report, a review or a failing test.
 
+## Release 1.0
+
+Release 1.0 is commit 4a56b96, tagged `v1.0`. A fresh clone of it with an
+empty `build/` ran `make signoff THREADS=8 SIGNOFF_FLAGS=--release` once
+(runs/16_release.rst): both levels gave SIGNOFF PASS with the release bars
+(`signoff run --release`, the record of run 10 compared), every own check
+passed, and all four BIST netlist runs with the layouts' delays at SS and FF
+passed over all 36 register files. Its layouts are run 10's. Signed off are
+`acq_accum` and `acq_top` in `func`, `bist` and `scan`; `make handoff` gives
+the hand-off files (doc/handoff.rst, doc/integration.rst). Open at release:
+nothing in `signoff/pending`; the weaknesses below stand, among them the
+integration notes' run-8 pin and clock figures.
+
 ## Targets and results
 
 | target (specification) | measured (run 10, flow of commit 49488b9; BIST netlist runs of run 9) | run |
