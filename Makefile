@@ -336,13 +336,69 @@ handoff: accum-final top-final
 	  for file in $(call handoff_views,$${level}); do cp $(BUILD)/$$level/views/$$file $(HANDOFF)/$$level/; done; \
 	done
 	@cp doc/handoff.rst $(HANDOFF)/README.rst
+	@cp $(T)/power_sources.toml $(HANDOFF)/acq_top/acq_top_feed_points.toml
+	@for level in $(HANDOFF_LEVELS); do cp $(BUILD)/$$level/final.port_clocks.txt $(HANDOFF)/$$level/$${level}_port_clocks.txt; done
 	@$(MAKE) --no-print-directory handoff-readback HANDOFF_READ=$(HANDOFF)
+	@$(MAKE) --no-print-directory -j6 handoff-clock-means
+	@$(MAKE) --no-print-directory check-integration-tables
 	@{ echo "commit $$(git rev-parse HEAD)"; \
 	  if [ -n "$$(git status --porcelain)" ]; then echo "working tree dirty:"; git status --porcelain; else echo "working tree clean"; fi; \
 	  echo "partition budgets: acq_accum/acq_accum_MODE.sdc (from constraints/acq_accum.sdc) and doc/plan.rst, Partition budgets"; \
 	  echo; echo "bytes file"; \
 	  cd $(HANDOFF) && find . -type f ! -name files.txt -printf '%s %P\n' | sort -k 2; } > $(HANDOFF)/files.txt
 	@cat $(HANDOFF)/files.txt
+
+# Integration tables
+# The layout tables of doc/integration.rst come from the hand-off through doc/integration_tables.rst,
+# and the hand-off fails when the committed include differs from what its files give.
+# make integration-tables writes the include again after a new layout.
+HANDOFF_RUN ?= 10
+INTEGRATION_TABLES := doc/integration_tables.rst
+CLOCK_MEAN_RUNS := $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(level)_$(corner)))
+.PHONY: handoff-clock-means check-integration-tables integration-tables test-integration-tables $(CLOCK_MEAN_RUNS:%=clock-mean-%)
+
+handoff-clock-means: $(CLOCK_MEAN_RUNS:%=clock-mean-%)
+	@cat $(CLOCK_MEAN_RUNS:%=$(HANDOFF).clocks/%.txt) > $(HANDOFF)/clock_means.txt
+
+$(CLOCK_MEAN_RUNS:%=clock-mean-%): clock-mean-%:
+	@mkdir -p $(HANDOFF).clocks
+	@level=$(firstword $(subst _, ,$*))_$(word 2,$(subst _, ,$*)); corner=$(lastword $(subst _, ,$*)); \
+	cd $(HANDOFF).clocks && HANDOFF_DIR=$(abspath $(HANDOFF)) HANDOFF_LEVEL=$$level HANDOFF_CORNER=$$corner PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(OPENROAD) -no_init -threads 1 -exit $(CURDIR)/flow/handoff/clock_means.tcl > $*.log 2>&1 || { tail $*.log; exit 1; }
+	@grep '^clock_mean ' $(HANDOFF).clocks/$*.log > $(HANDOFF).clocks/$*.txt && test $$(wc -l < $(HANDOFF).clocks/$*.txt) -eq 2 \
+	  || { echo "clock means: $* gave no two clocks"; exit 1; }
+	@echo "clock means: $$(cut -d' ' -f2- $(HANDOFF).clocks/$*.txt | tr '\n' ' ')"
+
+check-integration-tables:
+	@$(PYTHON) flow/handoff/integration_tables.py --handoff $(HANDOFF) --run $(HANDOFF_RUN) --output $(HANDOFF)/integration_tables.rst
+	@if diff -u $(INTEGRATION_TABLES) $(HANDOFF)/integration_tables.rst > $(HANDOFF)/integration_tables.diff; then \
+	  echo "integration tables: pass, $(INTEGRATION_TABLES) equals what the hand-off gives"; \
+	else \
+	  head -40 $(HANDOFF)/integration_tables.diff; \
+	  echo "integration tables: FAIL, $(INTEGRATION_TABLES) differs from the hand-off (make integration-tables writes it)"; exit 1; \
+	fi
+
+integration-tables:
+	@$(PYTHON) flow/handoff/integration_tables.py --handoff $(HANDOFF) --run $(HANDOFF_RUN) --output $(INTEGRATION_TABLES)
+
+# Move one pin of the top by one track in a copy of the hand-off, and see the check refuse it
+TABLES_TEST := $(BUILD)/integration_tables_test
+test-integration-tables:
+	@test -f $(HANDOFF)/clock_means.txt || { echo "test-integration-tables: run make handoff first"; exit 1; }
+	@rm -rf $(TABLES_TEST) && mkdir -p $(TABLES_TEST)/acq_top $(TABLES_TEST)/acq_accum
+	@for level in $(HANDOFF_LEVELS); do \
+	  cp $(HANDOFF)/$$level/$$level.def $(HANDOFF)/$$level/$${level}_port_clocks.txt $(TABLES_TEST)/$$level/; done
+	@cp $(HANDOFF)/acq_top/acq_top_feed_points.toml $(HANDOFF)/clock_means.txt $(TABLES_TEST)/
+	@mv $(TABLES_TEST)/acq_top_feed_points.toml $(TABLES_TEST)/acq_top/
+	@$(MAKE) --no-print-directory check-integration-tables HANDOFF=$(TABLES_TEST)
+	@$(PYTHON) -c 'import re, sys; path = sys.argv[1]; text = open(path).read(); \
+	  text = re.sub(r"(- clk \+ NET clk .*?\+ PLACED \( \d+ )(\d+)", lambda m: m.group(1) + str(int(m.group(2)) + 144), text, count=1, flags=re.S); \
+	  open(path, "w").write(text)' $(TABLES_TEST)/acq_top/acq_top.def
+	@echo "test-integration-tables: clk moved to $$(grep -A3 '^    - clk + NET clk ' $(TABLES_TEST)/acq_top/acq_top.def | grep -o 'PLACED ( [0-9]* [0-9]* )')"
+	@if $(MAKE) --no-print-directory check-integration-tables HANDOFF=$(TABLES_TEST) > $(TABLES_TEST).log 2>&1; then \
+	  echo "test-integration-tables: the moved pin passed the check"; exit 1; fi
+	@grep -E '^[-+]  +- |FAIL' $(TABLES_TEST).log
+	@echo "test-integration-tables: pass, the check refused the moved pin"
 
 # Read every LEF and Liberty view of a hand-off folder back in a layout session
 HANDOFF_READ ?= $(HANDOFF)

@@ -33,6 +33,14 @@ and ``flow/acq_top/views.tcl`` the top's, one session a corner.
      - final netlist, without taps, fillers and decaps
    * - ``LEVEL_func.sdc``, ``LEVEL_bist.sdc``, ``LEVEL_scan.sdc``
      - constraints of each mode, with the port drivers
+   * - ``LEVEL_port_clocks.txt``
+     - clock arrival of each port register, latest at SS and earliest at FF
+   * - ``acq_top/acq_top_feed_points.toml``
+     - the top's supply feed points under the bump plan of its IR analysis
+   * - ``clock_means.txt``
+     - mean clock arrival at each level's registers at SS, TT and FF
+   * - ``integration_tables.rst``
+     - the layout tables of ``doc/integration.rst``, written from these files
    * - ``files.txt``
      - size in bytes of every file, the commit that the hand-off was built from
        and whether the working tree had changes
@@ -45,7 +53,8 @@ can time the level alone as it was signed off.
 Pins
 ----
 
-The sizes below are those of the LEF views of run 8 (``runs/runs.rst``).
+The sizes below are those of the LEF views of run 10 (``runs/runs.rst``),
+equal to run 8's.
 
 .. list-table::
    :header-rows: 1

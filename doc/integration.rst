@@ -8,16 +8,13 @@ edge, take threshold reports from its east edge, and program it through a
 serial register ring on a separate clock. What each port and register does is
 described in ``doc/interface.rst``.
 
-Figures taken from a layout name their run in ``runs/runs.rst``. Run 8 holds
-the final layouts of both levels on the 4:1 outline (``runs/09_outlines.rst``),
-built on the flow of commit 6ed02ad. Its figures were read from the build
-outputs of the two layouts (the final DEF, the port clock lists, the scan chain
-files, the views and the bump feed points) and from the sign-off reports of
-both levels. A new layout changes them: run 9 (``runs/14_switch_signoff.rst``),
-whose layouts the hand-off of commit c514ab2 carries, placed some pins
-elsewhere along the same edges and moved the clock arrivals by a few
-picoseconds, and its own figures stand in its record and in the hand-off
-files. The figures below are still those of run 8.
+The layout figures below are those of run 10 (``runs/15_report_budget.rst``),
+whose layouts the hand-off of release 1.0.1 carries (``runs/17_release_1_0_1.rst``).
+Their tables are written from the hand-off files by
+``flow/handoff/integration_tables.py`` into ``doc/integration_tables.rst``, and
+``make handoff`` fails when that file differs from what the hand-off gives, so
+the tables and the files you receive agree. Run 10's partition is the same
+layout as run 9's.
 
 Outline
 -------
@@ -27,27 +24,9 @@ pins are on the two short edges, since the long edges are meant to abut other
 blocks. The partition is hardened in its frame (R0) with all its pins on the
 south edge.
 
-.. list-table::
-   :header-rows: 1
-
-   * - level
-     - die (um)
-     - core (um)
-     - aspect
-     - signal pins
-     - run
-   * - ``acq_top``
-     - 531.576 x 133.920
-     - 529.416 x 131.760
-     - 3.97:1
-     - west and east edges
-     - 8
-   * - ``acq_accum``
-     - 262.008 x 50.760
-     - 259.848 x 48.600
-     - 5.16:1
-     - south edge
-     - 8
+.. include:: integration_tables.rst
+   :start-after: .. outline-table-start
+   :end-before: .. outline-table-end
 
 Inside the top the partitions stand in two rows with the spine between them.
 The south pair is mirrored, which turns the pin edges of all four partitions
@@ -55,29 +34,9 @@ toward the spine. The spine is 30.24 um high, and the channel between the two
 partitions of a row is 5.35 um. The spine's four register files stand at its
 west end.
 
-.. list-table::
-   :header-rows: 1
-
-   * - instance
-     - number in ``report_data``
-     - lower left corner (um, run 8)
-     - orientation
-   * - ``u_accum_nw``
-     - 0
-     - (1.104, 82.080)
-     - R0
-   * - ``u_accum_ne``
-     - 1
-     - (268.464, 82.080)
-     - R0
-   * - ``u_accum_sw``
-     - 2
-     - (1.104, 1.080)
-     - MX
-   * - ``u_accum_se``
-     - 3
-     - (268.464, 1.080)
-     - MX
+.. include:: integration_tables.rst
+   :start-after: .. places-table-start
+   :end-before: .. places-table-end
 
 Pins
 ----
@@ -85,145 +44,53 @@ Pins
 The top has 341 signal pins, 165 on the west edge and 176 on the east edge,
 all within the height of the spine. Samples, the ring, the clocks, the resets,
 ``scan_en`` and the scan inputs enter on the west edge. Reports and the scan
-outputs leave on the east edge. The table gives the pin centres in run 8,
-measured up from the die's south edge. The LEF and DEF hold the exact shapes.
+outputs leave on the east edge. The table gives the pin centres, measured up
+from the die's south edge, with each port's pins from the lowest to the
+highest. The LEF and DEF hold the exact shapes.
 
-.. list-table::
-   :header-rows: 1
+.. include:: integration_tables.rst
+   :start-after: .. pins-acq_top-table-start
+   :end-before: .. pins-acq_top-table-end
 
-   * - port
-     - width
-     - edge
-     - layer
-     - y (um)
-   * - ``clk``
-     - 1
-     - west
-     - M4
-     - 65.868
-   * - ``rst_n``
-     - 1
-     - west
-     - M6
-     - 77.968
-   * - ``ring_clk``
-     - 1
-     - west
-     - M4
-     - 74.316
-   * - ``ring_rst_n``
-     - 1
-     - west
-     - M6
-     - 76.816
-   * - ``sample_valid``
-     - 1
-     - west
-     - M6
-     - 72.720
-   * - ``sample_data``
-     - 24
-     - west
-     - M4 and M6
-     - 59.280 to 70.416
-   * - ``ring_in``
-     - 1
-     - west
-     - M4
-     - 63.564
-   * - ``ring_shift``
-     - 1
-     - west
-     - M6
-     - 75.920
-   * - ``ring_capture``
-     - 1
-     - west
-     - M6
-     - 76.944
-   * - ``ring_update``
-     - 1
-     - west
-     - M4
-     - 76.812
-   * - ``ring_out``
-     - 1
-     - west
-     - M6
-     - 52.880
-   * - ``scan_en``
-     - 1
-     - west
-     - M6
-     - 74.000
-   * - ``scan_in``
-     - 130
-     - west
-     - M4 and M6
-     - 52.908 to 81.040
-   * - ``report_valid``
-     - 1
-     - east
-     - M4
-     - 69.900
-   * - ``report_ready``
-     - 1
-     - east
-     - M6
-     - 69.904
-   * - ``report_data``
-     - 44
-     - east
-     - M4 and M6
-     - 64.332 to 74.128
-   * - ``scan_out``
-     - 130
-     - east
-     - M4 and M6
-     - 52.880 to 81.040
+The partition's 166 signal pins lie on M5 along its south edge. The clock,
+reset, bin bus, BIST, report and ring pins are grouped in the middle, from x =
+111.084 to 150.924 um in the partition's frame. The 28 pairs of ``scan_in``
+and ``scan_out`` are spread over the rest of the edge, from x = 3.372 to
+253.644 um, each pair beside the strip of its chain. The table gives the pin
+centres, measured from the partition's west edge.
 
-The partition's 166 signal pins lie on M5 along its south edge (run 8). The
-clock, reset, bin bus, BIST, report and ring pins are grouped in the middle,
-from x = 111.084 to 150.924 um in the partition's frame. The 28 pairs of
-``scan_in`` and ``scan_out`` are spread over the rest of the edge, from x =
-3.372 to 253.644 um, each pair beside the strip of its chain.
+.. include:: integration_tables.rst
+   :start-after: .. pins-acq_accum-table-start
+   :end-before: .. pins-acq_accum-table-end
 
 Supply pins and bumps
 ---------------------
 
 The top's supply pins are its M9 straps. They are 1.7 um wide, run the height
-of the die from y = 1.071 to 132.849 um and alternate between VDD and VSS
-every 2.7 um, which leaves 1.0 um between straps. Run 8 has 98 VDD and 98 VSS
-straps. M8 straps of the same width and pitch lie under them over the whole
-die, and reach the spine's grid and the partitions' supply pins.
+of the die and alternate between VDD and VSS every 2.7 um, which leaves 1.0 um
+between straps. M8 straps of the same width and pitch lie under them over the
+whole die, and reach the spine's grid and the partitions' supply pins.
 
-The partition's supply pins are M7 straps 0.544 um wide across its height,
-from y = 1.071 to 49.689 um, at a pitch of 5.4 um for each net. Run 8 has 48
-VDD and 48 VSS straps. The top reaches them from its M8 straps.
+The partition's supply pins are M7 straps 0.544 um wide across its height, at
+a pitch of 5.4 um for each net. The top reaches them from its M8 straps.
 
-The sign-off's IR analysis of the top feeds the M9 straps from the bump plan
-below, whose feed points ``flow/acq_top/bumps.tcl`` writes from the final
-layout. The IR figures of this guide hold for this plan. A package with fewer
-supply bumps over the block, or bumps farther apart, needs a new analysis.
+.. include:: integration_tables.rst
+   :start-after: .. supply-table-start
+   :end-before: .. supply-table-end
 
-.. list-table::
-   :header-rows: 1
+The sign-off's IR analysis of the top feeds the M9 straps from a bump plan of
+16 um supply pads at a pitch of 35 um, in 15 columns by 4 rows centred on the
+die, with VDD and VSS alternating in both directions (30 pads each). Each pad
+feeds the straps of its own net that lie wholly under it, at points 2 um
+apart along each strap. ``flow/acq_top/bumps.tcl`` writes the feed points from
+the final layout, and the hand-off carries them as
+``acq_top/acq_top_feed_points.toml``. The IR figures of this guide hold for
+this plan. A package with fewer supply bumps over the block, or bumps farther
+apart, needs a new analysis.
 
-   * - item
-     - value
-   * - supply pads
-     - 16 um, at a pitch of 35 um
-   * - array
-     - 15 columns by 4 rows, centred on the die
-   * - nets
-     - VDD and VSS alternating in both directions, 30 pads each
-   * - south-west pad
-     - VDD, centred at (20.788, 14.460) um (run 8)
-   * - feed
-     - each pad feeds the straps of its own net that lie wholly under it, at
-       points 2 um apart along each strap
-   * - feed points (run 8)
-     - 640 for VDD and 656 for VSS
+.. include:: integration_tables.rst
+   :start-after: .. feed-table-start
+   :end-before: .. feed-table-end
 
 Layers
 ------
@@ -296,70 +163,20 @@ and early at FF, with the 5% derates of the constraints. ``make
 check-clocks-top`` and ``make check-clocks-accum`` hold them to 30 ps from the
 mean and to an insertion of 700 ps at the top or 400 ps in the partition.
 
-.. list-table::
-   :header-rows: 1
-
-   * - level, clock
-     - port registers
-     - SS latest (ps)
-     - SS mean (ps)
-     - SS skew from the mean (ps)
-     - FF earliest (ps)
-     - FF mean (ps)
-     - run
-   * - ``acq_top``, ``clk``
-     - 89
-     - 575.3
-     - 562.8
-     - 12.5
-     - 262.1
-     - 265.6
-     - 8
-   * - ``acq_top``, ``ring_clk``
-     - 6
-     - 460.4
-     - 456.7
-     - 3.7
-     - 219.0
-     - 220.1
-     - 8
-   * - ``acq_accum``, ``clk``
-     - 1,082
-     - 323.3
-     - 294.4
-     - 28.9
-     - 126.6
-     - 137.2
-     - 8
-   * - ``acq_accum``, ``ring_clk``
-     - 288
-     - 159.8
-     - 157.5
-     - 3.1
-     - 71.5
-     - 73.6
-     - 8
+.. include:: integration_tables.rst
+   :start-after: .. port-clocks-table-start
+   :end-before: .. port-clocks-table-end
 
 The port budgets of the next section count from the mean clock arrival at the
 block's registers. The hand-off constraints name a register clock pin at that
-mean as the ``-reference_pin`` of each input and output delay. The sign-off of
-run 8 gives that mean as follows.
+mean as the ``-reference_pin`` of each input and output delay. The table gives
+that mean at each corner, as the constraints' helper computes it from the
+hand-off netlist, SPEF and ``func`` constraints of each level
+(``flow/handoff/clock_means.tcl``).
 
-.. list-table::
-   :header-rows: 1
-
-   * - clock
-     - SS (ps)
-     - TT (ps)
-     - FF (ps)
-   * - ``clk``
-     - 531.2
-     - 375.5
-     - 286.8
-   * - ``ring_clk``
-     - 436.2
-     - 314.8
-     - 245.4
+.. include:: integration_tables.rst
+   :start-after: .. clock-means-table-start
+   :end-before: .. clock-means-table-end
 
 Balance your tree so that the chip registers that drive and capture the
 block's ports are clocked together with that mean, which means treating the
@@ -750,28 +567,28 @@ delay line (``u_fft.u_delay_3``). The limits split the specification's 3% into
      - source
    * - ``acq_accum``
      - functional workload
-     - 47.7 mW
+     - 47.8 mW
      - 0.53%
      - 0.53%
-     - run 8
+     - run 9, the layout of run 10
    * - ``acq_top``
      - functional workload
-     - 230.8 mW
-     - 1.43%
+     - 231.2 mW
+     - 1.75%
      - 1.85%
-     - run 8
+     - run 10
    * - ``acq_accum``
      - one march of memory BIST
      - 61.0 mW
      - 0.70%
      - 0.70%
-     - run 8
+     - run 9, the layout of run 10
    * - ``acq_top``
      - one march of memory BIST
-     - 283.0 mW
-     - 1.36%
-     - 1.20%
-     - run 8
+     - 282.9 mW
+     - 1.47%
+     - 1.19%
+     - run 10
 
 Power is at TT over the testbench's workload, or over one march of BIST. The
 BIST rows come from partial sign-off runs (``--only power,ir``) with

@@ -41,7 +41,9 @@ Both final DEFs are equal (``cmp``) to run 10's, whose partition is run 9's.
 The pass runs read every fail bit clear after BIST and matched all 128
 reports of the stream that follows it with no new update; the stuck runs
 read back exactly ``se.bank_fail[6]``, ``spine.macro_fail[0]`` and
-``bist_fail``. Commit 4a56b96 is tagged ``v1.0``.
+``bist_fail``. Release 1.0 is commit 4a56b96. A tag ``v1.0`` was set on it in
+the build checkout, but the repository does not carry it, so the release is
+named by its commit.
 
 Hand-off
 --------
