@@ -371,10 +371,10 @@ $(CLOCK_MEAN_RUNS:%=clock-mean-%): clock-mean-%:
 
 check-integration-tables:
 	@$(PYTHON) flow/handoff/integration_tables.py --handoff $(HANDOFF) --run $(HANDOFF_RUN) --output $(HANDOFF)/integration_tables.rst
-	@if diff -u $(INTEGRATION_TABLES) $(HANDOFF)/integration_tables.rst > $(HANDOFF)/integration_tables.diff; then \
+	@if diff -u $(INTEGRATION_TABLES) $(HANDOFF)/integration_tables.rst > $(HANDOFF).tables.diff; then \
 	  echo "integration tables: pass, $(INTEGRATION_TABLES) equals what the hand-off gives"; \
 	else \
-	  head -40 $(HANDOFF)/integration_tables.diff; \
+	  head -40 $(HANDOFF).tables.diff; \
 	  echo "integration tables: FAIL, $(INTEGRATION_TABLES) differs from the hand-off (make integration-tables writes it)"; exit 1; \
 	fi
 
