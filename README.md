@@ -24,6 +24,9 @@ top lies within the partition's budgets, and every own check passes.
 `signoff/pending` is empty. Run 10 keeps run 9's partition and rebuilds the
 top with its side of the report outputs held to their budget in the layout
 stages.
+Release 1.0 (commit 4a56b96) signed both levels off again from a fresh clone,
+and release 1.0.1 brings the integration notes to its hand-off (section
+Releases).
 
 Run 9 (runs/14_switch_signoff.rst), the layouts that first time the switch
 into and out of memory BIST, ran `make signoff THREADS=8
@@ -54,31 +57,46 @@ Known weaknesses, each written up in its run record:
   against 60 ps.
 - The partition's and the top's IR drops come from separate runs; their sum
   is an estimate.
-- The figures of doc/integration.rst (pin positions, clock arrivals, power)
-  are those of run 8; runs 9 and 10 moved pins and clock arrivals, and their
-  hand-off is read from its own files.
+- The layout tables of doc/integration.rst are written from the hand-off and
+  checked by `make handoff`, but its power and IR table was brought to runs 9
+  and 10 by hand and has no such check.
 - The top's Liberty views cover `func` only, and the partition's LEF keeps its
   M7 supply pins under its M7 obstruction (doc/handoff.rst).
 
 The RTL is frozen at commit 4512f39 (runs/06_rtl_freeze.rst): from there on
 an RTL change needs a reason from a report, a review or a failing test.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit 4a56b96, tagged `v1.0`. A fresh clone of it with an
-empty `build/` ran `make signoff THREADS=8 SIGNOFF_FLAGS=--release` once
-(runs/16_release.rst): both levels gave SIGNOFF PASS with the release bars
-(`signoff run --release`, the record of run 10 compared), every own check
-passed, and all four BIST netlist runs with the layouts' delays at SS and FF
-passed over all 36 register files. Its layouts are run 10's. Signed off are
-`acq_accum` and `acq_top` in `func`, `bist` and `scan`; `make handoff` gives
-the hand-off files (doc/handoff.rst, doc/integration.rst). Open at release:
-nothing in `signoff/pending`; the weaknesses below stand, among them the
-integration notes' run-8 pin and clock figures.
+Each release is named by its commit; the repository carries no tags.
+
+| release | commit | what changed |
+|---|---|---|
+| 1.0 | 4a56b96 | first release: both levels signed off on run 10's layouts |
+| 1.0.1 | the commit that adds runs/17_release_1_0_1.rst | integration notes from the hand-off; no design, constraint or layout change |
+
+Release 1.0: a fresh clone of commit 4a56b96 with an empty `build/` ran
+`make signoff THREADS=8 SIGNOFF_FLAGS=--release` once (runs/16_release.rst):
+both levels gave SIGNOFF PASS with the release bars (`signoff run
+--release`, the record of run 10 compared), every own check passed, and all
+four BIST netlist runs with the layouts' delays at SS and FF passed over all
+36 register files. Its layouts are run 10's. Signed off are `acq_accum` and
+`acq_top` in `func`, `bist` and `scan`; `make handoff` gives the hand-off
+files (doc/handoff.rst, doc/integration.rst). Nothing stood in
+`signoff/pending` at release.
+
+Release 1.0.1 (runs/17_release_1_0_1.rst) keeps release 1.0's design and
+layouts. Its integration notes take their layout tables (pins, partition
+places, supply pins, feed points, clock arrivals) from the hand-off files
+through doc/integration_tables.rst, and `make handoff` fails when that file
+differs from what the hand-off gives. `make handoff THREADS=8` ran at commit
+760956e on layouts rebuilt from a clean checkout of commit 2a8fadb (the
+design and flow of 4a56b96), whose final DEFs and other hand-off files have
+the sizes of release 1.0's. No sign-off was run again for 1.0.1.
 
 ## Targets and results
 
-| target (specification) | measured (run 10, flow of commit 49488b9; BIST netlist runs of run 9) | run |
+| target (specification) | measured (run 10, flow of commit 49488b9, signed off again by release 1.0 at commit 4a56b96; BIST netlist runs of run 9 and of release 1.0) | run |
 |---|---|---|
 | main clock 1.0 GHz, setup at SS with 5% OCV, extracted | partition +2.8 ps; top +49.5 ps; flat +29.2 ps | sign-off runs, `make top-flat-timing`, runs/15 |
 | hold at SS and FF | partition +8.8 ps; top +10.1 ps; flat +9.2 ps (FF) in all three modes | sign-off runs, runs/15 |
@@ -114,6 +132,8 @@ with room (the layouts take a few GB).
 | `make accum-final`, then `make top-final` | a level from synthesis to GDS and views (run them as two calls, so that the top takes the routed partition's views) |
 | `make handoff` | gathers GDS, DEF, database, LEF, Liberty and SPEF at SS, TT and FF, netlist and the constraints of each mode of both levels in `build/handoff/`, reads every LEF and Liberty view back and lists the files in `files.txt` (doc/handoff.rst) |
 | `make test-handoff-readback` | shows the read-back refusing damaged copies of the views |
+| `make integration-tables` | writes doc/integration_tables.rst from `build/handoff/` after a new layout; `make handoff` fails while it differs |
+| `make test-integration-tables` | shows that check refusing a copy of the hand-off with one pin moved |
 | `make accum-equivalence` | proves the placed partition equal to the RTL |
 | `make top-flat-timing` | flat timing across both levels with extracted parasitics, one session a corner and mode |
 | `make check-floorplan-accum check-floorplan-top` | holds the layouts to the floorplan and scan targets |
