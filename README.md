@@ -73,7 +73,7 @@ Each release is named by its commit; the repository carries no tags.
 | release | commit | what changed |
 |---|---|---|
 | 1.0 | 4a56b96 | first release: both levels signed off on run 10's layouts |
-| 1.0.1 | the commit that adds runs/17_release_1_0_1.rst | integration notes from the hand-off; no design, constraint or layout change |
+| 1.0.1 | 8d801e6 | integration notes from the hand-off; no design, constraint or layout change |
 
 Release 1.0: a fresh clone of commit 4a56b96 with an empty `build/` ran
 `make signoff THREADS=8 SIGNOFF_FLAGS=--release` once (runs/16_release.rst):
@@ -85,7 +85,7 @@ four BIST netlist runs with the layouts' delays at SS and FF passed over all
 files (doc/handoff.rst, doc/integration.rst). Nothing stood in
 `signoff/pending` at release.
 
-Release 1.0.1 (runs/17_release_1_0_1.rst) keeps release 1.0's design and
+Release 1.0.1 is commit 8d801e6 (runs/17_release_1_0_1.rst). It keeps release 1.0's design and
 layouts. Its integration notes take their layout tables (pins, partition
 places, supply pins, feed points, clock arrivals) from the hand-off files
 through doc/integration_tables.rst, and `make handoff` fails when that file
