@@ -33,6 +33,8 @@ KLAYOUT ?= klayout
 .DEFAULT_GOAL := accum-place
 include tools/tools.mk
 include tools/checks.mk
+include eco/eco.mk
+include tools/eco_checks.mk
 
 # Sources of each level
 # The design description in designs/ names the files when it is there; the macro models are

@@ -210,3 +210,20 @@ and sign-off steps of the Makefile.
        its current is drawn.
      - ``signoff`` ir at the top: 1.90% (VSS), 1.42% (VDD); the partitions
        0.4% of it.
+   * - E1
+     - Release 1.0 had no setting that kept a partition quiet. A saturated
+       sum is a hit at every threshold, and threshold 0 makes all 1,024 sums
+       hits at each readout. An unused partition left at threshold 0 filled
+       its hit registers, took report cycles from the other three and
+       counted drops, and a strong tone (powers of 2^22 or more over a
+       1,024-block dwell) did the same at threshold 2^32 - 1.
+     - medium
+     - Release 1.1: threshold 0 keeps the partition quiet, with no hit, no
+       report and no drop counted. The bank gates the hit candidate with the
+       OR of the working threshold and leaves the compare as it was, so no
+       register is added or renamed.
+     - Partition bench and top bench ``threshold_zero`` (threshold 0 at a
+       dwell boundary in mid-traffic), ``saturated`` (saturated sums at
+       threshold 2^32 - 1), ``threshold_one`` and ``threshold_restore``
+       (threshold set back from 0, first readout checked), each with
+       ``drop_count`` read back.

@@ -320,6 +320,13 @@ reports {h, k', old}. Reports are made only when the partition has seen the
 whole previous dwell since its last reset, BIST run or ``bin_load``; the
 first readout after any of these is suppressed.
 
+As of release 1.1, a partition whose ``threshold`` is 0 makes no hit and no
+report, and its ``drop_count`` does not count. Set threshold 0 to keep an
+unused partition quiet. A saturated sum is a hit at every other threshold,
+including 2^32 - 1. Every other threshold behaves exactly as in release 1.0.
+The readout takes the threshold of the working configuration, so a change to
+or from 0 takes effect at ``bin_load`` like any other update.
+
 .. list-table::
    :header-rows: 1
 
