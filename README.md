@@ -94,6 +94,17 @@ differs from what the hand-off gives. `make handoff THREADS=8` ran at commit
 design and flow of 4a56b96), whose final DEFs and other hand-off files have
 the sizes of release 1.0's. No sign-off was run again for 1.0.1.
 
+## Release 1.1 (not released)
+
+Release 1.1 changes one behaviour: with `threshold` 0 a partition makes no
+hit and no report, and its `drop_count` does not count (doc/interface.rst).
+Release 1.0 stays as it is. The change is kept as patches in `eco/`, which
+`make eco-sources` applies to a copy under `build/eco`, and `make eco-check`
+runs the new tests and release 1.0's on that copy, the new tests on release
+1.0's RTL, where they must fail, and a drop mutant (runs/18_release_1_1_patches.rst).
+The layout ECO on release 1.0's databases, its sign-off and its hand-off are
+not done yet, so release 1.1 has no layout and no sign-off figures.
+
 ## Targets and results
 
 | target (specification) | measured (run 10, flow of commit 49488b9, signed off again by release 1.0 at commit 4a56b96; BIST netlist runs of run 9 and of release 1.0) | run |
@@ -133,6 +144,7 @@ with room (the layouts take a few GB).
 | `make handoff` | gathers GDS, DEF, database, LEF, Liberty and SPEF at SS, TT and FF, netlist and the constraints of each mode of both levels in `build/handoff/`, reads every LEF and Liberty view back and lists the files in `files.txt` (doc/handoff.rst) |
 | `make test-handoff-readback` | shows the read-back refusing damaged copies of the views |
 | `make integration-tables` | writes doc/integration_tables.rst from `build/handoff/` after a new layout; `make handoff` fails while it differs |
+| `make eco-check` | release 1.1's benches on the patched copy, the new tests on release 1.0's RTL and the drop mutant (runs/18) |
 | `make test-integration-tables` | shows that check refusing a copy of the hand-off with one pin moved |
 | `make accum-equivalence` | proves the placed partition equal to the RTL |
 | `make top-flat-timing` | flat timing across both levels with extracted parasitics, one session a corner and mode |
