@@ -463,3 +463,4 @@ own-checks:
 .PHONY: top-power-sources
 top-power-sources: $(T)/final.odb
 	python3 flow/acq_top/power_sources.py $(T)/power_sources.toml signoff/acq_top.toml
+include eco/layout.mk

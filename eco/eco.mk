@@ -4,6 +4,7 @@ ECO_DIR := $(BUILD)/eco
 ECO_SRC := $(ECO_DIR)/src
 ECO_RELEASE_SRC := $(ECO_DIR)/release_src
 ECO_MUTANT_SRC := $(ECO_DIR)/mutant_src
+ECO_MUTANT_FLAG_SRC := $(ECO_DIR)/mutant_flag_src
 ECO_COPIED := rtl tb model tests macros
 ECO_BENCH_PATCHES := eco/model.patch eco/tb.patch
 
@@ -25,31 +26,50 @@ define eco_copy
 	@cp -r $(ECO_COPIED) $(1)/
 endef
 
+# Bring a folder built aside into place, changing only files whose content differs, so that a
+# run reading the sources meanwhile never sees them missing: $(call eco_sync,FOLDER)
+define eco_sync
+	@mkdir -p $(1)
+	@rsync -a --checksum --delete $(1).new/ $(1)/
+	@rm -rf $(1).new
+endef
+
 # Write the top bench cases again from the patched model
 define eco_cases
 	@echo "eco: top bench cases in $(1)/tests/cases"
 	@cd $(1) && $(PYTHON) tests/gen_top_cases.py
 endef
 
-.PHONY: eco-sources eco-release-sources eco-mutant-sources eco-model
+.PHONY: eco-sources eco-release-sources eco-mutant-sources eco-mutant-flag-sources eco-model
 
 # Release 1.1: the patched RTL, model and benches
 eco-sources:
-	$(call eco_copy,$(ECO_SRC))
-	$(call eco_apply,$(ECO_SRC),eco/rtl.patch $(ECO_BENCH_PATCHES))
-	$(call eco_cases,$(ECO_SRC))
+	$(call eco_copy,$(ECO_SRC).new)
+	$(call eco_apply,$(ECO_SRC).new,eco/rtl.patch $(ECO_BENCH_PATCHES))
+	$(call eco_cases,$(ECO_SRC).new)
+	$(call eco_sync,$(ECO_SRC))
 
 # Release 1.0 RTL with the patched model and benches, on which the new tests must fail
 eco-release-sources:
-	$(call eco_copy,$(ECO_RELEASE_SRC))
-	$(call eco_apply,$(ECO_RELEASE_SRC),$(ECO_BENCH_PATCHES))
-	$(call eco_cases,$(ECO_RELEASE_SRC))
+	$(call eco_copy,$(ECO_RELEASE_SRC).new)
+	$(call eco_apply,$(ECO_RELEASE_SRC).new,$(ECO_BENCH_PATCHES))
+	$(call eco_cases,$(ECO_RELEASE_SRC).new)
+	$(call eco_sync,$(ECO_RELEASE_SRC))
 
 # Release 1.1 with the drop count left ungated by the threshold, which the partition bench must catch
 eco-mutant-sources:
-	$(call eco_copy,$(ECO_MUTANT_SRC))
-	$(call eco_apply,$(ECO_MUTANT_SRC),eco/rtl.patch eco/mutant_drop.patch $(ECO_BENCH_PATCHES))
-	$(call eco_cases,$(ECO_MUTANT_SRC))
+	$(call eco_copy,$(ECO_MUTANT_SRC).new)
+	$(call eco_apply,$(ECO_MUTANT_SRC).new,eco/rtl.patch eco/mutant_drop.patch $(ECO_BENCH_PATCHES))
+	$(call eco_cases,$(ECO_MUTANT_SRC).new)
+	$(call eco_sync,$(ECO_MUTANT_SRC))
+
+# Release 1.1 with the threshold flag loading on accept in place of load, so that it runs ahead of
+# the working threshold, which the flag's assertion must catch
+eco-mutant-flag-sources:
+	$(call eco_copy,$(ECO_MUTANT_FLAG_SRC).new)
+	$(call eco_apply,$(ECO_MUTANT_FLAG_SRC).new,eco/rtl.patch eco/mutant_flag.patch $(ECO_BENCH_PATCHES))
+	$(call eco_cases,$(ECO_MUTANT_FLAG_SRC).new)
+	$(call eco_sync,$(ECO_MUTANT_FLAG_SRC))
 
 # Checks of the patched model
 eco-model: eco-sources

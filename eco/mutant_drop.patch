@@ -1,6 +1,6 @@
 --- a/rtl/accum_bank.sv
 +++ b/rtl/accum_bank.sv
-@@ -282,7 +282,7 @@
+@@ -280,7 +280,7 @@
            hit_full[half] <= over[half];
          else if (hit_grant[half])
            hit_full[half] <= 1'b0;
