@@ -15,7 +15,8 @@ ECO_TOP_TESTS := workload clk_reset ring_reset update ready queue bist_idle bist
 
 # Bench run: $(call eco_sim,NAME,SOURCES,BENCH,TOP,PLUSARGS,VERDICT)
 # A bench ends with BENCH PASS or BENCH FAIL and may exit 0 on either, so the run reads that
-# line. VERDICT pass needs BENCH PASS and exit 0; VERDICT fail needs BENCH FAIL.
+# line. VERDICT pass needs BENCH PASS and exit 0; VERDICT fail needs BENCH FAIL; VERDICT
+# assertion:NAME needs the assertion's name in the log and a failed run (exit 1 or BENCH FAIL).
 define eco_sim
 	@mkdir -p $(ECO_CHECKS_DIR)
 	@test -d $(2) || { echo "$(1): no sources in $(2)"; exit 1; }
@@ -25,8 +26,14 @@ define eco_sim
 	  verdict=$$(grep -o "^BENCH \(PASS\|FAIL\)" $(ECO_CHECKS_DIR)/$(1).log | tail -n 1); \
 	  grep -m 3 "ERROR" $(ECO_CHECKS_DIR)/$(1).log; \
 	  echo "$(1): $${verdict:-no verdict}, exit $$status, log $(ECO_CHECKS_DIR)/$(1).log"; \
-	  if [ "$(6)" = pass ]; then test "$$verdict" = "BENCH PASS" && test $$status -eq 0; \
-	  else test "$$verdict" = "BENCH FAIL"; fi
+	  case "$(6)" in \
+	    pass) test "$$verdict" = "BENCH PASS" && test $$status -eq 0 ;; \
+	    fail) test "$$verdict" = "BENCH FAIL" ;; \
+	    assertion:*) name=$$(echo "$(6)" | cut -d: -f2); grep -q "$$name" $(ECO_CHECKS_DIR)/$(1).log \
+	      && { test $$status -ne 0 || test "$$verdict" = "BENCH FAIL"; } \
+	      && echo "$(1): assertion $$name failed, as expected" ;; \
+	    *) echo "$(1): unknown verdict $(6)"; false ;; \
+	  esac
 endef
 
 # One run a target: $(call eco_run,NAME,SOURCE_TARGET,SOURCES,BENCH,TOP,PLUSARGS,VERDICT)
@@ -59,11 +66,14 @@ $(foreach test,$(ECO_NEW_TESTS),$(eval $(call eco_run,eco-release-top-$(test),ec
 # the ungated drop count, which the partition's threshold_zero test must catch
 $(eval $(call eco_run,eco-mutant-accum-threshold_zero,eco-mutant-sources,$(ECO_MUTANT_SRC),$(ECO_ACCUM_BENCH),acq_accum_tb,+test=threshold_zero,fail))
 
+# the threshold flag loading ahead of the working threshold, which its assertion must catch
+$(eval $(call eco_run,eco-mutant-accum-flag,eco-mutant-flag-sources,$(ECO_MUTANT_FLAG_SRC),$(ECO_ACCUM_BENCH),acq_accum_tb,+test=threshold_zero,assertion:threshold_flag))
+
 .PHONY: eco-check eco-check-new eco-check-regression eco-check-release eco-check-mutant
 eco-check-new: $(ECO_ACCUM_NEW) $(ECO_TOP_NEW)
 eco-check-regression: $(ECO_ACCUM_OLD) $(ECO_TOP_OLD)
 eco-check-release: $(ECO_RELEASE)
-eco-check-mutant: eco-mutant-accum-threshold_zero
+eco-check-mutant: eco-mutant-accum-threshold_zero eco-mutant-accum-flag
 
 eco-check: eco-check-new eco-check-regression eco-check-release eco-check-mutant
 	@echo "eco-check: all runs as expected"
