@@ -330,21 +330,25 @@ handoff_views = $(1).lef $(1).v $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corne
   $(foreach mode,$(HANDOFF_MODES),$(1)_$(mode).sdc)
 .PHONY: handoff-readback test-handoff-readback
 
-handoff: accum-final top-final
+# HANDOFF_FROM names the folder that holds both levels' builds (release 1.1: make eco-handoff).
+HANDOFF_FROM ?= $(BUILD)
+HANDOFF_BUILD ?= accum-final top-final
+handoff: $(HANDOFF_BUILD)
 	@rm -rf $(HANDOFF) $(HANDOFF).readback && mkdir -p $(addprefix $(HANDOFF)/,$(HANDOFF_LEVELS))
 	@set -e; for level in $(HANDOFF_LEVELS); do \
-	  echo "handoff: $$level"; \
-	  for kind in gds def odb; do cp $(BUILD)/$$level/final.$$kind $(HANDOFF)/$$level/$$level.$$kind; done; \
-	  for file in $(call handoff_views,$${level}); do cp $(BUILD)/$$level/views/$$file $(HANDOFF)/$$level/; done; \
+	  echo "handoff: $$level from $(HANDOFF_FROM)/$$level"; \
+	  for kind in gds def odb; do cp $(HANDOFF_FROM)/$$level/final.$$kind $(HANDOFF)/$$level/$$level.$$kind; done; \
+	  for file in $(call handoff_views,$${level}); do cp $(HANDOFF_FROM)/$$level/views/$$file $(HANDOFF)/$$level/; done; \
 	done
 	@cp doc/handoff.rst $(HANDOFF)/README.rst
-	@cp $(T)/power_sources.toml $(HANDOFF)/acq_top/acq_top_feed_points.toml
-	@for level in $(HANDOFF_LEVELS); do cp $(BUILD)/$$level/final.port_clocks.txt $(HANDOFF)/$$level/$${level}_port_clocks.txt; done
+	@cp $(HANDOFF_FROM)/acq_top/power_sources.toml $(HANDOFF)/acq_top/acq_top_feed_points.toml
+	@for level in $(HANDOFF_LEVELS); do cp $(HANDOFF_FROM)/$$level/final.port_clocks.txt $(HANDOFF)/$$level/$${level}_port_clocks.txt; done
 	@$(MAKE) --no-print-directory handoff-readback HANDOFF_READ=$(HANDOFF)
 	@$(MAKE) --no-print-directory -j6 handoff-clock-means
 	@$(MAKE) --no-print-directory check-integration-tables
 	@{ echo "commit $$(git rev-parse HEAD)"; \
 	  if [ -n "$$(git status --porcelain)" ]; then echo "working tree dirty:"; git status --porcelain; else echo "working tree clean"; fi; \
+	  echo "layouts: $(HANDOFF_FROM), run $(HANDOFF_RUN)"; \
 	  echo "partition budgets: acq_accum/acq_accum_MODE.sdc (from constraints/acq_accum.sdc) and doc/plan.rst, Partition budgets"; \
 	  echo; echo "bytes file"; \
 	  cd $(HANDOFF) && find . -type f ! -name files.txt -printf '%s %P\n' | sort -k 2; } > $(HANDOFF)/files.txt
@@ -355,7 +359,7 @@ handoff: accum-final top-final
 # and the hand-off fails when the committed include differs from what its files give.
 # make integration-tables writes the include again after a new layout.
 HANDOFF_RUN ?= 10
-INTEGRATION_TABLES := doc/integration_tables.rst
+INTEGRATION_TABLES ?= doc/integration_tables.rst
 CLOCK_MEAN_RUNS := $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(level)_$(corner)))
 .PHONY: handoff-clock-means check-integration-tables integration-tables test-integration-tables $(CLOCK_MEAN_RUNS:%=clock-mean-%)
 
@@ -442,16 +446,31 @@ SIGNOFF_FLAGS ?=
 OWN_CHECKS := check-floorplan-accum check-floorplan-top check-clocks-accum check-clocks-top \
   scan-shift-accum scan-shift-top xcheck-accum xcheck-top bin-latency bin-latency-bad-inputs
 .PHONY: signoff-accum signoff-top signoff-top-inputs own-checks
+# Release 1.1 follows: its ECO on release 1.0's final databases, its sign-offs, own checks and BIST
+# netlist runs (eco/layout.mk).
+# Release 1.1 comes along: its ECO on release 1.0's final databases (eco/layout.mk), its sign-offs,
+# own checks and BIST netlist runs. The partition ECO is built first beside the partition's
+# sign-off, which takes longer, so that its sign-off follows without building anything.
 signoff: accum-final
-	$(MAKE) -j2 --no-print-directory signoff-accum signoff-top-inputs
-	$(MAKE) --no-print-directory checks-models
-	$(MAKE) -j6 --no-print-directory signoff-top own-checks bist-netlist CHECKS_THREADS=1
+	$(MAKE) -j2 --no-print-directory signoff-partitions signoff-top-inputs
+	$(MAKE) --no-print-directory checks-models check-eco-signoff-configs
+	$(MAKE) -j11 --no-print-directory signoff-tops own-checks eco-own-checks bist-netlist eco-bist-netlist CHECKS_THREADS=1
 
 signoff-accum:
 	signoff run signoff/acq_accum.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
+.PHONY: signoff-partitions signoff-tops
+signoff-partitions:
+	$(MAKE) --no-print-directory signoff-accum
+	@test -f $(EA)/final.gds -a -f $(EA)/views/acq_accum_fast.lib || { echo "signoff: the partition ECO is not built"; exit 1; }
+	$(MAKE) --no-print-directory signoff-accum-eco
+
+signoff-tops:
+	$(MAKE) --no-print-directory signoff-top
+	$(MAKE) --no-print-directory signoff-top-eco
+
 signoff-top-inputs:
-	$(MAKE) -j1 --no-print-directory top-final top-power-sources handoff
+	$(MAKE) -j1 --no-print-directory eco-accum-final top-final top-power-sources handoff eco-top-final eco-handoff
 
 signoff-top:
 	signoff run signoff/acq_top.toml -j $(THREADS) $(SIGNOFF_FLAGS)

@@ -78,18 +78,18 @@
   ],
   "seconds": 40,
   "plusargs": [
-   "+test=workload",
-   "+test=clk_reset",
-   "+test=update",
-   "+test=queue",
-   "+test=bist_traffic",
-   "+test=drops",
-   "+test=bist_stuck +stuck_macro=u_accum_sw.g_bank[3] +stuck_bit=37 +stuck_value=1 +expect_fail=sw.3",
-   "+test=bist_stuck +stuck_macro=g_bank[5] +stuck_bit=62 +stuck_value=0 +expect_fail=all.5",
-   "+test=threshold_zero",
-   "+test=saturated",
-   "+test=threshold_one",
-   "+test=threshold_restore"
+   "+test=workload +cases=build/eco/src/tests/cases",
+   "+test=clk_reset +cases=build/eco/src/tests/cases",
+   "+test=update +cases=build/eco/src/tests/cases",
+   "+test=queue +cases=build/eco/src/tests/cases",
+   "+test=bist_traffic +cases=build/eco/src/tests/cases",
+   "+test=drops +cases=build/eco/src/tests/cases",
+   "+test=bist_stuck +stuck_macro=u_accum_sw.g_bank[3] +stuck_bit=37 +stuck_value=1 +expect_fail=sw.3 +cases=build/eco/src/tests/cases",
+   "+test=bist_stuck +stuck_macro=g_bank[5] +stuck_bit=62 +stuck_value=0 +expect_fail=all.5 +cases=build/eco/src/tests/cases",
+   "+test=threshold_zero +cases=build/eco/src/tests/cases",
+   "+test=saturated +cases=build/eco/src/tests/cases",
+   "+test=threshold_one +cases=build/eco/src/tests/cases",
+   "+test=threshold_restore +cases=build/eco/src/tests/cases"
   ],
   "timescale": "1ns/1ps"
  },

@@ -46,6 +46,7 @@ $(EA)/final.odb: $(EA)/eco.stamp
 	$(call layout_stage,acq_accum,functional_eco,$(EA),$(EA)/synth/acq_accum.v,$(ACCUM_SDC))
 	@$(ECO_CONES) --start $(EA)/final.v --target $(EA)/synth/acq_accum.v --expect-equal \
 	  > $(EA)/final_cones.log 2>&1; status=$$?; tail -1 $(EA)/final_cones.log; test $$status -eq 0 || { rm -f $@; exit 1; }
+	@cp $(A)/scan_chains.txt $(A)/floorplan.def $(EA)/
 
 .PHONY: eco-accum-patch eco-accum-layout
 eco-accum-patch: $(EA)/patch.txt
@@ -92,7 +93,7 @@ eco-accum-final: $(EA)/final.gds $(ECO_ACCUM_VIEWS) $(EA)/final.png
 ET := $(BUILD)/eco/acq_top
 ECO_ABSTRACTS := $(EA)/views/acq_accum.lef $(foreach corner,slow typical fast,$(EA)/views/acq_accum_$(corner).lib)
 ECO_TOP_PICTURE_LEFS := $(PICTURE_LEFS) $(EA)/views/acq_accum.lef
-ECO_TOP_KEPT := final.odb final.def final.v final.spef final.port_clocks.txt power_sources.toml
+ECO_TOP_KEPT := final.odb final.def final.v final.spef final.port_clocks.txt power_sources.toml scan_chains.txt
 
 $(ET)/final.odb: $(T)/final.odb $(EA)/views/acq_accum.lef
 	@mkdir -p $(ET)
@@ -157,7 +158,7 @@ eco-top-flat-timing: $(FLAT_RUNS:%=$(ET)/flat/%.summary.txt)
 eco-top-final: $(ET)/final.gds $(ECO_TOP_VIEWS) eco-top-flat-timing $(ET)/budgets_final/budgets.txt $(ET)/final.png
 
 # The whole release 1.1 layout from release 1.0's databases
-eco: eco-accum-final eco-top-final
+eco: eco-accum-final eco-top-final eco-hit-paths
 
 # Memory BIST on the ECO's final netlists, with the delays of its layouts at SS and FF, one
 # thread a run and the four runs side by side
@@ -166,3 +167,61 @@ ECO_NETLIST_CHECKS := $(BUILD)/eco/netlist_checks
 eco-bist-netlist: eco-accum-final eco-top-final
 	$(MAKE) -j4 --no-print-directory bist-netlist CHECK_TOP_DIR=$(ET) CHECK_ACCUM_DIR=$(EA) \
 	  CHECKS_DIR=$(ECO_NETLIST_CHECKS) CHECKS_THREADS=1
+
+# The project's own checks on the ECO: floorplan and scan targets, scan shift through every chain
+# of the final netlists, the reset X checks and the bin latency on the patched RTL, and the clock
+# tree targets at the port registers. The bin latency's bad-input runs test the check itself and
+# stay with release 1.0.
+ECO_CHECK_VARS = CHECK_ACCUM_DIR=$(EA) CHECK_TOP_DIR=$(ET) CHECKS_DIR=$(ECO_NETLIST_CHECKS) \
+  CHECK_RTL="$(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(CHECK_RTL))"
+.PHONY: eco-own-checks
+eco-own-checks: eco-sources
+	$(MAKE) -j1 --no-print-directory check-floorplan-accum check-floorplan-top scan-shift-accum scan-shift-top \
+	  xcheck-accum xcheck-top bin-latency $(ECO_CHECK_VARS)
+	python3 tests/check_clock_tree.py --arrivals $(EA)/final.port_clocks.txt --clocks clk ring_clk \
+	  --max-skew $(PORT_SKEW_PS) --max-insertion $(ACCUM_INSERTION_PS)
+	python3 tests/check_clock_tree.py --arrivals $(ET)/final.port_clocks.txt --clocks clk ring_clk \
+	  --max-skew $(PORT_SKEW_PS) --max-insertion $(TOP_INSERTION_PS)
+
+# Sign-off of the ECO, partition first, one run at a time
+.PHONY: signoff-eco signoff-accum-eco signoff-top-eco
+signoff-eco:
+	$(MAKE) --no-print-directory signoff-accum-eco
+	$(MAKE) --no-print-directory signoff-top-eco
+
+signoff-accum-eco:
+	signoff run signoff/acq_accum_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+
+signoff-top-eco:
+	signoff run signoff/acq_top_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+
+# The ECO configurations from the ECO's changes: make eco-signoff-configs writes them, and
+# check-eco-signoff-configs fails when the committed ones differ
+.PHONY: eco-signoff-configs check-eco-signoff-configs
+eco-signoff-configs: $(EA)/final.odb
+	$(PYTHON) eco/signoff_configs.py --changes $(EA)/eco_changes.txt --goals eco/goals.txt
+
+check-eco-signoff-configs: $(EA)/final.odb
+	$(PYTHON) eco/signoff_configs.py --changes $(EA)/eco_changes.txt --goals eco/goals.txt --check
+
+# Hand-off of release 1.1: both levels' ECO databases and views, read back, with the integration
+# tables of doc/integration_tables_1_1.rst checked against them
+.PHONY: eco-handoff eco-integration-tables
+ECO_HANDOFF_VARS = HANDOFF_FROM=$(BUILD)/eco HANDOFF=$(BUILD)/eco/handoff HANDOFF_BUILD=eco \
+  HANDOFF_RUN=11 INTEGRATION_TABLES=doc/integration_tables_1_1.rst
+eco-handoff: eco
+	$(MAKE) --no-print-directory handoff $(ECO_HANDOFF_VARS)
+
+eco-integration-tables:
+	$(MAKE) --no-print-directory integration-tables $(ECO_HANDOFF_VARS)
+
+# The hit compare paths from registers into the hit and drop registers, on release 1.0's final
+# partition and on the ECO's (flow/acq_accum/hit_paths.tcl)
+$(A)/hit_paths.txt: $(A)/final.odb flow/acq_accum/hit_paths.tcl
+	$(call layout_stage,acq_accum,hit_paths,$(A),$(A)/synth/acq_accum.v,$(ACCUM_SDC))
+
+$(EA)/hit_paths.txt: $(EA)/final.odb flow/acq_accum/hit_paths.tcl
+	$(call layout_stage,acq_accum,hit_paths,$(EA),$(EA)/synth/acq_accum.v,$(ACCUM_SDC))
+
+.PHONY: eco-hit-paths
+eco-hit-paths: $(A)/hit_paths.txt $(EA)/hit_paths.txt

@@ -155,6 +155,9 @@ def design(level):
     if len(kept) != len(data["bench"]["plusargs"]) - len(LEFT_TO_ECO_CHECK[level]):
         sys.exit(f"signoff_configs: {old} lacks a run of {LEFT_TO_ECO_CHECK[level]}")
     data["bench"]["plusargs"] = kept + NEW_TESTS
+    if data["bench"]["data"] != []:
+        # the bench runs from the project's root and reads its cases from the patched copy
+        data["bench"]["plusargs"] = [f"{run} +cases={ECO_SOURCES}/tests/cases" for run in data["bench"]["plusargs"]]
     data["model"] = moved(data["model"])
     return new, json.dumps(data, indent=1) + "\n"
 

@@ -277,7 +277,27 @@
      if (test_name == "workload")
 --- a/tb/acq_top_tb.sv
 +++ b/tb/acq_top_tb.sv
-@@ -506,7 +506,7 @@
+@@ -176,12 +176,16 @@
+ 
+   // sequencing helpers
+ 
++  // The cases are read from tests/cases, or from the folder that +cases= names (release 1.1's
++  // patched copy keeps its own cases).
+   task automatic load_case(string name);
++    string cases = "tests/cases";
++    void'($value$plusargs("cases=%s", cases));
+     for (int i = 0; i < 16; i++)
+       rings[i] = '1;
+-    u_samples.load($sformatf("tests/cases/top_%s_stimulus.hex", name));
+-    u_reports.load($sformatf("tests/cases/top_%s_reports.hex", name));
+-    $readmemh($sformatf("tests/cases/top_%s_ring.hex", name), rings);
++    u_samples.load($sformatf("%s/top_%s_stimulus.hex", cases, name));
++    u_reports.load($sformatf("%s/top_%s_reports.hex", cases, name));
++    $readmemh($sformatf("%s/top_%s_ring.hex", cases, name), rings);
+     if (rings[0] === '1)
+       error($sformatf("no ring vectors for test %s", name));
+     $display("[%0t] test %s: %0d expected reports loaded", $time, name, u_reports.count);
+@@ -506,7 +510,7 @@
      u_ring.read(rings[3], status);
      check_ring("status after BIST in a block", status, readback(rings[2], STATUS_BIST_DONE), '1);
  
@@ -286,7 +306,7 @@
      received = u_reports.received_from;
      u_reports.keep_order = 1'b0;
      u_ring.issue(u_ring.UPDATE);
-@@ -677,6 +677,54 @@
+@@ -677,6 +681,54 @@
      check_ring("saturated drop counts", status, expected, '1);
    endtask
  
@@ -341,7 +361,7 @@
    // run one test
    initial begin
      rst_n = 1'b0;
-@@ -705,6 +753,10 @@
+@@ -705,6 +757,10 @@
        "bist_stuck": run_bist_stuck();
        "underrun": run_underrun();
        "drops": run_drops();

@@ -720,15 +720,21 @@ def rectify(copier, changed, start_points, target_points, term_register):
     cone_nets = set(candidates)
 
     def loads_in_cones(net):
-        """The loads of a net that lie in the cones of the changed points."""
+        """The loads of a net that lie in the cones of the changed points. A register, clock
+        gate or macro takes the gated net only at a pin that the target's instance of the same
+        name has too, so that scan inputs, which the target lacks, keep their chain."""
         loads = []
         for instance, pin in start.loads.get(net, []):
             if instance == "<port>":
                 continue
             master, pins = start.netlist.instances[instance]
             cell = start.cells[master]
-            if instance in changed_instances or any(
-                    start.resolve(pins[out]) in cone_nets for out in cell.outputs if out in pins):
+            if cell.state or cell.gate or cell.macro:
+                target_instance = target.netlist.instances.get(instance)
+                if instance not in changed_instances or target_instance is None or pin not in target_instance[1]:
+                    continue
+                loads.append((instance, pin))
+            elif any(start.resolve(pins[out]) in cone_nets for out in cell.outputs if out in pins):
                 loads.append((instance, pin))
         return loads
 
