@@ -449,8 +449,10 @@ OWN_CHECKS := check-floorplan-accum check-floorplan-top check-clocks-accum check
 # Release 1.1 follows: its ECO on release 1.0's final databases, its sign-offs, own checks and BIST
 # netlist runs (eco/layout.mk).
 # Release 1.1 comes along: its ECO on release 1.0's final databases (eco/layout.mk), its sign-offs,
-# own checks and BIST netlist runs. The partition ECO is built first beside the partition's
-# sign-off, which takes longer, so that its sign-off follows without building anything.
+# own checks and BIST netlist runs. The partition ECO is built after the partition's sign-off, in
+# the same chain, and its sign-off follows; the top's build in the other chain takes longer than
+# those two steps (45 against about 25 minutes), so it finds the partition ECO built when it
+# reaches the top ECO.
 signoff: accum-final
 	$(MAKE) -j2 --no-print-directory signoff-partitions signoff-top-inputs
 	$(MAKE) --no-print-directory checks-models check-eco-signoff-configs
@@ -462,7 +464,7 @@ signoff-accum:
 .PHONY: signoff-partitions signoff-tops
 signoff-partitions:
 	$(MAKE) --no-print-directory signoff-accum
-	@test -f $(EA)/final.gds -a -f $(EA)/views/acq_accum_fast.lib || { echo "signoff: the partition ECO is not built"; exit 1; }
+	$(MAKE) --no-print-directory eco-accum-final
 	$(MAKE) --no-print-directory signoff-accum-eco
 
 signoff-tops:
@@ -470,7 +472,7 @@ signoff-tops:
 	$(MAKE) --no-print-directory signoff-top-eco
 
 signoff-top-inputs:
-	$(MAKE) -j1 --no-print-directory eco-accum-final top-final top-power-sources handoff eco-top-final eco-handoff
+	$(MAKE) -j1 --no-print-directory top-final top-power-sources handoff eco-top-final eco-handoff
 
 signoff-top:
 	signoff run signoff/acq_top.toml -j $(THREADS) $(SIGNOFF_FLAGS)
