@@ -2,6 +2,10 @@
 # Included at the end of the Makefile, since it uses the partition's file list and recipes.
 
 EA := $(BUILD)/eco/acq_accum
+# Release 1.1's steps run on a pinned thread count, whatever THREADS the build of release 1.0
+# takes, so that they repeat run 11 exactly (its synthesis counts the threads among its inputs).
+# The setting is private to each target, so that release 1.0's steps behind them keep THREADS.
+ECO_THREADS := 4
 ECO_ACCUM_SOURCES = $(addprefix $(ECO_SRC)/,$(ACCUM_FILES))
 
 # The patched RTL, synthesized as release 1.0's was
@@ -225,3 +229,10 @@ $(EA)/hit_paths.txt: $(EA)/final.odb flow/acq_accum/hit_paths.tcl
 
 .PHONY: eco-hit-paths
 eco-hit-paths: $(A)/hit_paths.txt $(EA)/hit_paths.txt
+
+# Every release 1.1 step that runs a tool takes ECO_THREADS
+ECO_PINNED := $(EA)/synth.stamp $(EA)/synth/acq_accum.v $(EA)/patch.stamp $(EA)/eco.stamp $(EA)/final.odb \
+  $(EA)/views.stamp $(ECO_ACCUM_VIEWS) $(EA)/hit_paths.txt $(A)/hit_paths.txt \
+  $(ET)/views.stamp $(ECO_TOP_VIEWS) $(ET)/flat.stamp $(FLAT_RUNS:%=$(ET)/flat/%.summary.txt) \
+  $(ET)/budgets_final.stamp $(ET)/budgets_final/budgets.txt
+$(ECO_PINNED): private override THREADS = $(ECO_THREADS)
