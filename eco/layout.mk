@@ -174,14 +174,15 @@ eco-bist-netlist: eco-accum-final eco-top-final
 
 # The project's own checks on the ECO: floorplan and scan targets, scan shift through every chain
 # of the final netlists, the reset X checks and the bin latency on the patched RTL, and the clock
-# tree targets at the port registers. The bin latency's bad-input runs test the check itself and
-# stay with release 1.0.
+# tree targets at the port registers, and the top's layout kept byte for byte with the test of that
+# check. The bin latency's bad-input runs test the check itself and stay with release 1.0.
 ECO_CHECK_VARS = CHECK_ACCUM_DIR=$(EA) CHECK_TOP_DIR=$(ET) CHECKS_DIR=$(ECO_NETLIST_CHECKS) \
   CHECK_RTL="$(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(CHECK_RTL))"
 .PHONY: eco-own-checks
 eco-own-checks: eco-sources
 	$(MAKE) -j1 --no-print-directory check-floorplan-accum check-floorplan-top scan-shift-accum scan-shift-top \
 	  xcheck-accum xcheck-top bin-latency $(ECO_CHECK_VARS)
+	$(MAKE) --no-print-directory check-eco-top-kept test-check-eco-top-kept
 	python3 tests/check_clock_tree.py --arrivals $(EA)/final.port_clocks.txt --clocks clk ring_clk \
 	  --max-skew $(PORT_SKEW_PS) --max-insertion $(ACCUM_INSERTION_PS)
 	python3 tests/check_clock_tree.py --arrivals $(ET)/final.port_clocks.txt --clocks clk ring_clk \
@@ -236,3 +237,28 @@ ECO_PINNED := $(EA)/synth.stamp $(EA)/synth/acq_accum.v $(EA)/patch.stamp $(EA)/
   $(ET)/views.stamp $(ECO_TOP_VIEWS) $(ET)/flat.stamp $(FLAT_RUNS:%=$(ET)/flat/%.summary.txt) \
   $(ET)/budgets_final.stamp $(ET)/budgets_final/budgets.txt
 $(ECO_PINNED): private override THREADS = $(ECO_THREADS)
+
+# The top's layout kept from release 1.0: its DEF, netlist and SPEF compared byte for byte with
+# release 1.0's. This stands in for the sign-off's [frozen] check at the top, which refuses a
+# start that equals the final layout (signoff/pending).
+ECO_TOP_COMPARED := final.def final.v final.spef
+.PHONY: check-eco-top-kept test-check-eco-top-kept
+check-eco-top-kept:
+	@for file in $(ECO_TOP_COMPARED); do \
+	  cmp -s $(T)/$$file $(ECO_KEPT_DIR)/$$file || { echo "check-eco-top-kept: FAIL, $(ECO_KEPT_DIR)/$$file differs from $(T)/$$file"; exit 1; }; \
+	  echo "check-eco-top-kept: $$file equals release 1.0's ($$(sha256sum < $(T)/$$file | cut -c1-16))"; done
+	@echo "check-eco-top-kept: pass, the top keeps release 1.0's cells, places, wires, pins and outline"
+ECO_KEPT_DIR ?= $(ET)
+
+# Move one cell of a copy of the top's DEF by one site, and see the check refuse it
+ECO_KEPT_TEST := $(BUILD)/eco/kept_test
+test-check-eco-top-kept:
+	@rm -rf $(ECO_KEPT_TEST) && mkdir -p $(ECO_KEPT_TEST)
+	@for file in $(ECO_TOP_COMPARED); do cp $(ET)/$$file $(ECO_KEPT_TEST)/; done
+	@$(PYTHON) -c 'import re, sys; path = sys.argv[1]; text = open(path).read(); \
+	  text, count = re.subn(r"(\+ PLACED \( )(\d+)( \d+ \) N ;)", lambda m: m.group(1) + str(int(m.group(2)) + 54) + m.group(3), text, count=1); \
+	  open(path, "w").write(text); sys.exit(0 if count == 1 else "test-check-eco-top-kept: no placed cell to move")' $(ECO_KEPT_TEST)/final.def
+	@if $(MAKE) --no-print-directory check-eco-top-kept ECO_KEPT_DIR=$(ECO_KEPT_TEST) > $(ECO_KEPT_TEST).log 2>&1; then \
+	  echo "test-check-eco-top-kept: the moved cell passed the check"; exit 1; fi
+	@grep FAIL $(ECO_KEPT_TEST).log
+	@echo "test-check-eco-top-kept: pass, the check refused the moved cell"

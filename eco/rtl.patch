@@ -31,7 +31,7 @@
  );
  
    logic [ACCUM_CONFIG_BITS-1:0] pending;
-@@ -32,6 +33,19 @@
+@@ -32,6 +33,22 @@
        working <= accept ? shadow : pending;
    end
  
@@ -46,7 +46,10 @@
 +                                  : |pending[ACCUM_CONFIG_BITS-1 -: SUM_WIDTH];
 +  end
 +
-+  threshold_flag: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) threshold_enabled == |threshold);
++  // A reset clears both, and from a cycle in which the flag equals |threshold it does so in the
++  // next one too; the state before the first reset is arbitrary and goes unchecked.
++  threshold_flag: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
++    ($past(rst_n) !== 1'b1 || $past(threshold_enabled == |threshold)) |-> threshold_enabled == |threshold);
 +
    assign rate = working[HYPOTHESES*RATE_WIDTH-1:0];
    assign threshold = working[ACCUM_CONFIG_BITS-1 -: SUM_WIDTH];
