@@ -31,7 +31,7 @@
  );
  
    logic [ACCUM_CONFIG_BITS-1:0] pending;
-@@ -32,6 +33,22 @@
+@@ -32,6 +33,28 @@
        working <= accept ? shadow : pending;
    end
  
@@ -46,10 +46,16 @@
 +                                  : |pending[ACCUM_CONFIG_BITS-1 -: SUM_WIDTH];
 +  end
 +
-+  // A reset clears both, and from a cycle in which the flag equals |threshold it does so in the
-+  // next one too; the state before the first reset is arbitrary and goes unchecked.
-+  threshold_flag: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-+    ($past(rst_n) !== 1'b1 || $past(threshold_enabled == |threshold)) |-> threshold_enabled == |threshold);
++`ifndef SYNTHESIS
++  // The flag equals |threshold from the first reset on; the state before it is arbitrary, as in
++  // gate-level runs that start from random values.
++  bit reset_seen = 1'b0;
++  always @(posedge clk)
++    if (rst_n !== 1'b1)
++      reset_seen <= 1'b1;
++  threshold_flag: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
++    threshold_enabled == |threshold);
++`endif
 +
    assign rate = working[HYPOTHESES*RATE_WIDTH-1:0];
    assign threshold = working[ACCUM_CONFIG_BITS-1 -: SUM_WIDTH];
