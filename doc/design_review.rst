@@ -221,12 +221,12 @@ and sign-off steps of the Makefile.
      - Release 1.1: threshold 0 keeps the partition quiet, with no hit, no
        report and no drop counted. The configuration keeps a flag,
        ``threshold_enabled``, that loads with the working configuration and
-       equals the OR of its threshold (an assertion checks that in every
-       bench run); the bank gates the hit candidate with it and leaves the
-       compare as it was. A 32-bit OR of the threshold in front of the hit
-       enables, as first patched, missed the clock by 387 ps in the layout
-       ECO (new wires estimated); the flag adds one register and renames
-       none.
+       equals the OR of its threshold from the first reset on (an assertion
+       checks that in every bench run); the bank gates the hit candidate
+       with it and leaves the compare as it was. A 32-bit OR of the
+       threshold in front of the hit enables, as first patched, missed the
+       clock by 387 ps in the layout ECO (new wires estimated); the flag adds
+       one register and renames none.
      - Partition bench and top bench ``threshold_zero`` (threshold 0 at a
        dwell boundary in mid-traffic), ``saturated`` (saturated sums at
        threshold 2^32 - 1), ``threshold_one`` and ``threshold_restore``
