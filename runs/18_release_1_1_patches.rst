@@ -1,6 +1,11 @@
 Release 1.1, first part: the threshold 0 change as patches and tests
 =====================================================================
 
+The patch recorded here (a 32-bit OR of the threshold in front of the hit
+enables) was replaced in run 11 by a register that loads with the working
+configuration, after the layout ECO showed the OR missing the clock
+(``runs/19_release_1_1.rst``). The tests below stand as they were run.
+
 Cause
 -----
 

@@ -160,6 +160,26 @@ empty where the stage does not reach them.
      - none (0 hot gcells)
      - 0
      - 30,407 cells synthesized; every port group within its budget, report outputs 37.7%
+   * - 11
+     - b9f292c
+     - ``acq_accum``
+     - release 1.1 functional ECO on run 9's final partition: the threshold flag register, 21 gates of its input and 8 OR gates, start cells locked; sign-off PASS
+     - +2.7 / +2.7 / +1002.7 (sign-off +3.1)
+     - 0
+     - +9.2 (FF; sign-off +8.8)
+     - none
+     - 0
+     - 28,864 cells synthesized; 31 cells added, 0 removed, 0 moved, 532 nets rerouted
+   * - 11
+     - b9f292c
+     - ``acq_top``
+     - release 1.1: run 10's top kept as it is, with run 11's partition views, GDS and netlist
+     - flat +27.9 / +27.9 / +300.7
+     - 0
+     - flat +9.2 in every mode
+     - none
+     - 0
+     - DEF, netlist and SPEF equal to run 10's; every port group within its budget, report outputs 37.7%
 
 Records
 -------
@@ -192,10 +212,19 @@ Records
   to their budget in its layout stages, and both sign-offs.
 * ``16_release.rst``: release 1.0, ``make signoff`` with the release bars from
   a fresh clone of commit 4a56b96, and the hand-off file list.
+* ``17_release_1_0_1.rst``: release 1.0.1, the integration tables from the
+  hand-off.
+* ``18_release_1_1_patches.rst``: release 1.1's first patch and its bench runs.
+* ``19_release_1_1.rst``: run 11, release 1.1 as a functional ECO on run 10's
+  databases: the registered threshold flag, the cones brought in, both ECO
+  sign-offs with their ``[frozen]`` figures, flat timing, own checks, BIST
+  netlist runs and hand-off.
 
 Pictures: ``acq_accum_place.png``, ``acq_top_place.png``,
 ``acq_accum_route.png`` and ``acq_top_route.png``, made by the Makefile's
 picture rule (``flow/common/picture.tcl``, and ``flow/acq_top/picture.tcl``
 for the top, which leaves out the M8 and M9 straps) and scaled to 1,000
-pixels wide. The pictures show the layouts of run 10 (the partition's is run 9's).
+pixels wide. The pictures show the layouts of run 10 (the partition's is run 9's);
+``acq_accum_eco_final.png`` and ``acq_top_eco_final.png`` show run 11's final
+layouts, release 1.1.
 ``excerpts/`` keeps short excerpts of the stage logs and sign-off reports.

@@ -15,6 +15,22 @@ acq_accum,setup_slack_ns,0.002802
 acq_accum,synth_cells,28647
 acq_accum,timed_endpoints,75615
 acq_accum,wire_length_um,275588
+acq_accum_eco,bench_bist_end_ns,4576
+acq_accum_eco,bench_bist_start_ns,3294
+acq_accum_eco,bench_cycles,30940
+acq_accum_eco,cell_area_um2,6432.07
+acq_accum_eco,core_area_um2,12628.6
+acq_accum_eco,die_area_um2,13299.5
+acq_accum_eco,excepted_endpoints,2303
+acq_accum_eco,exceptions,6
+acq_accum_eco,hold_slack_ns,0.00884
+acq_accum_eco,max_delays_ns,16.5
+acq_accum_eco,period_ns,1
+acq_accum_eco,power_mw,47.8137
+acq_accum_eco,setup_slack_ns,0.003121
+acq_accum_eco,synth_cells,28856
+acq_accum_eco,timed_endpoints,75618
+acq_accum_eco,wire_length_um,277028
 acq_top,bench_bist_end_ns,8883
 acq_top,bench_bist_start_ns,7603
 acq_top,bench_block_cycles,256
@@ -33,3 +49,19 @@ acq_top,setup_slack_ns,0.049506
 acq_top,synth_cells,30407
 acq_top,timed_endpoints,45734
 acq_top,wire_length_um,278999
+acq_top_eco,bench_block_cycles,256
+acq_top_eco,bench_workload_end_ns,14772
+acq_top_eco,bench_workload_start_ns,7603
+acq_top_eco,cell_area_um2,6280.85
+acq_top_eco,core_area_um2,69755.9
+acq_top_eco,die_area_um2,71188.7
+acq_top_eco,excepted_endpoints,1690
+acq_top_eco,exceptions,9
+acq_top_eco,hold_slack_ns,0.010059
+acq_top_eco,max_delays_ns,16.5
+acq_top_eco,period_ns,1
+acq_top_eco,power_mw,231.229
+acq_top_eco,setup_slack_ns,0.049506
+acq_top_eco,synth_cells,30407
+acq_top_eco,timed_endpoints,45734
+acq_top_eco,wire_length_um,278999

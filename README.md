@@ -62,6 +62,13 @@ Known weaknesses, each written up in its run record:
   and 10 by hand and has no such check.
 - The top's Liberty views cover `func` only, and the partition's LEF keeps its
   M7 supply pins under its M7 obstruction (doc/handoff.rst).
+- Release 1.1 (runs/19_release_1_1.rst): its threshold flag register is on
+  no scan chain; a flag mutant is killed only by the `threshold_flag`
+  assertion, and the drop mutant only by the partition bench; the ECO's
+  sign-off benches leave four of release 1.0's runs of each level to `make
+  eco-check`, since the sign-off bench takes at most 12 runs; the ECO's cut
+  points rest on random patterns, and the sign-off's equivalence check is
+  their proof.
 
 The RTL is frozen at commit 4512f39 (runs/06_rtl_freeze.rst): from there on
 an RTL change needs a reason from a report, a review or a failing test.
@@ -94,16 +101,42 @@ differs from what the hand-off gives. `make handoff THREADS=8` ran at commit
 design and flow of 4a56b96), whose final DEFs and other hand-off files have
 the sizes of release 1.0's. No sign-off was run again for 1.0.1.
 
-## Release 1.1 (not released)
+## Release 1.1 (no release commit yet)
 
 Release 1.1 changes one behaviour: with `threshold` 0 a partition makes no
 hit and no report, and its `drop_count` does not count (doc/interface.rst).
-Release 1.0 stays as it is. The change is kept as patches in `eco/`, which
-`make eco-sources` applies to a copy under `build/eco`, and `make eco-check`
-runs the new tests and release 1.0's on that copy, the new tests on release
-1.0's RTL, where they must fail, and a drop mutant (runs/18_release_1_1_patches.rst).
-The layout ECO on release 1.0's databases, its sign-off and its hand-off are
-not done yet, so release 1.1 has no layout and no sign-off figures.
+Release 1.0 stays as it is: `rtl/`, `tb/`, `model/`, `constraints/` and the
+layout stages are release 1.0's, and `make signoff` still rebuilds and signs
+off its databases. The change is kept as patches in `eco/`, which `make
+eco-sources` applies to a copy under `build/eco/src`; `make eco-check` runs
+the new tests and release 1.0's on that copy, the new tests on release 1.0's
+RTL, where they must fail, and two mutants (runs/18_release_1_1_patches.rst,
+runs/19_release_1_1.rst).
+
+The layout is a functional ECO on release 1.0's final databases, run 11
+(runs/19_release_1_1.rst): `make eco` synthesizes the patched RTL, finds with
+`flow/common/eco_cones.py` the 640 registers whose next state changed and
+the start nets that a new register, `threshold_enabled`, may gate, and brings
+30 cells into release 1.0's routed partition with every start cell locked
+(`flow/acq_accum/functional_eco.tcl`). The top keeps its cells, wires and
+pins, and takes the ECO's partition views, GDS and netlist. `make
+eco-handoff` gathers both levels' ECO databases and views
+(doc/integration_tables_1_1.rst comes from them).
+
+| release 1.1 (run 11) | result |
+|---|---|
+| partition sign-off, `signoff/acq_accum_eco.toml --record` | SIGNOFF PASS at commit b9f292c: setup +3.1 ps (release 1.0 +2.8), hold +8.8 ps, 47.8 mW; equivalence with the patched synthesis and the RTL check against the patched RTL pass |
+| top sign-off, `signoff/acq_top_eco.toml --record` | not complete: a first run stopped on the flag assertion in gate-level runs (since mended) and on the `[frozen]` check, which refuses a start equal to the unchanged top (open under a `tool:` row of `signoff/pending`, with `make check-eco-top-kept` standing in) |
+| `[frozen]` figures, partition (goals) | 31 cells added (at most 40), 0 removed, 0 moved, 0 resized, 532 nets rerouted (at most 600) |
+| `[frozen]` figures, top | not given by the check (see above); DEF, netlist and SPEF equal to release 1.0's byte for byte (`make check-eco-top-kept`) |
+| hit compare path from registers, release 1.0 / 1.1 | +80.5 / +74.3 ps (the gate is on the enable, not the compare) |
+| flat timing, final netlists, release 1.0 / 1.1 | setup at SS +29.2 / +27.9 ps, hold at FF +9.2 / +9.2 ps |
+| port budgets | every routed port delay within the partition's budgets, report outputs 37.7% of 60% |
+| own checks (`make eco-own-checks`) | floorplan and scan targets, scan shift of all chains, X checks, bin latency, clock targets: all pass |
+| BIST netlist runs on the ECO's netlists (`make eco-bist-netlist`) | pass and stuck-bit runs pass at SS and FF with the layouts' delays, over all 36 register files |
+
+`make signoff` from a fresh clone with an empty `build/`, which release 1.1
+needs before a commit is named as its release, has not run.
 
 ## Targets and results
 
@@ -139,12 +172,15 @@ with room (the layouts take a few GB).
 
 | command | what it does |
 |---|---|
-| `make signoff` | both levels from a clean checkout to GDS, both sign-offs, the project's own checks and the BIST netlist runs (1 h 41 min from a fresh clone on 15 cores, runs/14_switch_signoff.rst); `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make signoff` | both levels of release 1.0 from a clean checkout to GDS, release 1.1's ECO on them, the four sign-offs, the project's own checks and the BIST netlist runs of both releases; `SIGNOFF_FLAGS=--release` applies the release bars. Release 1.0's part took 1 h 41 min from a fresh clone on 15 cores (runs/14_switch_signoff.rst); the whole has not run from a fresh clone |
 | `make accum-final`, then `make top-final` | a level from synthesis to GDS and views (run them as two calls, so that the top takes the routed partition's views) |
 | `make handoff` | gathers GDS, DEF, database, LEF, Liberty and SPEF at SS, TT and FF, netlist and the constraints of each mode of both levels in `build/handoff/`, reads every LEF and Liberty view back and lists the files in `files.txt` (doc/handoff.rst) |
 | `make test-handoff-readback` | shows the read-back refusing damaged copies of the views |
 | `make integration-tables` | writes doc/integration_tables.rst from `build/handoff/` after a new layout; `make handoff` fails while it differs |
-| `make eco-check` | release 1.1's benches on the patched copy, the new tests on release 1.0's RTL and the drop mutant (runs/18) |
+| `make eco-check` | release 1.1's benches on the patched copy, the new tests on release 1.0's RTL, and the drop and flag mutants (runs/18, runs/19) |
+| `make eco` | release 1.1's layouts from release 1.0's final databases: the partition ECO, its GDS and views, the top's GDS, views, flat timing and budgets with it, and the hit compare paths of both releases (runs/19) |
+| `make signoff-eco`, `make eco-own-checks`, `make eco-bist-netlist` | release 1.1's sign-offs (partition first), own checks and BIST netlist runs |
+| `make eco-handoff` | release 1.1's hand-off in `build/eco/handoff`, checked against doc/integration_tables_1_1.rst |
 | `make test-integration-tables` | shows that check refusing a copy of the hand-off with one pin moved |
 | `make accum-equivalence` | proves the placed partition equal to the RTL |
 | `make top-flat-timing` | flat timing across both levels with extracted parasitics, one session a corner and mode |
@@ -153,9 +189,9 @@ with room (the layouts take a few GB).
 | `make xcheck-accum xcheck-top bin-latency scan-shift-accum scan-shift-top` | reset X checks, bin latency, scan flush |
 | `make bin-latency-bad-inputs` | runs the bin latency bench with a limit of 8 cycles and with a bank one cycle slower, and passes only if both runs fail with the expected errors |
 | `make bist-netlist` | memory BIST over the ring on both final netlists, with the layouts' delays at SS and FF (runs/11_bist_netlist.rst) |
-| `signoff run signoff/acq_accum.toml`, then `signoff/acq_top.toml` | the sign-off of each level |
+| `signoff run signoff/acq_accum.toml`, then `signoff/acq_top.toml` | the sign-off of each level (release 1.1: `signoff/acq_accum_eco.toml`, then `signoff/acq_top_eco.toml`, after `make eco`) |
 | `signoff run signoff/acq_accum_bist.toml --only power,ir`, then `signoff/acq_top_bist.toml` | power and IR drop under memory BIST |
-| `bash .ci/run` | what CI runs on every landing: the short checks, then the two function sign-offs and the layout steps side by side, 4 threads each (9.2 minutes on commit c514ab2, runs/08_bin_latency_and_ci.rst) |
+| `bash .ci/run` | what CI runs on every landing: the short checks with release 1.1's benches, then the two function sign-offs, the layout steps and release 1.1's lock, design and bench checks side by side, 4 threads each (9.2 minutes on commit c514ab2, runs/08_bin_latency_and_ci.rst) |
 
 Give every make call of one build the same `THREADS` (4 by default), since
 synthesis counts it among its inputs.
