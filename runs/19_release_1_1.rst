@@ -29,9 +29,10 @@ The assertion and the simulation-only flag that holds it off until a reset
 has been seen stand outside synthesis (``ifndef SYNTHESIS``); without that
 flag it fired at the first clock edge of the top's gate-level runs, which
 start from random values (a first top sign-off run, stopped), and the
-patched partition synthesizes to the same netlist byte for byte with it. ``acq_accum`` carries
-it to the banks, and each bank gates ``candidate`` with it as before. The
-compare is left as it was; one register is added and none is renamed.
+patched partition synthesizes to the same netlist byte for byte with it.
+``acq_accum`` carries the flag to the banks, and each bank gates
+``candidate`` with it. The compare is left as it was; one register is added
+and none is renamed.
 ``eco/model.patch`` and ``eco/tb.patch`` are those of ``runs/18``.
 ``eco/mutant_flag.patch`` makes the flag load on ``accept`` instead of
 ``load``, so that it runs ahead of the working threshold.
@@ -73,13 +74,15 @@ inside the changed points' cones the net OR NOT flag (or AND flag) makes each
 point that moves equal the target and moves no other point, and a register
 load qualifies only at a pin that the target's register has too, so that
 scan inputs keep their chains. Eight nets qualify, one for each bank, each
-the QN output of the bank's ``add_report`` register (the readout flag), at two
-of its loads: each mends 80 points, and the eight together all 640. The patch
+the QN output of a register whose bit is a term of ``candidate``:
+``add_valid`` in banks 0, 1, 2, 3, 5 and 7 and ``add_report`` (the readout
+flag) in banks 4 and 6, each at two of its loads. Each mends the 80 points
+of its bank, and the eight together all 640. The patch
 is 30 cells (the register, 21 gates of its input, eight OR2 gates) and 30
 nets, and moves 16 pins; no start cell goes dead.
 
 A first run of the search also moved the scan input of two flops that follow
-an ``add_report`` register in their chain, since their outputs feed the banks'
+one of the gated registers in their chain, since their outputs feed the banks'
 sums; gating a scan input with the flag would have broken two chains. The rule
 on register pins above came from reading that patch; the scan shift check was
 not run on that first layout, and passes on run 11's (below).
@@ -124,8 +127,9 @@ The hit compare path is the same path in both
 (``g_bank[1].u_bank.select_read[0]`` to ``g_bank[1].u_bank.hit_full[0]``,
 ``flow/acq_accum/hit_paths.tcl``, ``make eco-hit-paths``); it lost 6.2 ps
 because the net of one of its inverters (``_45697_``) went from 15.6 to
-17.3 fF after the router moved wires near the new cells. The new gate sits on
-the enable, not on the compare.
+17.3 fF after the router moved wires near the new cells. The new gates sit on
+the enable terms, a register output away from the clock, not on the
+compare.
 
 The top (``make eco-top-final``, 4 threads) keeps release 1.0's final
 database, DEF, netlist and SPEF, and writes its GDS with the ECO's partition
