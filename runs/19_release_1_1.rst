@@ -1,6 +1,9 @@
 Release 1.1: the threshold 0 change as a functional ECO (run 11)
 ================================================================
 
+Release 1.1 is commit 01d83b9, the commit of the fresh-clone ``make signoff``
+below.
+
 Cause
 -----
 
@@ -212,27 +215,98 @@ equivalence of the final netlist with the patched synthesis and the RTL
 check against the patched RTL pass; the mutant survivor is release 1.0's
 ``slide_unit.sv:50`` (``runs/03_mutants.rst``).
 
-``signoff run signoff/acq_top_eco.toml -j 8 --record`` at commit b9f292c was
-stopped after two findings. Its ``frozen`` check stopped with "frozen.start is
-the final layout itself": the top's final DEF is release 1.0's, by design, and
-the check refuses a start with the final layout's content. That item stands in
-``signoff/pending`` under a ``tool:`` reason, and ``make check-eco-top-kept``
-stands in for it: it compares the top's DEF, netlist and SPEF with release
-1.0's byte for byte (all three equal; DEF SHA-256 81f18e40...), and ``make
-test-check-eco-top-kept`` shows it refusing a copy with one cell moved by a
-site. Its ``gatesim`` check failed all 24 runs on the flag assertion at the
-first clock edge, which the assertion's reset guard now mends (``--only
-gatesim`` at commit 7062201: 24 of 24 pass). The other 24 checks it had
-reached passed. The four goals of the top that the ``frozen`` figures give
-stand open with it in ``signoff/pending``.
+The top's ``signoff run signoff/acq_top_eco.toml -j 8 --record`` at commit
+b9f292c ended SIGNOFF FAIL (26 passed) on four checks. Its ``frozen`` check
+stopped with "frozen.start is the final layout itself": the top's final DEF
+is release 1.0's, by design, and the check refuses a start with the final
+layout's content. That item stands in ``signoff/pending`` under a ``tool:``
+reason, with the four goals that its figures would give, and ``make
+check-eco-top-kept`` stands in for it: it compares the top's DEF, netlist and
+SPEF with release 1.0's byte for byte (all three equal; DEF SHA-256
+81f18e40...), and ``make test-check-eco-top-kept`` shows it refusing a copy
+with one cell moved by a site. Its ``gatesim`` check failed all 24 runs on the
+flag assertion at the first clock edge, which the assertion's reset guard now
+mends, and its ``levels`` check failed because the partition's RTL copy
+changed under it while the guard was being written. The figures it wrote to
+``runs/signoff.csv`` are those that the run below wrote again.
+
+Fresh clone
+-----------
+
+A clone of commit 9ee8e75 with an empty ``build/`` ran ``make signoff
+THREADS=8 SIGNOFF_FLAGS=--record`` once, from 23:03 to 00:49 UTC (1 h 45 min,
+exit 0, 10.2 GB at most). Before its first top sign-off the clone took commit
+01d83b9 by a fast-forward pull, which adds the four goal rows to
+``signoff/pending`` and changes no other file; the run's Makefile, sources,
+patches, constraints and scripts are 9ee8e75's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+   * - release 1.0 partition and top, synthesis to GDS and views
+     - final DEFs equal to run 10's (SHA-256 51637cd6... and 81f18e40...)
+   * - ``signoff run signoff/acq_accum.toml --record``
+     - SIGNOFF PASS (28 passed), setup +2.8 ps, hold +8.8 ps, 47.8 mW; its
+       record rows unchanged
+   * - release 1.0 hand-off
+     - read back, ``doc/integration_tables.rst`` equal to what it gives
+   * - release 1.1 partition ECO
+     - final DEF equal to the one above (SHA-256 a2563416...); equal to the
+       patched synthesis on every point's patterns
+   * - ``signoff run signoff/acq_accum_eco.toml --record``
+     - SIGNOFF PASS (29 passed; antenna, rebuilt, levels, faults and record
+       not applicable): setup +3.1 ps, hold +8.8 ps, 47.8 mW, IR 0.53% of
+       0.75%, 28,856 synthesized cells, coverage 100% of 342 lines and 134
+       branches, mutants 29 of 30 (the survivor is release 1.0's
+       ``slide_unit.sv:50``, ``runs/03_mutants.rst``); equivalence with the
+       patched synthesis (10,429 of 10,429 next states) and the RTL check
+       against the patched RTL (10,427 proved, 2 on random runs) pass;
+       ``[frozen]``: placement, pins and outline unchanged, 31 cells added,
+       0 removed, 0 resized, 0 moved, 532 nets rerouted, every goal met
+   * - release 1.1 top, its views, flat timing, budgets and hand-off
+     - as in the main build; ``doc/integration_tables_1_1.rst`` equal to what
+       the hand-off gives; ``check-eco-signoff-configs``: both configurations
+       and design descriptions equal to what the ECO gives
+   * - ``signoff run signoff/acq_top.toml --record``
+     - SIGNOFF PASS (29 passed), setup +49.5 ps, hold +10.1 ps, 231.2 mW;
+       its record rows unchanged
+   * - ``signoff run signoff/acq_top_eco.toml --record``
+     - SIGNOFF OPEN (28 passed; open: ``frozen`` and four ``goals`` items,
+       the rows of ``signoff/pending``; antenna, rebuilt, faults and record
+       not applicable): setup +49.5 ps, hold +10.1 ps, 231.2 mW, IR 1.75%
+       (VDD) and 1.85% (VSS) of 2.25%, die 71,189 um2; ``levels`` passes on
+       the partition's report; equivalence and RTL checks pass as in release
+       1.0; coverage 100% of 1,866 lines and 761 of 762 branches; mutants 28
+       of 30
+   * - own checks of both releases
+     - floorplan and scan targets, scan shift, X checks, bin latency (and
+       its two bad-input runs failing as they must, release 1.0), clock
+       targets, ``check-eco-top-kept`` and its test: all as expected
+   * - BIST netlist runs, release 1.0 and 1.1, SS and FF
+     - all eight pass (release 1.0: stuck 2,146 and 2,137 s, pass 3,778 and
+       3,869 s; release 1.1: stuck 2,138 and 2,228 s, pass 4,000 and
+       4,182 s), 36 of 36 register files, after the X start 4 timing check
+       violations at SS, each at a synchronizer's first stage, none at FF
+
+Against release 1.0's top sign-off, release 1.1's loses two items: a mutant
+of ``hit_arbiter.sv:37`` (``request[i] && !found`` stuck at 0 in
+``u_accum_nw``) survives, and the branch of ``accum_config.sv:43`` that loads
+the flag from ``shadow`` when ``accept`` and ``load`` meet is never taken at
+the top. The top's release 1.1 description leaves ``ring_reset``, ``ready``,
+``bist_idle`` and ``underrun`` to ``make eco-check``; release 1.0's sign-off,
+which ran them, had no such survivor, and which of them kills it was not
+looked into. No test was added for either.
 
 BIST netlist runs
 -----------------
 
-``make -j4 bist-netlist`` on the ECO's final netlists and parasitics
-(``CHECK_ACCUM_DIR=build/eco/acq_accum CHECK_TOP_DIR=build/eco/acq_top``, one
-thread a run, the target that ``make eco-bist-netlist`` names), at commit
-b9f292c's layouts (the netlists of the later commits are the same):
+``make -j4 bist-netlist`` on the ECO's final netlists and parasitics in the
+main build (``CHECK_ACCUM_DIR=build/eco/acq_accum CHECK_TOP_DIR=build/eco/acq_top``,
+one thread a run, as ``make eco-bist-netlist`` runs it), at commit b9f292c's
+layouts, which the fresh clone above gave again; its own runs of the same
+target are in the table above:
 
 .. list-table::
    :header-rows: 1
@@ -287,6 +361,10 @@ Weaknesses and what was not run
   (``runs/18``).
 - The cut points and the gated nets rest on random patterns; the sign-off's
   equivalence check is the proof.
-- ``make signoff`` from a fresh clone with an empty ``build/`` (release 1.0,
-  the ECO, all four sign-offs, the own checks and all BIST netlist runs) has
-  not run, so release 1.1 has no release commit.
+- The top's ``[frozen]`` check and the four goals it feeds stay open on the
+  ``tool:`` rows of ``signoff/pending``; ``make check-eco-top-kept`` stands in.
+  So the top's ECO sign-off is SIGNOFF OPEN, not PASS, and no run with the
+  release bars (``--release``), which fails any open item, was made.
+- The top's release 1.1 sign-off has a mutant survivor in ``hit_arbiter.sv:37``
+  and one branch of ``accum_config.sv:43`` uncovered, both for want of a test
+  in the twelve runs that its description can hold.

@@ -26,7 +26,10 @@ top with its side of the report outputs held to their budget in the layout
 stages.
 Release 1.0 (commit 4a56b96) signed both levels off again from a fresh clone,
 and release 1.0.1 brings the integration notes to its hand-off (section
-Releases).
+Releases). Release 1.1 (commit 01d83b9, run 11) keeps a partition at
+threshold 0 quiet, by a functional ECO on those databases: its partition is
+signed off, and its top passes every check but the `[frozen]` one, which
+stands open on a `tool:` row (section Release 1.1).
 
 Run 9 (runs/14_switch_signoff.rst), the layouts that first time the switch
 into and out of memory BIST, ran `make signoff THREADS=8
@@ -81,6 +84,7 @@ Each release is named by its commit; the repository carries no tags.
 |---|---|---|
 | 1.0 | 4a56b96 | first release: both levels signed off on run 10's layouts |
 | 1.0.1 | 8d801e6 | integration notes from the hand-off; no design, constraint or layout change |
+| 1.1 | 01d83b9 | threshold 0 keeps a partition quiet: a functional ECO on release 1.0's databases; partition signed off, top open on a `tool:` row (section Release 1.1) |
 
 Release 1.0: a fresh clone of commit 4a56b96 with an empty `build/` ran
 `make signoff THREADS=8 SIGNOFF_FLAGS=--release` once (runs/16_release.rst):
@@ -101,66 +105,73 @@ differs from what the hand-off gives. `make handoff THREADS=8` ran at commit
 design and flow of 4a56b96), whose final DEFs and other hand-off files have
 the sizes of release 1.0's. No sign-off was run again for 1.0.1.
 
-## Release 1.1 (no release commit yet)
+## Release 1.1
 
-Release 1.1 changes one behaviour: with `threshold` 0 a partition makes no
-hit and no report, and its `drop_count` does not count (doc/interface.rst).
-Release 1.0 stays as it is: `rtl/`, `tb/`, `model/`, `constraints/` and the
-layout stages are release 1.0's, and `make signoff` still rebuilds and signs
-off its databases. The change is kept as patches in `eco/`, which `make
-eco-sources` applies to a copy under `build/eco/src`; `make eco-check` runs
-the new tests and release 1.0's on that copy, the new tests on release 1.0's
-RTL, where they must fail, and two mutants (runs/18_release_1_1_patches.rst,
-runs/19_release_1_1.rst).
+Release 1.1 is commit 01d83b9 (runs/19_release_1_1.rst). It changes one
+behaviour: with `threshold` 0 a partition makes no hit and no report, and its
+`drop_count` does not count (doc/interface.rst). Release 1.0 stays as it is:
+`rtl/`, `tb/`, `model/`, `constraints/` and the layout stages are release
+1.0's, and `make signoff` still rebuilds its databases, equal to run 10's,
+and signs them off. The change is kept as patches in `eco/`, which `make
+eco-sources` applies to a copy under `build/eco/src`: the configuration keeps
+a register, `threshold_enabled`, that loads with the working configuration
+and equals the OR of its threshold, and the banks gate their hit candidate
+with it. `make eco-check` runs the new tests and release 1.0's on that copy,
+the new tests on release 1.0's RTL, where they must fail, and two mutants
+(runs/18_release_1_1_patches.rst, runs/19).
 
-The layout is a functional ECO on release 1.0's final databases, run 11
-(runs/19_release_1_1.rst): `make eco` synthesizes the patched RTL, finds with
-`flow/common/eco_cones.py` the 640 registers whose next state changed and
-the start nets that a new register, `threshold_enabled`, may gate, and brings
-30 cells into release 1.0's routed partition with every start cell locked
+Its layouts are run 11, a functional ECO on release 1.0's final databases:
+`make eco` synthesizes the patched RTL, finds with
+`flow/common/eco_cones.py` the 640 registers whose next state changed and the
+start nets that the new register may gate, and brings 30 cells into release
+1.0's routed partition with every start cell locked
 (`flow/acq_accum/functional_eco.tcl`). The top keeps its cells, wires and
 pins, and takes the ECO's partition views, GDS and netlist. `make
-eco-handoff` gathers both levels' ECO databases and views
-(doc/integration_tables_1_1.rst comes from them).
+eco-handoff` gathers both levels' ECO databases and views;
+doc/integration_tables_1_1.rst comes from them.
+
+A fresh clone of commit 9ee8e75 with an empty `build/` ran `make signoff
+THREADS=8 SIGNOFF_FLAGS=--record` once (1 h 45 min, exit 0), having taken
+01d83b9's two `signoff/pending` rows before its first top sign-off:
 
 | release 1.1 (run 11) | result |
 |---|---|
-| partition sign-off, `signoff/acq_accum_eco.toml --record` | SIGNOFF PASS at commit b9f292c: setup +3.1 ps (release 1.0 +2.8), hold +8.8 ps, 47.8 mW; equivalence with the patched synthesis and the RTL check against the patched RTL pass |
-| top sign-off, `signoff/acq_top_eco.toml --record` | not complete: a first run stopped on the flag assertion in gate-level runs (since mended) and on the `[frozen]` check, which refuses a start equal to the unchanged top (open under a `tool:` row of `signoff/pending`, with `make check-eco-top-kept` standing in) |
-| `[frozen]` figures, partition (goals) | 31 cells added (at most 40), 0 removed, 0 moved, 0 resized, 532 nets rerouted (at most 600) |
-| `[frozen]` figures, top | not given by the check (see above); DEF, netlist and SPEF equal to release 1.0's byte for byte (`make check-eco-top-kept`) |
-| hit compare path from registers, release 1.0 / 1.1 | +80.5 / +74.3 ps (the gate is on the enable, not the compare) |
+| partition sign-off, `signoff/acq_accum_eco.toml --record` | SIGNOFF PASS: setup +3.1 ps (release 1.0 +2.8), hold +8.8 ps, 47.8 mW, IR 0.53%; equivalence with the patched synthesis and the RTL check against the patched RTL pass |
+| top sign-off, `signoff/acq_top_eco.toml --record` | SIGNOFF OPEN: 28 checks pass (setup +49.5 ps, hold +10.1 ps, 231.2 mW, IR 1.85%); open are `frozen`, which refuses a start equal to the unchanged top, and the four goals it feeds, under `tool:` rows of `signoff/pending`, with `make check-eco-top-kept` standing in |
+| `[frozen]` figures, partition (goals) | 31 cells added (at most 40), 0 removed, 0 moved, 0 resized, 532 nets rerouted (at most 600); placement, pins and outline unchanged |
+| `[frozen]` figures, top | not given by the check; DEF, netlist and SPEF equal to release 1.0's byte for byte (`make check-eco-top-kept`) |
+| hit compare path from registers, release 1.0 / 1.1 | +80.5 / +74.3 ps (the gates are on the enable terms, not the compare) |
 | flat timing, final netlists, release 1.0 / 1.1 | setup at SS +29.2 / +27.9 ps, hold at FF +9.2 / +9.2 ps |
 | port budgets | every routed port delay within the partition's budgets, report outputs 37.7% of 60% |
-| own checks (`make eco-own-checks`) | floorplan and scan targets, scan shift of all chains, X checks, bin latency, clock targets: all pass |
+| own checks (`make eco-own-checks`) | floorplan and scan targets, scan shift of all chains, X checks, bin latency, clock targets, the top kept: all pass |
 | BIST netlist runs on the ECO's netlists (`make eco-bist-netlist`) | pass and stuck-bit runs pass at SS and FF with the layouts' delays, over all 36 register files |
 
-`make signoff` from a fresh clone with an empty `build/`, which release 1.1
-needs before a commit is named as its release, has not run.
+Release 1.1 had no run with the release bars (`--release`), which fail any
+open item. Its own weaknesses are listed above.
 
 ## Targets and results
 
-| target (specification) | measured (run 10, flow of commit 49488b9, signed off again by release 1.0 at commit 4a56b96; BIST netlist runs of run 9 and of release 1.0) | run |
-|---|---|---|
-| main clock 1.0 GHz, setup at SS with 5% OCV, extracted | partition +2.8 ps; top +49.5 ps; flat +29.2 ps | sign-off runs, `make top-flat-timing`, runs/15 |
-| hold at SS and FF | partition +8.8 ps; top +10.1 ps; flat +9.2 ps (FF) in all three modes | sign-off runs, runs/15 |
-| one 256-bin block every 256 cycles | 256 cycles a block, sustained | top bench `workload` |
-| bin to last accumulator write within 10 cycles | 9 cycles free bank, 10 for a colliding pair; fails on two bad inputs as it should | `make bin-latency bin-latency-bad-inputs`, runs/08 |
-| SLVT at most 28% of cells | 8.4% partition, 7.8% top spine (routed) | `make check-floorplan-accum check-floorplan-top` |
-| partition starting utilization 54% | 54.0% | `make check-floorplan-accum` |
-| partition near 5:1 (own bound 5%), every pin on the spine edge | 262.01 x 50.76 um (5.16:1), every pin south | `make check-floorplan-accum`, runs/09 |
-| top 4:1 (own bound 2%), no pins on the long edges | 531.58 x 133.92 um (3.97:1), pins west and east only | `make check-floorplan-top`, runs/09 |
-| die area goals: partition at most 13,300 um2, top at most 71,500 um2 | 13,299.5 um2 and 71,189 um2 | sign-off goals, runs/15 |
-| channels between partitions at most 10 um | 5.35 um | `make check-floorplan-top` |
-| routing M1 to M5 (partition), M1 to M7 with power on M8, M9 (top) | partition signals on M1 to M5, supply pins on M7; top on M1 to M7 | sign-off routing, `make check-floorplan-*` |
-| static IR drop within 3% per rail (0.75% partition, 2.25% top) | partition 0.53%; top 1.85%; under BIST 0.70% (run 9) and 1.47% | sign-off ir, runs/14, runs/15 |
-| scan chains of at most 400 flops, partition chains on the spine edge | longest 375; 28 a partition, 130 at the top; all flushed | `make scan-shift-accum scan-shift-top` |
-| clock skew and insertion at the port registers (own targets: 30 ps; 400 ps partition, 700 ps top) | partition 21.2 ps, 327.1 ps; top 6.2 ps, 584.9 ps | `make check-clocks-accum check-clocks-top` |
-| budgets in every placed context | every routed port delay within its budget; report outputs 37.7% at most against 60% (68.6% in run 9) | doc/plan.rst, Partition budgets; runs/15 |
-| memory BIST over all 36 macros on the final netlists | pass and stuck-bit runs pass at SS and FF with the layouts' delays (run 9) | `make bist-netlist`, runs/14 |
-| cells (limits 48,000 partition, 40,000 top) | 28,647 and 30,407 synthesized | sign-off size |
-| coverage at least 90% of lines and branches | 100% at both levels | sign-off coverage |
-| mutants | pass at both levels | sign-off mutants, runs/03_mutants.rst |
+| target (specification) | measured (run 10, flow of commit 49488b9, signed off again by release 1.0 at commit 4a56b96; BIST netlist runs of run 9 and of release 1.0) | release 1.1 (run 11, commit 01d83b9, fresh-clone `make signoff`; runs/19) | run |
+|---|---|---|---|
+| main clock 1.0 GHz, setup at SS with 5% OCV, extracted | partition +2.8 ps; top +49.5 ps; flat +29.2 ps | partition +3.1 ps; top +49.5 ps; flat +27.9 ps | sign-off runs, `make top-flat-timing`, runs/15 |
+| hold at SS and FF | partition +8.8 ps; top +10.1 ps; flat +9.2 ps (FF) in all three modes | partition +8.8 ps; top +10.1 ps; flat +9.2 ps (FF) in all three modes | sign-off runs, runs/15 |
+| one 256-bin block every 256 cycles | 256 cycles a block, sustained | 256 cycles a block (release 1.1 top bench) | top bench `workload` |
+| bin to last accumulator write within 10 cycles | 9 cycles free bank, 10 for a colliding pair; fails on two bad inputs as it should | 9 and 10 cycles (`make eco-own-checks`) | `make bin-latency bin-latency-bad-inputs`, runs/08 |
+| SLVT at most 28% of cells | 8.4% partition, 7.8% top spine (routed) | 8.4% partition, 7.8% top spine | `make check-floorplan-accum check-floorplan-top` |
+| partition starting utilization 54% | 54.0% | 54.0% | `make check-floorplan-accum` |
+| partition near 5:1 (own bound 5%), every pin on the spine edge | 262.01 x 50.76 um (5.16:1), every pin south | as release 1.0 | `make check-floorplan-accum`, runs/09 |
+| top 4:1 (own bound 2%), no pins on the long edges | 531.58 x 133.92 um (3.97:1), pins west and east only | as release 1.0 | `make check-floorplan-top`, runs/09 |
+| die area goals: partition at most 13,300 um2, top at most 71,500 um2 | 13,299.5 um2 and 71,189 um2 | 13,299.5 um2 and 71,189 um2 | sign-off goals, runs/15 |
+| channels between partitions at most 10 um | 5.35 um | 5.35 um | `make check-floorplan-top` |
+| routing M1 to M5 (partition), M1 to M7 with power on M8, M9 (top) | partition signals on M1 to M5, supply pins on M7; top on M1 to M7 | as release 1.0 | sign-off routing, `make check-floorplan-*` |
+| static IR drop within 3% per rail (0.75% partition, 2.25% top) | partition 0.53%; top 1.85%; under BIST 0.70% (run 9) and 1.47% | partition 0.53%; top 1.85%; under BIST not run | sign-off ir, runs/14, runs/15 |
+| scan chains of at most 400 flops, partition chains on the spine edge | longest 375; 28 a partition, 130 at the top; all flushed | longest 375; all flushed (`make eco-own-checks`) | `make scan-shift-accum scan-shift-top` |
+| clock skew and insertion at the port registers (own targets: 30 ps; 400 ps partition, 700 ps top) | partition 21.2 ps, 327.1 ps; top 6.2 ps, 584.9 ps | partition 21.0 ps, 327.0 ps; top 6.2 ps, 584.9 ps | `make check-clocks-accum check-clocks-top` |
+| budgets in every placed context | every routed port delay within its budget; report outputs 37.7% at most against 60% (68.6% in run 9) | every routed port delay within its budget; report outputs 37.7% | doc/plan.rst, Partition budgets; runs/15 |
+| memory BIST over all 36 macros on the final netlists | pass and stuck-bit runs pass at SS and FF with the layouts' delays (run 9) | pass and stuck-bit runs pass at SS and FF with the layouts' delays | `make bist-netlist`, runs/14 |
+| cells (limits 48,000 partition, 40,000 top) | 28,647 and 30,407 synthesized | 28,856 (sign-off count) and 30,407 synthesized | sign-off size |
+| coverage at least 90% of lines and branches | 100% at both levels | partition 100%; top 100% of lines, 761 of 762 branches | sign-off coverage |
+| mutants | pass at both levels | pass at both levels (29 and 28 of 30) | sign-off mutants, runs/03_mutants.rst |
 
 ## Building and testing
 
@@ -172,7 +183,7 @@ with room (the layouts take a few GB).
 
 | command | what it does |
 |---|---|
-| `make signoff` | both levels of release 1.0 from a clean checkout to GDS, release 1.1's ECO on them, the four sign-offs, the project's own checks and the BIST netlist runs of both releases; `SIGNOFF_FLAGS=--release` applies the release bars. Release 1.0's part took 1 h 41 min from a fresh clone on 15 cores (runs/14_switch_signoff.rst); the whole has not run from a fresh clone |
+| `make signoff` | both levels of release 1.0 from a clean checkout to GDS, release 1.1's ECO on them, the four sign-offs, the project's own checks and the BIST netlist runs of both releases; `SIGNOFF_FLAGS=--release` applies the release bars. Release 1.0's part took 1 h 41 min from a fresh clone on 15 cores (runs/14_switch_signoff.rst); the whole took 1 h 45 min from a fresh clone on 15 cores (runs/19_release_1_1.rst) |
 | `make accum-final`, then `make top-final` | a level from synthesis to GDS and views (run them as two calls, so that the top takes the routed partition's views) |
 | `make handoff` | gathers GDS, DEF, database, LEF, Liberty and SPEF at SS, TT and FF, netlist and the constraints of each mode of both levels in `build/handoff/`, reads every LEF and Liberty view back and lists the files in `files.txt` (doc/handoff.rst) |
 | `make test-handoff-readback` | shows the read-back refusing damaged copies of the views |
