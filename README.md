@@ -69,9 +69,12 @@ Known weaknesses, each written up in its run record:
   no scan chain; a flag mutant is killed only by the `threshold_flag`
   assertion, and the drop mutant only by the partition bench; the ECO's
   sign-off benches leave four of release 1.0's runs of each level to `make
-  eco-check`, since the sign-off bench takes at most 12 runs; the ECO's cut
-  points rest on random patterns, and the sign-off's equivalence check is
-  their proof.
+  eco-check`, since the sign-off bench takes at most 12 runs, and the top's
+  release 1.1 sign-off so has a mutant survivor (`hit_arbiter.sv:37`) and an
+  uncovered branch (`accum_config.sv:43`, `accept` and `load` together) that
+  release 1.0's had not; the top's `[frozen]` check stands open on a `tool:`
+  row; the ECO's cut points rest on random patterns, and the sign-off's
+  equivalence check is their proof.
 
 The RTL is frozen at commit 4512f39 (runs/06_rtl_freeze.rst): from there on
 an RTL change needs a reason from a report, a review or a failing test.
@@ -183,7 +186,7 @@ with room (the layouts take a few GB).
 
 | command | what it does |
 |---|---|
-| `make signoff` | both levels of release 1.0 from a clean checkout to GDS, release 1.1's ECO on them, the four sign-offs, the project's own checks and the BIST netlist runs of both releases; `SIGNOFF_FLAGS=--release` applies the release bars. Release 1.0's part took 1 h 41 min from a fresh clone on 15 cores (runs/14_switch_signoff.rst); the whole took 1 h 45 min from a fresh clone on 15 cores (runs/19_release_1_1.rst) |
+| `make signoff` | both levels of release 1.0 from a clean checkout to GDS, release 1.1's ECO on them, the four sign-offs, the project's own checks and the BIST netlist runs of both releases; `SIGNOFF_FLAGS=--release` applies the release bars. Run 9 took 1 h 41 min from a fresh clone on 15 cores with release 1.0 alone (runs/14_switch_signoff.rst), and both releases 1 h 45 min (runs/19_release_1_1.rst) |
 | `make accum-final`, then `make top-final` | a level from synthesis to GDS and views (run them as two calls, so that the top takes the routed partition's views) |
 | `make handoff` | gathers GDS, DEF, database, LEF, Liberty and SPEF at SS, TT and FF, netlist and the constraints of each mode of both levels in `build/handoff/`, reads every LEF and Liberty view back and lists the files in `files.txt` (doc/handoff.rst) |
 | `make test-handoff-readback` | shows the read-back refusing damaged copies of the views |
