@@ -290,14 +290,36 @@ patches, constraints and scripts are 9ee8e75's.
        4,182 s), 36 of 36 register files, after the X start 4 timing check
        violations at SS, each at a synchronizer's first stage, none at FF
 
-Against release 1.0's top sign-off, release 1.1's loses two items: a mutant
-of ``hit_arbiter.sv:37`` (``request[i] && !found`` stuck at 0 in
+Against release 1.0's top sign-off, release 1.1's has two items more: a
+mutant of ``hit_arbiter.sv:37`` (``request[i] && !found`` stuck at 0 in
 ``u_accum_nw``) survives, and the branch of ``accum_config.sv:43`` that loads
 the flag from ``shadow`` when ``accept`` and ``load`` meet is never taken at
-the top. The top's release 1.1 description leaves ``ring_reset``, ``ready``,
-``bist_idle`` and ``underrun`` to ``make eco-check``; release 1.0's sign-off,
-which ran them, had no such survivor, and which of them kills it was not
-looked into. No test was added for either.
+the top. Three ``--only`` runs on the main build, with trial descriptions
+under ``build/try`` and nothing committed, looked into them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - runs of the top's description
+     - mutants
+     - branches
+   * - ``ready`` and ``underrun`` in place of ``bist_traffic`` and ``drops``
+     - 28 of 30: ``hit_arbiter`` killed, a ``drop_counter.sv:42`` adder bit
+       survives
+     - not run
+   * - ``ready`` in place of ``bist_traffic``
+     - 29 of 30: only release 1.0's ``window.sv:33`` survivor
+     - 761 of 762, ``accum_config.sv:43`` not taken
+   * - release 1.0's ``ring_reset``, ``ready``, ``bist_idle``, ``underrun``
+       in place of ``bist_traffic``, ``drops`` and the two stuck-bit runs
+     - not run
+     - 759 of 762, ``accum_config.sv:43`` still not taken
+
+So ``ready`` kills the survivor, and the description should keep it in place
+of ``bist_traffic``, which ``make eco-check`` still runs; that change and a
+new top sign-off are not made yet. No top run of either release makes
+``accept`` and ``load`` meet, so the branch needs a new top test; the
+partition's ``ring`` run takes it.
 
 BIST netlist runs
 -----------------
@@ -365,6 +387,7 @@ Weaknesses and what was not run
   ``tool:`` rows of ``signoff/pending``; ``make check-eco-top-kept`` stands in.
   So the top's ECO sign-off is SIGNOFF OPEN, not PASS, and no run with the
   release bars (``--release``), which fails any open item, was made.
-- The top's release 1.1 sign-off has a mutant survivor in ``hit_arbiter.sv:37``
-  and one branch of ``accum_config.sv:43`` uncovered, both for want of a test
-  in the twelve runs that its description can hold.
+- The top's release 1.1 sign-off has a mutant survivor in ``hit_arbiter.sv:37``,
+  which ``ready`` kills in place of ``bist_traffic`` (not yet changed), and one
+  branch of ``accum_config.sv:43`` that no top run takes (a new top test is
+  wanted).

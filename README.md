@@ -70,9 +70,10 @@ Known weaknesses, each written up in its run record:
   assertion, and the drop mutant only by the partition bench; the ECO's
   sign-off benches leave four of release 1.0's runs of each level to `make
   eco-check`, since the sign-off bench takes at most 12 runs, and the top's
-  release 1.1 sign-off so has a mutant survivor (`hit_arbiter.sv:37`) and an
-  uncovered branch (`accum_config.sv:43`, `accept` and `load` together) that
-  release 1.0's had not; the top's `[frozen]` check stands open on a `tool:`
+  release 1.1 sign-off so has a mutant survivor (`hit_arbiter.sv:37`) that
+  `ready` kills in place of `bist_traffic` (not yet changed); no top run takes
+  the branch of `accum_config.sv:43` where `accept` and `load` meet; the
+  top's `[frozen]` check stands open on a `tool:`
   row; the ECO's cut points rest on random patterns, and the sign-off's
   equivalence check is their proof.
 
