@@ -81,8 +81,8 @@
    "+test=workload +cases=build/eco/src/tests/cases",
    "+test=clk_reset +cases=build/eco/src/tests/cases",
    "+test=update +cases=build/eco/src/tests/cases",
+   "+test=ready +cases=build/eco/src/tests/cases",
    "+test=queue +cases=build/eco/src/tests/cases",
-   "+test=bist_traffic +cases=build/eco/src/tests/cases",
    "+test=drops +cases=build/eco/src/tests/cases",
    "+test=bist_stuck +stuck_macro=u_accum_sw.g_bank[3] +stuck_bit=37 +stuck_value=1 +expect_fail=sw.3 +cases=build/eco/src/tests/cases",
    "+test=bist_stuck +stuck_macro=g_bank[5] +stuck_bit=62 +stuck_value=0 +expect_fail=all.5 +cases=build/eco/src/tests/cases",

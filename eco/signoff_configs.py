@@ -23,7 +23,9 @@ NEW_TESTS = ["+test=threshold_zero", "+test=saturated", "+test=threshold_one", "
 # make eco-check (the regression of release 1.0's tests on release 1.1).
 LEFT_TO_ECO_CHECK = {
     "acq_accum": ["+test=halfword", "+test=dwell_one", "+test=dwell_max", "+test=ring_reset"],
-    "acq_top": ["+test=ring_reset", "+test=ready", "+test=bist_idle", "+test=underrun"],
+    # ready is kept in place of bist_traffic: it kills a mutant of the hit arbiter that no other
+    # run of the twelve kills (runs/19_release_1_1.rst)
+    "acq_top": ["+test=ring_reset", "+test=bist_traffic", "+test=bist_idle", "+test=underrun"],
 }
 
 LEVELS = {
