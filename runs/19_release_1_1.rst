@@ -315,11 +315,15 @@ under ``build/try`` and nothing committed, looked into them:
      - not run
      - 759 of 762, ``accum_config.sv:43`` still not taken
 
-So ``ready`` kills the survivor, and the description should keep it in place
-of ``bist_traffic``, which ``make eco-check`` still runs; that change and a
-new top sign-off are not made yet. No top run of either release makes
-``accept`` and ``load`` meet, so the branch needs a new top test; the
-partition's ``ring`` run takes it.
+So ``ready`` kills the survivor. Commit 95222e6, after the release, keeps it
+in the top's description in place of ``bist_traffic``, which ``make
+eco-check`` still runs. ``signoff run signoff/acq_top_eco.toml -j 12
+--record`` at 95222e6, in the fresh clone's build (its layouts and partition
+report as above): SIGNOFF OPEN, 28 passed, open ``frozen`` and the four
+goals as before, every figure as above, mutants 29 of 30 with release 1.0's
+``window.sv:33`` the only survivor, branches 761 of 762. No top run of either
+release makes ``accept`` and ``load`` meet, so the branch needs a new top
+test; the partition's ``ring`` run takes it.
 
 BIST netlist runs
 -----------------
@@ -387,7 +391,7 @@ Weaknesses and what was not run
   ``tool:`` rows of ``signoff/pending``; ``make check-eco-top-kept`` stands in.
   So the top's ECO sign-off is SIGNOFF OPEN, not PASS, and no run with the
   release bars (``--release``), which fails any open item, was made.
-- The top's release 1.1 sign-off has a mutant survivor in ``hit_arbiter.sv:37``,
-  which ``ready`` kills in place of ``bist_traffic`` (not yet changed), and one
-  branch of ``accum_config.sv:43`` that no top run takes (a new top test is
-  wanted).
+- Release 1.1's own top description (01d83b9) leaves a mutant of
+  ``hit_arbiter.sv:37`` alive; commit 95222e6 kills it with ``ready`` in place
+  of ``bist_traffic``. One branch of ``accum_config.sv:43`` is taken by no top
+  run (a new top test is wanted).

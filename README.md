@@ -70,9 +70,10 @@ Known weaknesses, each written up in its run record:
   assertion, and the drop mutant only by the partition bench; the ECO's
   sign-off benches leave four of release 1.0's runs of each level to `make
   eco-check`, since the sign-off bench takes at most 12 runs, and the top's
-  release 1.1 sign-off so has a mutant survivor (`hit_arbiter.sv:37`) that
-  `ready` kills in place of `bist_traffic` (not yet changed); no top run takes
-  the branch of `accum_config.sv:43` where `accept` and `load` meet; the
+  release 1.1 sign-off at 01d83b9 had a mutant survivor (`hit_arbiter.sv:37`),
+  which `ready` in place of `bist_traffic` kills since commit 95222e6; no top
+  run takes the branch of `accum_config.sv:43` where `accept` and `load` meet;
+  the
   top's `[frozen]` check stands open on a `tool:`
   row; the ECO's cut points rest on random patterns, and the sign-off's
   equivalence check is their proof.
@@ -151,7 +152,10 @@ THREADS=8 SIGNOFF_FLAGS=--record` once (1 h 45 min, exit 0), having taken
 | BIST netlist runs on the ECO's netlists (`make eco-bist-netlist`) | pass and stuck-bit runs pass at SS and FF with the layouts' delays, over all 36 register files |
 
 Release 1.1 had no run with the release bars (`--release`), which fail any
-open item. Its own weaknesses are listed above.
+open item. Its own weaknesses are listed above. After it, commit 95222e6 keeps
+the top's `ready` run in its sign-off bench in place of `bist_traffic`, which
+kills a mutant that survived; the top's ECO sign-off at 95222e6 is again OPEN
+on the same rows, with 28 checks passing.
 
 ## Targets and results
 
