@@ -5,6 +5,7 @@ ECO_SRC := $(ECO_DIR)/src
 ECO_RELEASE_SRC := $(ECO_DIR)/release_src
 ECO_MUTANT_SRC := $(ECO_DIR)/mutant_src
 ECO_MUTANT_FLAG_SRC := $(ECO_DIR)/mutant_flag_src
+ECO_MUTANT_MEET_SRC := $(ECO_DIR)/mutant_meet_src
 ECO_COPIED := rtl tb model tests macros
 ECO_BENCH_PATCHES := eco/model.patch eco/tb.patch
 
@@ -40,7 +41,7 @@ define eco_cases
 	@cd $(1) && $(PYTHON) tests/gen_top_cases.py
 endef
 
-.PHONY: eco-sources eco-release-sources eco-mutant-sources eco-mutant-flag-sources eco-model
+.PHONY: eco-sources eco-release-sources eco-mutant-sources eco-mutant-flag-sources eco-mutant-meet-sources eco-model
 
 # Release 1.1: the patched RTL, model and benches
 eco-sources:
@@ -70,6 +71,15 @@ eco-mutant-flag-sources:
 	$(call eco_apply,$(ECO_MUTANT_FLAG_SRC).new,eco/rtl.patch eco/mutant_flag.patch $(ECO_BENCH_PATCHES))
 	$(call eco_cases,$(ECO_MUTANT_FLAG_SRC).new)
 	$(call eco_sync,$(ECO_MUTANT_FLAG_SRC))
+
+# Release 1.1 with the threshold flag taking the pending threshold when an accept meets a load, in
+# place of the accepted one; the partition bench must catch it, and at the top, where the reports
+# cannot show it, the flag's assertion
+eco-mutant-meet-sources:
+	$(call eco_copy,$(ECO_MUTANT_MEET_SRC).new)
+	$(call eco_apply,$(ECO_MUTANT_MEET_SRC).new,eco/rtl.patch eco/mutant_meet.patch $(ECO_BENCH_PATCHES))
+	$(call eco_cases,$(ECO_MUTANT_MEET_SRC).new)
+	$(call eco_sync,$(ECO_MUTANT_MEET_SRC))
 
 # Checks of the patched model
 eco-model: eco-sources

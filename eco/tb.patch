@@ -277,7 +277,17 @@
      if (test_name == "workload")
 --- a/tb/acq_top_tb.sv
 +++ b/tb/acq_top_tb.sv
-@@ -176,12 +176,16 @@
+@@ -17,6 +17,9 @@
+   localparam logic [11:0] STATUS_BIST_RUNNING = 12'h800;
+ 
+   localparam real RING_PERIOD_NS = 10.0;
++  // where threshold_restore's first update meets the first bin_load (run_threshold_meet)
++  localparam int MEET_PHASE = 2;
++  localparam int MEET_RING_CYCLES = 52;
+   localparam real RING_PHASE_NS = 3.3;
+   localparam real WATCHDOG_NS = 120000.0;
+   localparam int DRAIN_CYCLES = 1500;
+@@ -176,12 +179,16 @@
  
    // sequencing helpers
  
@@ -297,7 +307,7 @@
      if (rings[0] === '1)
        error($sformatf("no ring vectors for test %s", name));
      $display("[%0t] test %s: %0d expected reports loaded", $time, name, u_reports.count);
-@@ -506,7 +510,7 @@
+@@ -506,7 +513,7 @@
      u_ring.read(rings[3], status);
      check_ring("status after BIST in a block", status, readback(rings[2], STATUS_BIST_DONE), '1);
  
@@ -306,7 +316,7 @@
      received = u_reports.received_from;
      u_reports.keep_order = 1'b0;
      u_ring.issue(u_ring.UPDATE);
-@@ -677,6 +681,54 @@
+@@ -677,6 +684,88 @@
      check_ring("saturated drop counts", status, expected, '1);
    endtask
  
@@ -358,15 +368,49 @@
 +    check_ring("drop counts after the update", status, readback(rings[1], STATUS_UNDERRUN), '1);
 +  endtask
 +
++  // The first update of threshold_restore meets the first block's bin_load in
++  // u_accum_ne: the spine accepts it just after that block has started, so
++  // the partition's config_accept arrives with the block's first bin, and the
++  // spine applies it at the next block. The stream starts MEET_PHASE clk
++  // cycles after a falling ring_clk edge, and the update is raised
++  // MEET_RING_CYCLES ring_clk cycles later. The reports cannot show the
++  // meeting: the spine's own bin_load at the second block replaces the
++  // working configuration before any readout is reported. Branch coverage of
++  // accum_config and the threshold_flag assertion, which a flag that ignores
++  // the meeting breaks (eco/mutant_meet.patch), show it.
++  task automatic run_threshold_meet();
++    ring_vector_t status;
++    ring_vector_t unused;
++
++    u_ring.write(rings[0]);
++    u_ring.exchange(rings[1], unused);
++    @(negedge ring_clk);
++    repeat (MEET_PHASE) @(negedge clk);
++    start_stream();
++    u_ring.idle(MEET_RING_CYCLES);
++    u_ring.raise(u_ring.UPDATE);
++    $display("[%0t] update raised to meet the first bin_load", $time);
++    u_ring.exchange(rings[2], unused);
++    wait_marker(1);
++    u_ring.issue(u_ring.UPDATE);
++    $display("[%0t] update issued in mid-traffic", $time);
++    wait_stream_end();
++    drain();
++    u_reports.finish_segment(0);
++    count_reports(rings[2]);
++    u_ring.read(rings[2], status);
++    check_ring("drop counts after the updates", status, readback(rings[2], STATUS_UNDERRUN), '1);
++  endtask
++
    // run one test
    initial begin
      rst_n = 1'b0;
-@@ -705,6 +757,10 @@
+@@ -705,6 +794,10 @@
        "bist_stuck": run_bist_stuck();
        "underrun": run_underrun();
        "drops": run_drops();
 +      "threshold_zero": run_threshold_switch();
-+      "threshold_restore": run_threshold_switch();
++      "threshold_restore": run_threshold_meet();
 +      "saturated": run_steady();
 +      "threshold_one": run_steady();
        default: error($sformatf("unknown test %s", test));
@@ -441,7 +485,7 @@
      readouts_needed = (1 << 16) // (HYPOTHESES * model.KEPT_BINS) + 2
      saturating_samples = tone_stream(NEW_SAMPLES * (readouts_needed + 2), BUSY_TONES, 25.0, 102)
      saturating_blocks = fresh_run(saturating, saturating_samples)
-@@ -719,6 +721,138 @@
+@@ -719,6 +721,158 @@
      write_case("drops", stimulus, [config, saturating], expected)
  
  
@@ -453,25 +497,38 @@
 +SWITCH_BLOCKS = SWITCH_READOUT + 5 * SWITCH_DWELL + 2
 +
 +
-+def switch_case(name, first, second, samples, seed):
++def switch_case(name, first, second, samples, seed, readout=SWITCH_READOUT, prelude=None):
 +    """Update from first to second at marker 1, in the middle of the block
 +    after a readout. Every block is the same, and the blocks that may take
 +    the update are none of them a readout, so the reports are the same
-+    whichever of them starts the new dwell."""
-+    marker = (SWITCH_READOUT + 3) * NEW_SAMPLES + 64
++    whichever of them starts the new dwell. A prelude configuration runs the
++    first block alone: the bench's first update meets that block's bin_load,
++    and the spine applies first from the second block on."""
++    offset = 1 if prelude else 0
++    readout += offset
++    marker = (readout + 3) * NEW_SAMPLES + 64
 +
 +    def run(switch):
 +        engine = model.Engine(HYPOTHESES, PARTITIONS)
-+        first.apply(engine)
-+        blocks = engine.feed(samples[:switch * NEW_SAMPLES + NEW_SAMPLES])
++        blocks = []
++        if prelude:
++            prelude.apply(engine)
++            blocks = engine.feed(samples[:model.FFT_POINTS])
++            first.apply(engine)
++            blocks += engine.feed(samples[model.FFT_POINTS:switch * NEW_SAMPLES + NEW_SAMPLES])
++        else:
++            first.apply(engine)
++            blocks = engine.feed(samples[:switch * NEW_SAMPLES + NEW_SAMPLES])
 +        second.apply(engine)
 +        return blocks + engine.feed(samples[switch * NEW_SAMPLES + NEW_SAMPLES:])
 +
-+    candidates = range(SWITCH_READOUT + 2, SWITCH_READOUT + SWITCH_DWELL)
++    candidates = range(readout + 2, readout + SWITCH_DWELL)
 +    expected = None
 +    for switch in candidates:
 +        blocks = run(switch)
-+        check_bursts(first, blocks[:switch], name)
++        if prelude:
++            check_bursts(prelude, blocks[:offset], name)
++        check_bursts(first, blocks[offset:switch], name)
 +        check_bursts(second, blocks[switch:], name)
 +        entries = Expected()
 +        entries.add(blocks, 0)
@@ -482,8 +539,8 @@
 +            raise ValueError("%s: the reports depend on the block that takes the update" % name)
 +
 +    # reports of every partition before and after the update, but the quiet one
-+    before = collections.Counter(report[0] for block in reference[:SWITCH_READOUT + 1] for report in block.reports)
-+    after = collections.Counter(report[0] for block in reference[SWITCH_READOUT + SWITCH_DWELL:] for report in block.reports)
++    before = collections.Counter(report[0] for block in reference[:readout + 1] for report in block.reports)
++    after = collections.Counter(report[0] for block in reference[readout + SWITCH_DWELL:] for report in block.reports)
 +    for partition in range(PARTITIONS):
 +        if (before[partition] > 0) != (first.thresholds[partition] > 0):
 +            raise ValueError("%s: partition %d reports wrongly before the update" % (name, partition))
@@ -493,7 +550,7 @@
 +    stimulus = Stimulus(seed)
 +    stimulus.samples(samples, {marker: 1})
 +    stimulus.end()
-+    write_case(name, stimulus, [first, second], expected)
++    write_case(name, stimulus, ([prelude] if prelude else []) + [first, second], expected)
 +
 +
 +def switch_configs(samples):
@@ -514,11 +571,18 @@
 +    switch_case("threshold_zero", active, quiet, samples, 12)
 +
 +
++# The bench shifts the third vector in after the first update and before
++# marker 1, which takes about 29 blocks.
++MEET_READOUT = 40
++
++
 +def case_threshold_restore():
-+    # marker 1: update from threshold 0 to a value in u_accum_ne
-+    samples = periodic_stream(NEW_SAMPLES * SWITCH_BLOCKS, SWITCH_TONES, 20.0, 121)
++    # The first update, to threshold 0 in u_accum_ne, meets the first block's
++    # bin_load there (the bench times it). marker 1: update from threshold 0
++    # to a value in u_accum_ne.
++    samples = periodic_stream(NEW_SAMPLES * (MEET_READOUT + 1 + 5 * SWITCH_DWELL + 2), SWITCH_TONES, 20.0, 121)
 +    active, quiet = switch_configs(samples)
-+    switch_case("threshold_restore", quiet, active, samples, 13)
++    switch_case("threshold_restore", quiet, active, samples, 13, MEET_READOUT, prelude=active)
 +
 +
 +def case_saturated():
@@ -580,7 +644,7 @@
  def main():
      case_workload()
      case_clk_reset()
-@@ -731,6 +865,10 @@
+@@ -731,6 +885,10 @@
      case_bist_stuck()
      case_underrun()
      case_drops()
