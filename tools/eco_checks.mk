@@ -69,11 +69,17 @@ $(eval $(call eco_run,eco-mutant-accum-threshold_zero,eco-mutant-sources,$(ECO_M
 # the threshold flag loading ahead of the working threshold, which its assertion must catch
 $(eval $(call eco_run,eco-mutant-accum-flag,eco-mutant-flag-sources,$(ECO_MUTANT_FLAG_SRC),$(ECO_ACCUM_BENCH),acq_accum_tb,+test=threshold_zero,assertion:threshold_flag))
 
+# The threshold flag taking the pending threshold when an accept meets a load: the partition bench
+# must catch it, and the top's threshold_restore run, whose first update meets the first bin_load
+# in u_accum_ne, through the flag's assertion, since no report there can show it
+$(eval $(call eco_run,eco-mutant-accum-meet,eco-mutant-meet-sources,$(ECO_MUTANT_MEET_SRC),$(ECO_ACCUM_BENCH),acq_accum_tb,+test=threshold_restore,fail))
+$(eval $(call eco_run,eco-mutant-top-meet,eco-mutant-meet-sources,$(ECO_MUTANT_MEET_SRC),$(ECO_TOP_BENCH),acq_top_tb,+test=threshold_restore,assertion:threshold_flag))
+
 .PHONY: eco-check eco-check-new eco-check-regression eco-check-release eco-check-mutant
 eco-check-new: $(ECO_ACCUM_NEW) $(ECO_TOP_NEW)
 eco-check-regression: $(ECO_ACCUM_OLD) $(ECO_TOP_OLD)
 eco-check-release: $(ECO_RELEASE)
-eco-check-mutant: eco-mutant-accum-threshold_zero eco-mutant-accum-flag
+eco-check-mutant: eco-mutant-accum-threshold_zero eco-mutant-accum-flag eco-mutant-accum-meet eco-mutant-top-meet
 
 eco-check: eco-check-new eco-check-regression eco-check-release eco-check-mutant
 	@echo "eco-check: all runs as expected"
