@@ -394,4 +394,5 @@ Weaknesses and what was not run
 - Release 1.1's own top description (01d83b9) leaves a mutant of
   ``hit_arbiter.sv:37`` alive; commit 95222e6 kills it with ``ready`` in place
   of ``bist_traffic``. One branch of ``accum_config.sv:43`` is taken by no top
-  run (a new top test is wanted).
+  run; ``runs/20_meet_branch.rst`` gives why and the top test that now takes
+  it.

@@ -1,0 +1,154 @@
+Release 1.1 after the release: an accept that meets a load at the top
+=====================================================================
+
+Release 1.1's top sign-off (``runs/19_release_1_1.rst``) took 761 of 762
+branches: no top run made ``config_accept`` and ``bin_load`` reach a
+partition in the same cycle, so the arm of ``accum_config.sv:43`` that loads
+``threshold_enabled`` from ``shadow`` was never taken there. This record
+gives why no top run met it, the top test that now does, and the sign-off
+run on it. No layout, constraint or RTL file changed; ``eco/tb.patch`` and
+the make rules of ``make eco-check`` did.
+
+Why the top never met it
+------------------------
+
+Read from ``rtl/spine_control.sv``, ``rtl/channel_select.sv``,
+``rtl/pair_repeater.sv`` and ``rtl/acq_accum.sv``: a partition's ``accept``
+is the spine's ``accept`` three cycles later (``config_accept``, the pair
+repeater, the partition's input register). Its ``load`` is the first kept
+bin of a block whose ``load_armed`` is set, at least four cycles after that
+block's ``block_start``, and a block is armed only by an apply, a restart or
+the first configuration. The spine applies an accepted update at the next
+block start, or at once with no block in flight, so every update that the
+benches send in traffic is accepted well before the ``bin_load`` that it
+causes, and none arrived at another block's first bin by chance.
+
+They meet only when the spine accepts an update after a block has started,
+in the cycle three before that block's first bin reaches the partition. The
+spine then applies the update at the next block start, with a ``bin_load``
+of its own, and a readout at a ``bin_load`` is not reported. So the working
+configuration and the flag that the meeting loads last one block and reach
+no report: at the top the arm's value shows only in the ``threshold_flag``
+assertion, which compares the flag with ``|threshold`` in every cycle.
+``doc/interface.rst`` now says so.
+
+The test
+--------
+
+The top's ``threshold_restore`` run (``eco/tb.patch``) now writes three ring
+vectors: the active configuration, then the quiet one (threshold 0 in
+``u_accum_ne``) shifted in while the engine is idle, then the active one
+again. The bench starts the stream ``MEET_PHASE`` = 2 ``clk`` cycles after a
+falling ``ring_clk`` edge and raises ``ring_update`` ``MEET_RING_CYCLES`` =
+52 ``ring_clk`` cycles later, shifts the third vector in during traffic and
+updates to it at marker 1 as before. ``tests/gen_top_cases.py`` models the
+first block under the active configuration, the quiet one from the second
+block, and the switch back to active at one of the blocks after the readout
+at block 41; the reports are the same for each of the blocks that can take
+the second update, as for the other switch case. ``threshold_zero``'s case
+files are unchanged.
+
+The two constants come from a scratch copy of the bench with a monitor on
+the partition's pins (not committed, since the sign-off bench may not reach
+inside the design): with 0 and 20 the partition's ``accept`` came 318 ns
+before its first ``load``; with 2 and 52 the spine accepted at 15,383 ns,
+2 ns after the first ``block_start``, and ``u_accum_ne`` saw ``accept`` and
+``load`` at 15,386 ns, the next ``bin_load`` coming at 15,642 ns. The bench
+compares only the reports, which are the same whether the accept meets the
+load or comes before it, so it cannot tell that the meeting still happens
+after a change of the pipeline's latency; the branch coverage of the
+sign-off and the mutant below do.
+
+``eco/mutant_meet.patch`` makes the flag take ``|pending`` whatever
+``accept`` does. ``make -j3 eco-check CHECKS_THREADS=4`` at commit 5bd3b22
+(37 s): every run as expected, and the two new ones:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+   * - ``eco-mutant-accum-meet``: the partition's ``threshold_restore`` on
+       the mutant
+     - BENCH FAIL, exit 1: lost reports, and the assertion
+   * - ``eco-mutant-top-meet``: the top's ``threshold_restore`` on the
+       mutant
+     - exit 1 on ``u_accum_ne.u_config.threshold_flag`` from 15,386.5 ns on,
+       for one block; the bench's compare passes, as the reasoning above
+       says it must
+
+The same run of ``threshold_restore`` on release 1.1 passes (354 reports),
+and on release 1.0's RTL fails, as the other new tests do.
+
+Sign-off
+--------
+
+``make signoff-top-eco THREADS=8 SIGNOFF_FLAGS=--record`` at commit 5bd3b22,
+in the fresh clone's build of ``runs/19`` (its layouts and the partition's
+ECO report as there), after ``make eco-sources`` had written the patched copy
+again (24 min 33 s; ``runs/excerpts/release_1_1_eco.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - at 95222e6 (``runs/19``)
+     - at 5bd3b22
+   * - verdict
+     - SIGNOFF OPEN, 28 passed; open ``frozen`` and four ``goals`` items
+     - the same
+   * - coverage
+     - 100% of 1,866 lines, 761 of 762 branches
+     - 100% of 1,866 lines, 762 of 762 branches
+   * - mutants
+     - 29 of 30, control 20 of 20; survivor ``window.sv:33``
+     - the same
+   * - bench and gatesim
+     - 12 runs pass; 24 of 24
+     - the same
+   * - setup, hold, power, IR
+     - +49.5 ps, +10.1 ps, 231.2 mW, 1.85%
+     - the same; ``runs/signoff.csv`` unchanged
+
+The mutant survivor is release 1.0's (``runs/07_second_pass.rst``).
+
+The partition's sign-off was not run again: its design description, RTL and
+bench files have the same content as in run 11 (``eco/tb.patch`` changes
+only the top's bench and case generator). The layouts, the BIST netlist runs
+and the fresh-clone ``make signoff`` were not run again, since nothing they
+read changed.
+
+The sign-off's closing notes, read again
+----------------------------------------
+
+The installed sign-off (1.6d) corrects an older note: a partition's timing
+view must be written in a session of its own for each corner, since with
+several corners loaded the fast view takes the slow delays and hides hold
+misses at the top. The flow already does so (``flow/acq_accum/views.tcl``
+reads one corner's libraries a session, and the Makefile runs it once a
+corner), and it writes the views from constraints without port drivers
+(``SDC_PORT_DRIVERS`` = 0), so the clock port's driving cell enters no arc.
+Read from the fresh clone's views of both releases: the first rows of the
+rising clock-to-output tables span 298 to 777 ps at SS, 209 to 513 ps at TT
+and 157 to 368 ps at FF (release 1.1; release 1.0 within 3 ps of these), so
+the fast view carries fast delays. Nothing was changed.
+
+The same notes ask that each ``tool:`` row be tried again. ``signoff run
+signoff/acq_top_eco.toml --only frozen`` (1.6d, its own ``--out``) stopped
+again with "frozen.start is the final layout itself". With the start given
+as release 1.0's ``final.odb`` in place of its DEF, in a scratch copy of the
+configuration, the check failed to read the database, whose schema revision
+is newer than the sign-off's reader takes. The rows of ``signoff/pending``
+stay, and ``make check-eco-top-kept`` still stands in.
+
+What stays open
+---------------
+
+- The top's ``[frozen]`` check and the four goals it feeds (``tool:`` rows),
+  so the top's release 1.1 sign-off is OPEN, and no ``--release`` run was
+  made.
+- At the top the arm of ``accum_config.sv:43`` is seen only by the
+  ``threshold_flag`` assertion, which the sign-off's mutants leave out; a
+  mutant there drawn at the top would survive. The partition bench kills it
+  on its reports.
+- The weaknesses of ``runs/19`` other than the branch stand.

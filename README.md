@@ -71,12 +71,13 @@ Known weaknesses, each written up in its run record:
   sign-off benches leave four of release 1.0's runs of each level to `make
   eco-check`, since the sign-off bench takes at most 12 runs, and the top's
   release 1.1 sign-off at 01d83b9 had a mutant survivor (`hit_arbiter.sv:37`),
-  which `ready` in place of `bist_traffic` kills since commit 95222e6; no top
-  run takes the branch of `accum_config.sv:43` where `accept` and `load` meet;
-  the
-  top's `[frozen]` check stands open on a `tool:`
-  row; the ECO's cut points rest on random patterns, and the sign-off's
-  equivalence check is their proof.
+  which `ready` in place of `bist_traffic` kills since commit 95222e6; at
+  the top, the arm of `accum_config.sv:43` where `accept` and `load` meet
+  changes no report, since the spine's next `bin_load` follows within a
+  block, so there only the `threshold_flag` assertion sees it
+  (runs/20_meet_branch.rst); the top's `[frozen]` check stands open on a
+  `tool:` row; the ECO's cut points rest on random patterns, and the
+  sign-off's equivalence check is their proof.
 
 The RTL is frozen at commit 4512f39 (runs/06_rtl_freeze.rst): from there on
 an RTL change needs a reason from a report, a review or a failing test.
@@ -155,7 +156,13 @@ Release 1.1 had no run with the release bars (`--release`), which fail any
 open item. Its own weaknesses are listed above. After it, commit 95222e6 keeps
 the top's `ready` run in its sign-off bench in place of `bist_traffic`, which
 kills a mutant that survived; the top's ECO sign-off at 95222e6 is again OPEN
-on the same rows, with 28 checks passing.
+on the same rows, with 28 checks passing. Commits 36ae701 and 5bd3b22 time
+the first update of the top's `threshold_restore` so that its accept meets a
+`bin_load` in `u_accum_ne`, which no top run did before, and add a mutant of
+the flag that ignores the meeting to `make eco-check`: the partition bench
+fails on it, and the top run on the flag's assertion. The top's ECO sign-off
+at 5bd3b22 is OPEN on the same rows, with 28 checks passing, 762 of 762
+branches and every figure as before (runs/20_meet_branch.rst).
 
 ## Targets and results
 
@@ -178,8 +185,8 @@ on the same rows, with 28 checks passing.
 | budgets in every placed context | every routed port delay within its budget; report outputs 37.7% at most against 60% (68.6% in run 9) | every routed port delay within its budget; report outputs 37.7% | doc/plan.rst, Partition budgets; runs/15 |
 | memory BIST over all 36 macros on the final netlists | pass and stuck-bit runs pass at SS and FF with the layouts' delays (run 9) | pass and stuck-bit runs pass at SS and FF with the layouts' delays | `make bist-netlist`, runs/14 |
 | cells (limits 48,000 partition, 40,000 top) | 28,647 and 30,407 synthesized | 28,856 (sign-off count) and 30,407 synthesized | sign-off size |
-| coverage at least 90% of lines and branches | 100% at both levels | partition 100%; top 100% of lines, 761 of 762 branches | sign-off coverage |
-| mutants | pass at both levels | pass at both levels (29 and 28 of 30) | sign-off mutants, runs/03_mutants.rst |
+| coverage at least 90% of lines and branches | 100% at both levels | partition 100%; top 100% of lines, 761 of 762 branches (762 of 762 at commit 5bd3b22, runs/20) | sign-off coverage |
+| mutants | pass at both levels | pass at both levels (29 and 28 of 30; the top 29 of 30 from commit 95222e6 on, runs/19, runs/20) | sign-off mutants, runs/03_mutants.rst |
 
 ## Building and testing
 
@@ -196,7 +203,7 @@ with room (the layouts take a few GB).
 | `make handoff` | gathers GDS, DEF, database, LEF, Liberty and SPEF at SS, TT and FF, netlist and the constraints of each mode of both levels in `build/handoff/`, reads every LEF and Liberty view back and lists the files in `files.txt` (doc/handoff.rst) |
 | `make test-handoff-readback` | shows the read-back refusing damaged copies of the views |
 | `make integration-tables` | writes doc/integration_tables.rst from `build/handoff/` after a new layout; `make handoff` fails while it differs |
-| `make eco-check` | release 1.1's benches on the patched copy, the new tests on release 1.0's RTL, and the drop and flag mutants (runs/18, runs/19) |
+| `make eco-check` | release 1.1's benches on the patched copy, the new tests on release 1.0's RTL, and the drop, flag and meet mutants (runs/18, runs/19, runs/20) |
 | `make eco` | release 1.1's layouts from release 1.0's final databases: the partition ECO, its GDS and views, the top's GDS, views, flat timing and budgets with it, and the hit compare paths of both releases (runs/19) |
 | `make signoff-eco`, `make eco-own-checks`, `make eco-bist-netlist` | release 1.1's sign-offs (partition first), own checks and BIST netlist runs |
 | `make eco-handoff` | release 1.1's hand-off in `build/eco/handoff`, checked against doc/integration_tables_1_1.rst |
