@@ -395,9 +395,9 @@ An accepted update reaches the partitions' pending registers through
 the same cycle, the accept is taken as the earlier event, so the working
 registers take the new configuration. At the top they meet only when the spine
 accepts an update after a block has started and before that block's first bin
-reaches the partition; the spine then applies the update at the next block
-start with a ``bin_load`` of its own, which ends the one-block dwell that the
-meeting started without a report. The spine applies its own pending configuration at the
+reaches the partition. The spine then applies that update as well, so the
+next block starts with a ``bin_load`` of its own, which ends the one-block
+dwell that the meeting started without a report. The spine applies its own pending configuration at the
 next block start, or at once when no block is in flight, and raises
 ``bin_load`` with that block's first bin. A refused update changes nothing but
 the ``update_refused`` flag. An update with ``bist_start`` set starts BIST

@@ -25,8 +25,9 @@ causes, and none arrived at another block's first bin by chance.
 
 They meet only when the spine accepts an update after a block has started,
 in the cycle three before that block's first bin reaches the partition. The
-spine then applies the update at the next block start, with a ``bin_load``
-of its own, and a readout at a ``bin_load`` is not reported. So the working
+spine then applies that update as well, at the next block start or at once
+if no block follows, so the next block starts with a ``bin_load`` of its
+own, and a readout at a ``bin_load`` is not reported. So the working
 configuration and the flag that the meeting loads last one block and reach
 no report: at the top the arm's value shows only in the ``threshold_flag``
 assertion, which compares the flag with ``|threshold`` in every cycle.
