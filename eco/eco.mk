@@ -57,7 +57,8 @@ eco-release-sources:
 	$(call eco_cases,$(ECO_RELEASE_SRC).new)
 	$(call eco_sync,$(ECO_RELEASE_SRC))
 
-# Release 1.1 with the drop count left ungated by the threshold, which the partition bench must catch
+# Release 1.1 with the drop count left ungated by the threshold, which the partition bench and the
+# top bench must catch
 eco-mutant-sources:
 	$(call eco_copy,$(ECO_MUTANT_SRC).new)
 	$(call eco_apply,$(ECO_MUTANT_SRC).new,eco/rtl.patch eco/mutant_drop.patch $(ECO_BENCH_PATCHES))

@@ -277,17 +277,19 @@
      if (test_name == "workload")
 --- a/tb/acq_top_tb.sv
 +++ b/tb/acq_top_tb.sv
-@@ -17,6 +17,9 @@
+@@ -17,6 +17,11 @@
    localparam logic [11:0] STATUS_BIST_RUNNING = 12'h800;
  
    localparam real RING_PERIOD_NS = 10.0;
 +  // where threshold_restore's first update meets the first bin_load (run_threshold_meet)
 +  localparam int MEET_PHASE = 2;
 +  localparam int MEET_RING_CYCLES = 52;
++  // the partition whose threshold the release 1.1 cases change (u_accum_ne)
++  localparam int QUIET_PARTITION = 1;
    localparam real RING_PHASE_NS = 3.3;
    localparam real WATCHDOG_NS = 120000.0;
    localparam int DRAIN_CYCLES = 1500;
-@@ -176,12 +179,16 @@
+@@ -176,12 +181,16 @@
  
    // sequencing helpers
  
@@ -307,7 +309,7 @@
      if (rings[0] === '1)
        error($sformatf("no ring vectors for test %s", name));
      $display("[%0t] test %s: %0d expected reports loaded", $time, name, u_reports.count);
-@@ -506,7 +513,7 @@
+@@ -506,7 +515,7 @@
      u_ring.read(rings[3], status);
      check_ring("status after BIST in a block", status, readback(rings[2], STATUS_BIST_DONE), '1);
  
@@ -316,7 +318,7 @@
      received = u_reports.received_from;
      u_reports.keep_order = 1'b0;
      u_ring.issue(u_ring.UPDATE);
-@@ -677,6 +684,88 @@
+@@ -677,6 +686,131 @@
      check_ring("saturated drop counts", status, expected, '1);
    endtask
  
@@ -368,6 +370,49 @@
 +    check_ring("drop counts after the update", status, readback(rings[1], STATUS_UNDERRUN), '1);
 +  endtask
 +
++  // threshold_zero: the switch in mid-traffic, then segment 1 with
++  // report_ready held low. There the bench updates to the first
++  // configuration while the engine is idle and to the second at marker 2.
++  // u_accum_ne's hits before the update fill its report path, so its hit
++  // registers are full at its first quiet readout, where no drop may count.
++  // Each partition's drop count must equal its hits less its reports.
++  task automatic run_threshold_zero();
++    ring_vector_t status;
++    ring_vector_t unused;
++    ring_vector_t expected;
++    int reported [PARTITIONS];
++    int dropped;
++
++    run_threshold_switch();
++    for (int p = 0; p < PARTITIONS; p++)
++      reported[p] = u_reports.received_from[p];
++    u_reports.keep_order = 1'b0;
++    u_ring.write(rings[0]);
++    u_ring.exchange(rings[1], unused);
++    u_reports.ready_mode = u_reports.READY_LOW;
++    start_stream();
++    wait_marker(2);
++    u_ring.issue(u_ring.UPDATE);
++    $display("[%0t] update issued with report_ready held low", $time);
++    wait_stream_end();
++    drain();
++    u_reports.ready_mode = u_reports.READY_HIGH;
++    drain();
++    u_reports.finish_segment(1);
++    expected = readback(rings[1], STATUS_UNDERRUN);
++    for (int p = 0; p < PARTITIONS; p++) begin
++      dropped = u_reports.hits(p, 1) - (u_reports.received_from[p] - reported[p]);
++      $display("[%0t] %s, report_ready held: %0d hits, %0d reported, %0d dropped", $time, PARTITION_NAMES[p],
++               u_reports.hits(p, 1), u_reports.received_from[p] - reported[p], dropped);
++      if (p == QUIET_PARTITION && dropped <= 0)
++        error("ne dropped no hit with report_ready held, so its hit registers were not shown full");
++      for (int i = 0; i < 16; i++)
++        expected[partition_offset(p) + DROP_COUNT + i] = dropped[i];
++    end
++    u_ring.read(rings[1], status);
++    check_ring("drop counts with report_ready held", status, expected, '1);
++  endtask
++
 +  // The first update of threshold_restore meets the first block's bin_load in
 +  // u_accum_ne: the spine accepts it just after that block has started, so
 +  // the partition's config_accept arrives with the block's first bin, and the
@@ -405,11 +450,11 @@
    // run one test
    initial begin
      rst_n = 1'b0;
-@@ -705,6 +794,10 @@
+@@ -705,6 +839,10 @@
        "bist_stuck": run_bist_stuck();
        "underrun": run_underrun();
        "drops": run_drops();
-+      "threshold_zero": run_threshold_switch();
++      "threshold_zero": run_threshold_zero();
 +      "threshold_restore": run_threshold_meet();
 +      "saturated": run_steady();
 +      "threshold_one": run_steady();
@@ -485,7 +530,7 @@
      readouts_needed = (1 << 16) // (HYPOTHESES * model.KEPT_BINS) + 2
      saturating_samples = tone_stream(NEW_SAMPLES * (readouts_needed + 2), BUSY_TONES, 25.0, 102)
      saturating_blocks = fresh_run(saturating, saturating_samples)
-@@ -719,6 +721,158 @@
+@@ -719,6 +721,209 @@
      write_case("drops", stimulus, [config, saturating], expected)
  
  
@@ -497,7 +542,7 @@
 +SWITCH_BLOCKS = SWITCH_READOUT + 5 * SWITCH_DWELL + 2
 +
 +
-+def switch_case(name, first, second, samples, seed, readout=SWITCH_READOUT, prelude=None):
++def switch_case(name, first, second, samples, seed, readout=SWITCH_READOUT, prelude=None, held=None):
 +    """Update from first to second at marker 1, in the middle of the block
 +    after a readout. Every block is the same, and the blocks that may take
 +    the update are none of them a readout, so the reports are the same
@@ -550,7 +595,48 @@
 +    stimulus = Stimulus(seed)
 +    stimulus.samples(samples, {marker: 1})
 +    stimulus.end()
++    if held:
++        held_segment(name, first, second, held, stimulus, expected)
 +    write_case(name, stimulus, ([prelude] if prelude else []) + [first, second], expected)
++
++
++def held_segment(name, first, second, samples, stimulus, expected):
++    """A second segment with report_ready held low: the bench updates to
++    first while the engine is idle and to second at marker 2, after
++    HELD_READOUT, and raises report_ready once the stream has ended. Every
++    report is optional, and the bench counts each partition's drops as its
++    hits less its reports. The quiet partition's hits before the update
++    outnumber what its report path holds, so its hit registers are full at
++    its first quiet readout, where no drop may count."""
++    marker = (HELD_READOUT + 3) * NEW_SAMPLES + 64
++
++    def run(switch):
++        engine = model.Engine(HYPOTHESES, PARTITIONS)
++        first.apply(engine)
++        blocks = engine.feed(samples[:switch * NEW_SAMPLES + NEW_SAMPLES])
++        second.apply(engine)
++        return blocks + engine.feed(samples[switch * NEW_SAMPLES + NEW_SAMPLES:])
++
++    reference = None
++    for switch in range(HELD_READOUT + 2, HELD_READOUT + SWITCH_DWELL):
++        blocks = run(switch)
++        reports = sorted(report for block in blocks if block.number == 0 for report in block.reports)
++        quiet_readouts = [number for number, block in enumerate(blocks)
++                          if number >= switch + SWITCH_DWELL and block.number == 0]
++        if not quiet_readouts:
++            raise ValueError("%s: the held segment ends before the first quiet readout" % name)
++        if reference is None:
++            reference = (blocks, reports)
++        elif reports != reference[1]:
++            raise ValueError("%s: the held segment's reports depend on the block that takes the update" % name)
++    blocks = reference[0]
++    quiet_hits = sum(1 for report in reference[1] if report[0] == QUIET_PARTITION)
++    if quiet_hits < HELD_QUIET_HITS:
++        raise ValueError("%s: %d hits of the quiet partition in the held segment, fewer than %d"
++                         % (name, quiet_hits, HELD_QUIET_HITS))
++    stimulus.samples(samples, {marker: 2})
++    stimulus.end()
++    expected.add(blocks, 1, optional_after=0)
 +
 +
 +def switch_configs(samples):
@@ -564,11 +650,21 @@
 +SWITCH_TONES = [(700, 100, 0, 0.0), (600, 120, 0, 1.0), (500, 64, 0, 2.0), (550, 200, 0, 0.5), (400, 140, 0, 1.5)]
 +
 +
++# The held segment: five readouts before the update, and the quiet partition's
++# hits then at least twice what its report queue, the spine's FIFO and the
++# merge loop hold (16 + 8 + 5)
++HELD_READOUT = 40
++HELD_QUIET_HITS = 2 * (16 + 8 + 5)
++
++
 +def case_threshold_zero():
-+    # marker 1: update to threshold 0 in u_accum_ne
++    # marker 1: update to threshold 0 in u_accum_ne. Segment 1, with
++    # report_ready held low: the same change at marker 2, with u_accum_ne's
++    # hit registers full at its first quiet readout.
 +    samples = periodic_stream(NEW_SAMPLES * SWITCH_BLOCKS, SWITCH_TONES, 20.0, 111)
 +    active, quiet = switch_configs(samples)
-+    switch_case("threshold_zero", active, quiet, samples, 12)
++    held = periodic_stream(NEW_SAMPLES * (HELD_READOUT + 2 * SWITCH_DWELL + 3), SWITCH_TONES, 20.0, 111)
++    switch_case("threshold_zero", active, quiet, samples, 12, held=held)
 +
 +
 +# The bench shifts the third vector in after the first update and before
@@ -644,7 +740,7 @@
  def main():
      case_workload()
      case_clk_reset()
-@@ -731,6 +885,10 @@
+@@ -731,6 +936,10 @@
      case_bist_stuck()
      case_underrun()
      case_drops()
