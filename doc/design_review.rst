@@ -236,3 +236,7 @@ and sign-off steps of the Makefile.
        ``threshold_restore`` times its first update so that the accept meets
        a ``bin_load`` in ``u_accum_ne``; a flag that then takes the pending
        threshold fails the partition bench and, at the top, the assertion.
+       The top's ``threshold_zero`` also holds ``report_ready`` low over the
+       change, so that ``u_accum_ne``'s hit registers are full at its first
+       quiet readout, and checks every partition's drop count; a drop count
+       left ungated fails it.

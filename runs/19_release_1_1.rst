@@ -384,7 +384,7 @@ Weaknesses and what was not run
   chain, so scan does not test it.
 - The flag mutant is killed only by the ``threshold_flag`` assertion; the
   benches' compares pass on it. The top bench does not kill the drop mutant
-  (``runs/18``).
+  (``runs/18``); ``runs/20_top_tests.rst`` adds a top test that does.
 - The cut points and the gated nets rest on random patterns; the sign-off's
   equivalence check is the proof.
 - The top's ``[frozen]`` check and the four goals it feeds stay open on the
@@ -394,5 +394,5 @@ Weaknesses and what was not run
 - Release 1.1's own top description (01d83b9) leaves a mutant of
   ``hit_arbiter.sv:37`` alive; commit 95222e6 kills it with ``ready`` in place
   of ``bist_traffic``. One branch of ``accum_config.sv:43`` is taken by no top
-  run; ``runs/20_meet_branch.rst`` gives why and the top test that now takes
+  run; ``runs/20_top_tests.rst`` gives why and the top test that now takes
   it.

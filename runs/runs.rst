@@ -219,10 +219,10 @@ Records
   databases: the registered threshold flag, the cones brought in, both ECO
   sign-offs with their ``[frozen]`` figures, flat timing, own checks, BIST
   netlist runs and hand-off.
-* ``20_meet_branch.rst``: release 1.1's top test in which an accept meets a
-  ``bin_load``, its mutant, the top's ECO sign-off on it, the sign-off's
-  corrected notes on timing views read against the flow, and the ``tool:``
-  rows tried again.
+* ``20_top_tests.rst``: release 1.1's top tests in which an accept meets a
+  ``bin_load`` and in which a quiet partition's hit registers are full, their
+  mutants, the ECO sign-offs on them, the sign-off's corrected notes on
+  timing views read against the flow, and the ``tool:`` rows tried again.
 
 Pictures: ``acq_accum_place.png``, ``acq_top_place.png``,
 ``acq_accum_route.png`` and ``acq_top_route.png``, made by the Makefile's

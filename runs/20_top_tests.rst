@@ -1,13 +1,15 @@
-Release 1.1 after the release: an accept that meets a load at the top
-=====================================================================
+Release 1.1 after the release: two top tests and the sign-offs on them
+=======================================================================
 
 Release 1.1's top sign-off (``runs/19_release_1_1.rst``) took 761 of 762
 branches: no top run made ``config_accept`` and ``bin_load`` reach a
 partition in the same cycle, so the arm of ``accum_config.sv:43`` that loads
-``threshold_enabled`` from ``shadow`` was never taken there. This record
-gives why no top run met it, the top test that now does, and the sign-off
-run on it. No layout, constraint or RTL file changed; ``eco/tb.patch`` and
-the make rules of ``make eco-check`` did.
+``threshold_enabled`` from ``shadow`` was never taken there. And the top
+bench did not catch the drop mutant (``eco/mutant_drop.patch``), which only
+the partition bench killed. This record gives why no top run met the branch,
+the two top tests that now take the branch and kill the mutant, and the
+sign-off runs on them. No layout, constraint or RTL file changed;
+``eco/tb.patch`` and the make rules of ``make eco-check`` did.
 
 Why the top never met it
 ------------------------
@@ -33,8 +35,8 @@ no report: at the top the arm's value shows only in the ``threshold_flag``
 assertion, which compares the flag with ``|threshold`` in every cycle.
 ``doc/interface.rst`` now says so.
 
-The test
---------
+The meeting test
+----------------
 
 The top's ``threshold_restore`` run (``eco/tb.patch``) now writes three ring
 vectors: the active configuration, then the quiet one (threshold 0 in
@@ -81,13 +83,55 @@ sign-off and the mutant below do.
 The same run of ``threshold_restore`` on release 1.1 passes (354 reports),
 and on release 1.0's RTL fails, as the other new tests do.
 
+The drop mutant at the top
+--------------------------
+
+The drop mutant counts a drop wherever a readout sum is over the threshold
+and the bank's hit register is full, the flag aside. A quiet partition's
+sums are all over threshold 0, so it shows only when a hit register is still
+full at a quiet readout. The partition bench holds ``report_ready`` low for
+that; the top's ``threshold_zero`` run kept ``report_ready`` high, so the
+hits of ``u_accum_ne``'s last active readout had left their registers before
+its first quiet one.
+
+The run (commit 1191a2d) now adds a second segment after its first: the
+bench updates to the active configuration while the engine is idle, holds
+``report_ready`` low, streams five readouts of the active configuration and
+updates to the quiet one at marker 2, streams on past ``u_accum_ne``'s first
+quiet readout, and raises ``report_ready`` once the stream has ended. Every
+report of the segment is optional, and each partition's drop count read over
+the ring must equal its hits in the segment less its reports, as in the
+``drops`` run. ``tests/gen_top_cases.py`` checks that the segment's reports
+are the same for each block that can take the update and that
+``u_accum_ne`` has at least 58 hits before it, twice what its report queue,
+the spine's FIFO and the merge loop hold (16, 8 and 5); the bench fails if
+``u_accum_ne`` drops no hit, since only a drop shows its hit registers full.
+
+``make -j3 eco-check CHECKS_THREADS=4`` on the files of commit f97bacf
+(56 s, every run as expected):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+   * - ``eco-top-threshold_zero``, release 1.1
+     - BENCH PASS; segment 1: ``nw`` 60 hits, 26 reported, 34 dropped;
+       ``ne`` 60, 30, 30; ``sw`` 72, 26, 46; ``se`` 72, 28, 44; drop counts
+       read back as these
+   * - ``eco-mutant-top-threshold_zero``, the drop mutant
+     - BENCH FAIL: ``ne.drop_count`` reads 542 where 30 are expected
+   * - ``eco-release-top-threshold_zero``, release 1.0's RTL
+     - BENCH FAIL, in the first segment as before
+
 Sign-off
 --------
 
-``make signoff-top-eco THREADS=8 SIGNOFF_FLAGS=--record`` at commit 5bd3b22,
-in the fresh clone's build of ``runs/19`` (its layouts and the partition's
-ECO report as there), after ``make eco-sources`` had written the patched copy
-again (24 min 33 s; ``runs/excerpts/release_1_1_eco.txt``):
+``make signoff-top-eco THREADS=8 SIGNOFF_FLAGS=--record`` ran at commit
+5bd3b22 (the meeting test) and again at commit f97bacf (both tests), in the
+fresh clone's build of ``runs/19`` (its layouts and the partition's ECO
+report as there), each after ``make eco-sources`` had written the patched
+copy again (24 min 33 s and 24 min 4 s; ``runs/excerpts/release_1_1_eco.txt``):
 
 .. list-table::
    :header-rows: 1
@@ -95,29 +139,52 @@ again (24 min 33 s; ``runs/excerpts/release_1_1_eco.txt``):
    * - item
      - at 95222e6 (``runs/19``)
      - at 5bd3b22
+     - at f97bacf
    * - verdict
      - SIGNOFF OPEN, 28 passed; open ``frozen`` and four ``goals`` items
+     - the same
      - the same
    * - coverage
      - 100% of 1,866 lines, 761 of 762 branches
      - 100% of 1,866 lines, 762 of 762 branches
+     - the same
    * - mutants
      - 29 of 30, control 20 of 20; survivor ``window.sv:33``
+     - the same
      - the same
    * - bench and gatesim
      - 12 runs pass; 24 of 24
      - the same
+     - the same; the 12 runs take 18.2 s together
    * - setup, hold, power, IR
      - +49.5 ps, +10.1 ps, 231.2 mW, 1.85%
+     - the same; ``runs/signoff.csv`` unchanged
      - the same; ``runs/signoff.csv`` unchanged
 
 The mutant survivor is release 1.0's (``runs/07_second_pass.rst``).
 
-The partition's sign-off was not run again: its design description, RTL and
-bench files have the same content as in run 11 (``eco/tb.patch`` changes
-only the top's bench and case generator). The layouts, the BIST netlist runs
-and the fresh-clone ``make signoff`` were not run again, since nothing they
-read changed.
+The partition's design description, RTL and bench files have the same
+content as in run 11 (``eco/tb.patch`` changes only the top's bench and case
+generator). Its sign-off ran once more, with the release bars:
+``make signoff-accum-eco THREADS=8 SIGNOFF_FLAGS=--release`` at commit
+2b04116 in the same build (10 min 54 s) gave SIGNOFF PASS with 30 checks
+passing, the record of ``runs/signoff.csv`` compared (18 of 18 figures),
+every figure as in ``runs/19``: setup +3.1 ps, hold +8.8 ps, 47.8 mW, IR
+0.53% and 0.53% of 0.75%, coverage 342 of 342 lines and 134 of 134
+branches, mutants 29 of 30 (release 1.0's ``slide_unit.sv:50`` survivor),
+``[frozen]`` placement, pins and outline unchanged, and every goal met (31
+cells added, 0 removed, 0 moved, 532 nets rerouted, die 13,300 um2).
+
+The top's sign-off with the release bars, ``make signoff-top-eco THREADS=8
+SIGNOFF_FLAGS=--release`` at commit 2b04116 (the meeting test only) in the
+same build (26 min 5 s), gave SIGNOFF FAIL with 29 checks passing, the
+record among them: at a release the ``frozen`` check and the ``goals``
+check, whose ``tool:`` rows leave them open in a plain run, fail, as the
+sign-off's help says an open item does. Every other check passed with the
+figures above.
+
+The layouts, the BIST netlist runs and the fresh-clone ``make signoff`` were
+not run again, since nothing they read changed.
 
 The sign-off's closing notes, read again
 ----------------------------------------
@@ -146,10 +213,20 @@ What stays open
 ---------------
 
 - The top's ``[frozen]`` check and the four goals it feeds (``tool:`` rows),
-  so the top's release 1.1 sign-off is OPEN, and no ``--release`` run was
-  made.
+  so the top's release 1.1 sign-off is OPEN, and FAIL with the release
+  bars.
 - At the top the arm of ``accum_config.sv:43`` is seen only by the
   ``threshold_flag`` assertion, which the sign-off's mutants leave out; a
   mutant there drawn at the top would survive. The partition bench kills it
   on its reports.
-- The weaknesses of ``runs/19`` other than the branch stand.
+- The bench sets the meeting with two constants and cannot see it: a change
+  of latency would lose it silently but for coverage and
+  ``eco-mutant-top-meet``.
+- The held segment shows ``u_accum_ne``'s hit registers full only through
+  its drops; which hits get through while ``report_ready`` is low is left
+  open, as in the ``drops`` run.
+- The weaknesses of ``runs/19`` other than the branch and the drop mutant
+  stand: the flag
+  register is on no scan chain, the flag mutant is killed only by its
+  assertion, each ECO sign-off bench leaves four of release 1.0's runs to
+  ``make eco-check``, and the cut points rest on random patterns.

@@ -67,7 +67,8 @@ Known weaknesses, each written up in its run record:
   M7 supply pins under its M7 obstruction (doc/handoff.rst).
 - Release 1.1 (runs/19_release_1_1.rst): its threshold flag register is on
   no scan chain; a flag mutant is killed only by the `threshold_flag`
-  assertion, and the drop mutant only by the partition bench; the ECO's
+  assertion (the top bench kills the drop mutant since commit 1191a2d,
+  runs/20_top_tests.rst); the ECO's
   sign-off benches leave four of release 1.0's runs of each level to `make
   eco-check`, since the sign-off bench takes at most 12 runs, and the top's
   release 1.1 sign-off at 01d83b9 had a mutant survivor (`hit_arbiter.sv:37`),
@@ -75,7 +76,7 @@ Known weaknesses, each written up in its run record:
   the top, the arm of `accum_config.sv:43` where `accept` and `load` meet
   changes no report, since the spine's next `bin_load` follows within a
   block, so there only the `threshold_flag` assertion sees it
-  (runs/20_meet_branch.rst); the top's `[frozen]` check stands open on a
+  (runs/20_top_tests.rst); the top's `[frozen]` check stands open on a
   `tool:` row; the ECO's cut points rest on random patterns, and the
   sign-off's equivalence check is their proof.
 
@@ -152,17 +153,21 @@ THREADS=8 SIGNOFF_FLAGS=--record` once (1 h 45 min, exit 0), having taken
 | own checks (`make eco-own-checks`) | floorplan and scan targets, scan shift of all chains, X checks, bin latency, clock targets, the top kept: all pass |
 | BIST netlist runs on the ECO's netlists (`make eco-bist-netlist`) | pass and stuck-bit runs pass at SS and FF with the layouts' delays, over all 36 register files |
 
-Release 1.1 had no run with the release bars (`--release`), which fail any
-open item. Its own weaknesses are listed above. After it, commit 95222e6 keeps
+Release 1.1's own weaknesses are listed above. After it, commit 95222e6 keeps
 the top's `ready` run in its sign-off bench in place of `bist_traffic`, which
-kills a mutant that survived; the top's ECO sign-off at 95222e6 is again OPEN
-on the same rows, with 28 checks passing. Commits 36ae701 and 5bd3b22 time
-the first update of the top's `threshold_restore` so that its accept meets a
-`bin_load` in `u_accum_ne`, which no top run did before, and add a mutant of
-the flag that ignores the meeting to `make eco-check`: the partition bench
-fails on it, and the top run on the flag's assertion. The top's ECO sign-off
-at 5bd3b22 is OPEN on the same rows, with 28 checks passing, 762 of 762
-branches and every figure as before (runs/20_meet_branch.rst).
+kills a mutant that survived. Commits 36ae701 to f97bacf add two top tests
+(runs/20_top_tests.rst): the first update of `threshold_restore` is timed so
+that its accept meets a `bin_load` in `u_accum_ne`, which no top run did
+before, and `threshold_zero` gains a segment with `report_ready` held low in
+which `u_accum_ne`'s hit registers are full at its first quiet readout;
+`make eco-check` runs a mutant of the flag that ignores the meeting, which
+fails the partition bench and, at the top, the flag's assertion, and the drop
+mutant now fails the top bench too. The top's ECO sign-off at f97bacf is OPEN
+on the same rows, with 28 checks passing, 762 of 762 branches, mutants 29 of
+30 and every figure as before. With the release bars (`--release`, at
+2b04116), the partition's ECO sign-off gives SIGNOFF PASS (30 passed, the
+record compared) and the top's SIGNOFF FAIL, on its open `frozen` and
+`goals` items alone (29 passed).
 
 ## Targets and results
 
@@ -185,7 +190,7 @@ branches and every figure as before (runs/20_meet_branch.rst).
 | budgets in every placed context | every routed port delay within its budget; report outputs 37.7% at most against 60% (68.6% in run 9) | every routed port delay within its budget; report outputs 37.7% | doc/plan.rst, Partition budgets; runs/15 |
 | memory BIST over all 36 macros on the final netlists | pass and stuck-bit runs pass at SS and FF with the layouts' delays (run 9) | pass and stuck-bit runs pass at SS and FF with the layouts' delays | `make bist-netlist`, runs/14 |
 | cells (limits 48,000 partition, 40,000 top) | 28,647 and 30,407 synthesized | 28,856 (sign-off count) and 30,407 synthesized | sign-off size |
-| coverage at least 90% of lines and branches | 100% at both levels | partition 100%; top 100% of lines, 761 of 762 branches (762 of 762 at commit 5bd3b22, runs/20) | sign-off coverage |
+| coverage at least 90% of lines and branches | 100% at both levels | partition 100%; top 100% of lines, 761 of 762 branches (762 of 762 from commit 5bd3b22 on, runs/20) | sign-off coverage |
 | mutants | pass at both levels | pass at both levels (29 and 28 of 30; the top 29 of 30 from commit 95222e6 on, runs/19, runs/20) | sign-off mutants, runs/03_mutants.rst |
 
 ## Building and testing
