@@ -66,7 +66,7 @@ eco-mutant-sources:
 	$(call eco_sync,$(ECO_MUTANT_SRC))
 
 # Release 1.1 with the threshold flag loading on accept in place of load, so that it runs ahead of
-# the working threshold, which the flag's assertion must catch
+# the working threshold, which the flag's assertion and the partition's threshold_restore must catch
 eco-mutant-flag-sources:
 	$(call eco_copy,$(ECO_MUTANT_FLAG_SRC).new)
 	$(call eco_apply,$(ECO_MUTANT_FLAG_SRC).new,eco/rtl.patch eco/mutant_flag.patch $(ECO_BENCH_PATCHES))

@@ -120,7 +120,7 @@
  
      note("a capture just after rst_n rises sees the clk domain in reset");
      ring_wait(10);
-@@ -1412,6 +1463,143 @@
+@@ -1412,6 +1463,182 @@
      checkpoint("bin every cycle");
    endtask
  
@@ -259,12 +259,51 @@
 +    send_dwells(2, 4, 1'b0);
 +    send_readout();
 +    checkpoint("second restore");
++
++    // An accept in the middle of a readout changes only pending: the rest of
++    // that readout keeps the working threshold, and threshold 0 applies from
++    // the next bin_load. The tones lie at positions 20, 150 and 220, so the
++    // accept at position 128 falls between their hits.
++    note("threshold 0 accepted in the middle of a readout at 1,500,000");
++    ready_mode = READY_HIGH;
++    send_dwells(1, 4, 1'b0);
++    cfg_threshold = 32'd0;
++    accept_in_readout("quiet at the next bin_load", FFT_POINTS / 2);
++    for (int n = 1; n < 4; n++) begin
++      make_powers(n);
++      send_block(n, 1'b0);
++    end
++    make_powers(0);
++    send_block(0, 1'b1);
++    for (int n = 1; n < 4; n++) begin
++      make_powers(n);
++      send_block(n, 1'b0);
++    end
++    send_readout();
++    checkpoint("threshold 0 accepted in mid-readout", 1'b0, 1'b1);
++  endtask
++
++  // Update the shadow, then send a readout block with config_accept at the
++  // given position and no bin_load.
++  task automatic accept_in_readout(string label, int position);
++    logic [CONFIG_BITS-1:0] vector;
++    int start;
++    vector = config_vector();
++    ring_shift_word({{(SEGMENT_BITS-CONFIG_BITS){1'b0}}, vector});
++    ring_update_command(1'b1, vector);
++    note($sformatf("configuration %s in the shadow, accepted at position %0d of a readout: threshold 0x%08h",
++                   label, position, cfg_threshold));
++    make_powers(0);
++    start = bus_queue.size();
++    queue_block(0, 1'b0, FFT_POINTS);
++    bus_queue[start + position].accept = 1'b1;
++    wait (bus_queue.size() <= 2);
 +  endtask
 +
    // watchdog
    initial begin
      real limit_us = 2000.0;
-@@ -1452,6 +1640,10 @@
+@@ -1452,6 +1679,10 @@
        "reset": test_reset();
        "ring_reset": test_ring_reset();
        "workload": test_workload();
