@@ -69,8 +69,10 @@ $(eval $(call eco_run,eco-mutant-accum-threshold_zero,eco-mutant-sources,$(ECO_M
 # the same mutant at the top, which threshold_zero's segment with report_ready held low must catch
 $(eval $(call eco_run,eco-mutant-top-threshold_zero,eco-mutant-sources,$(ECO_MUTANT_SRC),$(ECO_TOP_BENCH),acq_top_tb,+test=threshold_zero,fail))
 
-# the threshold flag loading ahead of the working threshold, which its assertion must catch
+# the threshold flag loading ahead of the working threshold, which its assertion must catch, and
+# the partition's threshold_restore on its reports, where an accept comes in the middle of a readout
 $(eval $(call eco_run,eco-mutant-accum-flag,eco-mutant-flag-sources,$(ECO_MUTANT_FLAG_SRC),$(ECO_ACCUM_BENCH),acq_accum_tb,+test=threshold_zero,assertion:threshold_flag))
+$(eval $(call eco_run,eco-mutant-accum-flag-restore,eco-mutant-flag-sources,$(ECO_MUTANT_FLAG_SRC),$(ECO_ACCUM_BENCH),acq_accum_tb,+test=threshold_restore,fail))
 
 # The threshold flag taking the pending threshold when an accept meets a load: the partition bench
 # must catch it, and the top's threshold_restore run, whose first update meets the first bin_load
@@ -82,7 +84,7 @@ $(eval $(call eco_run,eco-mutant-top-meet,eco-mutant-meet-sources,$(ECO_MUTANT_M
 eco-check-new: $(ECO_ACCUM_NEW) $(ECO_TOP_NEW)
 eco-check-regression: $(ECO_ACCUM_OLD) $(ECO_TOP_OLD)
 eco-check-release: $(ECO_RELEASE)
-eco-check-mutant: eco-mutant-accum-threshold_zero eco-mutant-top-threshold_zero eco-mutant-accum-flag eco-mutant-accum-meet eco-mutant-top-meet
+eco-check-mutant: eco-mutant-accum-threshold_zero eco-mutant-top-threshold_zero eco-mutant-accum-flag eco-mutant-accum-flag-restore eco-mutant-accum-meet eco-mutant-top-meet
 
 eco-check: eco-check-new eco-check-regression eco-check-release eco-check-mutant
 	@echo "eco-check: all runs as expected"
