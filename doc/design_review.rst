@@ -232,7 +232,9 @@ and sign-off steps of the Makefile.
        threshold 2^32 - 1), ``threshold_one`` and ``threshold_restore``
        (threshold set back from 0, first readout checked), each with
        ``drop_count`` read back; the ``threshold_flag`` assertion, which
-       kills a flag that loads ahead of the working threshold. The top's
+       kills a flag that loads ahead of the working threshold, as does the
+       partition's ``threshold_restore``, which accepts threshold 0 in the
+       middle of a readout. The top's
        ``threshold_restore`` times its first update so that the accept meets
        a ``bin_load`` in ``u_accum_ne``; a flag that then takes the pending
        threshold fails the partition bench and, at the top, the assertion.

@@ -383,7 +383,8 @@ Weaknesses and what was not run
 - The flag register is a plain flop (the target's ``DFFHQNx1``) on no scan
   chain, so scan does not test it.
 - The flag mutant is killed only by the ``threshold_flag`` assertion; the
-  benches' compares pass on it. The top bench does not kill the drop mutant
+  benches' compares pass on it (``runs/20_top_tests.rst`` adds a partition
+  test whose compare fails on it). The top bench does not kill the drop mutant
   (``runs/18``); ``runs/20_top_tests.rst`` adds a top test that does.
 - The cut points and the gated nets rest on random patterns; the sign-off's
   equivalence check is the proof.

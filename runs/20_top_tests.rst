@@ -1,5 +1,5 @@
-Release 1.1 after the release: two top tests and the sign-offs on them
-=======================================================================
+Release 1.1 after the release: three tests and the sign-offs on them
+====================================================================
 
 Release 1.1's top sign-off (``runs/19_release_1_1.rst``) took 761 of 762
 branches: no top run made ``config_accept`` and ``bin_load`` reach a
@@ -7,8 +7,9 @@ partition in the same cycle, so the arm of ``accum_config.sv:43`` that loads
 ``threshold_enabled`` from ``shadow`` was never taken there. And the top
 bench did not catch the drop mutant (``eco/mutant_drop.patch``), which only
 the partition bench killed. This record gives why no top run met the branch,
-the two top tests that now take the branch and kill the mutant, and the
-sign-off runs on them. No layout, constraint or RTL file changed;
+the two top tests that now take the branch and kill the mutant, a partition
+test that kills the flag mutant on the bench's compare, and the sign-off
+runs on them. No layout, constraint or RTL file changed;
 ``eco/tb.patch`` and the make rules of ``make eco-check`` did.
 
 Why the top never met it
@@ -124,6 +125,28 @@ the spine's FIFO and the merge loop hold (16, 8 and 5); the bench fails if
    * - ``eco-release-top-threshold_zero``, release 1.0's RTL
      - BENCH FAIL, in the first segment as before
 
+The flag mutant on the partition's compare
+------------------------------------------
+
+``eco/mutant_flag.patch`` loads the flag on ``accept`` in place of ``load``,
+so the flag runs ahead of the working threshold between an update's accept
+and its ``bin_load``. The benches accepted updates only with a ``bin_load``
+or outside a readout, so only the ``threshold_flag`` assertion caught it
+(``runs/19``). The partition's ``threshold_restore`` (commit 50de906) now
+ends with a dwell at threshold 1,500,000 whose readout block carries
+``config_accept`` at position 128 with threshold 0 in the shadow, between the
+tones' hits at positions 20, 150 and 220; the rest of that readout must keep
+the working threshold, threshold 0 applies from the next ``bin_load``, and
+every hit must be reported. At the top this case cannot arise in the same
+way, since the spine's ``bin_load`` follows each accept at the next block
+start.
+
+``make -j3 eco-check CHECKS_THREADS=4`` on the files of commit eaf4bb2
+(52 s, every run as expected): ``eco-accum-threshold_restore`` passes (21
+hits, 21 reported in the new checkpoint), and
+``eco-mutant-accum-flag-restore``, the flag mutant on that run, ends BENCH
+FAIL with 9 reports lost in that readout and none before it.
+
 Sign-off
 --------
 
@@ -163,9 +186,10 @@ copy again (24 min 33 s and 24 min 4 s; ``runs/excerpts/release_1_1_eco.txt``):
 
 The mutant survivor is release 1.0's (``runs/07_second_pass.rst``).
 
-The partition's design description, RTL and bench files have the same
-content as in run 11 (``eco/tb.patch`` changes only the top's bench and case
-generator). Its sign-off ran once more, with the release bars:
+Up to commit f97bacf the partition's design description, RTL and bench
+files had the same content as in run 11 (``eco/tb.patch`` changed only the
+top's bench and case generator), and its sign-off ran once more with the
+release bars:
 ``make signoff-accum-eco THREADS=8 SIGNOFF_FLAGS=--release`` at commit
 2b04116 in the same build (10 min 54 s) gave SIGNOFF PASS with 30 checks
 passing, the record of ``runs/signoff.csv`` compared (18 of 18 figures),
@@ -174,6 +198,20 @@ every figure as in ``runs/19``: setup +3.1 ps, hold +8.8 ps, 47.8 mW, IR
 branches, mutants 29 of 30 (release 1.0's ``slide_unit.sv:50`` survivor),
 ``[frozen]`` placement, pins and outline unchanged, and every goal met (31
 cells added, 0 removed, 0 moved, 532 nets rerouted, die 13,300 um2).
+
+Commit 50de906 changes the partition's bench. ``make signoff-accum-eco
+THREADS=8 SIGNOFF_FLAGS=--record`` at commit eaf4bb2 in the same build
+(12 min 24 s) gave SIGNOFF PASS with 29 checks passing and every figure as
+above: coverage 342 of 342 lines and 134 of 134 branches, mutants 29 of 30
+with the same survivor, control 20 of 20, the same ``[frozen]`` figures and
+goals, ``runs/signoff.csv`` unchanged.
+
+``make signoff-top-eco THREADS=8 SIGNOFF_FLAGS=--record`` at commit eaf4bb2,
+after that partition run, in the same build (29 min 35 s): SIGNOFF OPEN with
+28 checks passing, open ``frozen`` and the four goals as before, 762 of 762
+branches, mutants 29 of 30 with the same survivor, every figure as above and
+``runs/signoff.csv`` unchanged; its 12 runs took 27.5 s together (18.2 s at
+f97bacf on the same bench).
 
 The top's sign-off with the release bars, ``make signoff-top-eco THREADS=8
 SIGNOFF_FLAGS=--release`` at commit 2b04116 (the meeting test only) in the
@@ -225,8 +263,7 @@ What stays open
 - The held segment shows ``u_accum_ne``'s hit registers full only through
   its drops; which hits get through while ``report_ready`` is low is left
   open, as in the ``drops`` run.
-- The weaknesses of ``runs/19`` other than the branch and the drop mutant
-  stand: the flag
-  register is on no scan chain, the flag mutant is killed only by its
-  assertion, each ECO sign-off bench leaves four of release 1.0's runs to
-  ``make eco-check``, and the cut points rest on random patterns.
+- The weaknesses of ``runs/19`` other than the branch and the two mutants
+  stand: the flag register is on no scan chain, each ECO sign-off bench
+  leaves four of release 1.0's runs to ``make eco-check``, and the cut
+  points rest on random patterns.

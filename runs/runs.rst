@@ -220,8 +220,9 @@ Records
   sign-offs with their ``[frozen]`` figures, flat timing, own checks, BIST
   netlist runs and hand-off.
 * ``20_top_tests.rst``: release 1.1's top tests in which an accept meets a
-  ``bin_load`` and in which a quiet partition's hit registers are full, their
-  mutants, the ECO sign-offs on them, the sign-off's corrected notes on
+  ``bin_load`` and in which a quiet partition's hit registers are full, the
+  partition test with an accept in mid-readout, their mutants, the ECO
+  sign-offs on them, the sign-off's corrected notes on
   timing views read against the flow, and the ``tool:`` rows tried again.
 
 Pictures: ``acq_accum_place.png``, ``acq_top_place.png``,

@@ -66,11 +66,12 @@ Known weaknesses, each written up in its run record:
 - The top's Liberty views cover `func` only, and the partition's LEF keeps its
   M7 supply pins under its M7 obstruction (doc/handoff.rst).
 - Release 1.1 (runs/19_release_1_1.rst): its threshold flag register is on
-  no scan chain; a flag mutant is killed only by the `threshold_flag`
-  assertion (the top bench kills the drop mutant since commit 1191a2d,
-  runs/20_top_tests.rst); the ECO's
-  sign-off benches leave four of release 1.0's runs of each level to `make
-  eco-check`, since the sign-off bench takes at most 12 runs, and the top's
+  no scan chain; at release a flag mutant was killed only by the
+  `threshold_flag` assertion and the drop mutant only by the partition bench
+  (since commits 50de906 and 1191a2d the partition bench's compare and the
+  top bench kill them, runs/20_top_tests.rst); the ECO's sign-off benches
+  leave four of release 1.0's runs of each level to `make eco-check`, since
+  the sign-off bench takes at most 12 runs, and the top's
   release 1.1 sign-off at 01d83b9 had a mutant survivor (`hit_arbiter.sv:37`),
   which `ready` in place of `bist_traffic` kills since commit 95222e6; at
   the top, the arm of `accum_config.sv:43` where `accept` and `load` meet
@@ -162,9 +163,12 @@ before, and `threshold_zero` gains a segment with `report_ready` held low in
 which `u_accum_ne`'s hit registers are full at its first quiet readout;
 `make eco-check` runs a mutant of the flag that ignores the meeting, which
 fails the partition bench and, at the top, the flag's assertion, and the drop
-mutant now fails the top bench too. The top's ECO sign-off at f97bacf is OPEN
-on the same rows, with 28 checks passing, 762 of 762 branches, mutants 29 of
-30 and every figure as before. With the release bars (`--release`, at
+mutant now fails the top bench too. Commit 50de906 ends the partition's
+`threshold_restore` with threshold 0 accepted in the middle of a readout, on
+which the flag mutant fails the bench's compare as well as its assertion. At commit eaf4bb2 the partition's ECO sign-off
+is SIGNOFF PASS as before, and the top's is OPEN on the same rows, with 28
+checks passing, 762 of 762 branches, mutants 29 of 30 and every figure as
+before. With the release bars (`--release`, at
 2b04116), the partition's ECO sign-off gives SIGNOFF PASS (30 passed, the
 record compared) and the top's SIGNOFF FAIL, on its open `frozen` and
 `goals` items alone (29 passed).
