@@ -318,6 +318,31 @@ check-clocks-top: $(T)/final.odb
 test-check-clock-tree:
 	python3 tests/test_check_clock_tree.py
 
+# Spare cells of each level, from the final layouts where they exist (doc/plan.rst, Spare cells)
+SPARES_ACCUM_DEF ?= $(firstword $(wildcard $(A)/final.def) $(A)/place.def)
+SPARES_TOP_DEF ?= $(firstword $(wildcard $(T)/final.def) $(T)/place.def)
+SPARE_LEFS := $(PICTURE_LEFS)
+SPARES_TEST := $(BUILD)/spares_test
+.PHONY: check-spares-accum check-spares-top test-check-spares
+
+check-spares-accum:
+	python3 tests/check_spares.py --level acq_accum --def $(SPARES_ACCUM_DEF) --lef $(SPARE_LEFS)
+
+check-spares-top:
+	python3 tests/check_spares.py --level acq_top --def $(SPARES_TOP_DEF) --lef $(SPARE_LEFS) $(P)/acq_accum.lef
+
+# Remove the easternmost island from a copy of the partition's layout, and float one spare input in
+# another, and see the check refuse each copy
+test-check-spares:
+	@python3 tests/make_spare_cases.py --def $(SPARES_ACCUM_DEF) --cell spare_i03_g00 --pin A --output $(SPARES_TEST)
+	@set -e; for case in island_removed:reach input_floating:inputs; do \
+	  name=$${case%%:*}; item=$${case##*:}; \
+	  if python3 tests/check_spares.py --level acq_accum --def $(SPARES_TEST)/$$name.def --lef $(SPARE_LEFS) > $(SPARES_TEST)/$$name.log; then \
+	    echo "test-check-spares: $$name passed the check"; exit 1; fi; \
+	  grep -q "^spares: FAIL $$item:" $(SPARES_TEST)/$$name.log || { echo "test-check-spares: $$name failed, but not on $$item"; cat $(SPARES_TEST)/$$name.log; exit 1; }; \
+	  echo "test-check-spares: $$name refused, $$(grep "^spares: FAIL $$item:" $(SPARES_TEST)/$$name.log)"; \
+	done
+
 # Hand-off of both levels
 # Each level gives its GDS, DEF, database, LEF, netlist, the constraints of each mode, and a
 # Liberty view and SPEF at each corner. The database can be read only by the layout tool that
@@ -444,6 +469,7 @@ test-handoff-readback:
 SIGNOFF_FLAGS ?=
 # The four BIST netlist runs take about an hour each and run side by side, one thread each.
 OWN_CHECKS := check-floorplan-accum check-floorplan-top check-clocks-accum check-clocks-top \
+  check-spares-accum check-spares-top test-check-spares \
   scan-shift-accum scan-shift-top xcheck-accum xcheck-top bin-latency bin-latency-bad-inputs
 .PHONY: signoff-accum signoff-top signoff-top-inputs own-checks
 # Release 1.1 follows: its ECO on release 1.0's final databases, its sign-offs, own checks and BIST

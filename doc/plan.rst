@@ -755,6 +755,101 @@ each pair cover the whole die, and the M8 straps cross the partitions' M7
 supply pins. Each spine register file has a VDD and a VSS strap on M5 and on M7
 beside its middle (see Power and IR drop).
 
+Spare cells
+-----------
+
+Both levels carry spare cells, so that a small logic change after tape-out
+can be made in metal alone. The changes that this block is likely to need are
+of four kinds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - where it is likely
+     - cells it takes
+   * - a gating term on an enable
+     - a bank's hit or write enable, the readout's advance, a ring
+       segment's update, the spine's block and load strobes
+     - one AND2 or NAND2 with an inverter, or one AOI21 or OAI21
+   * - an inverted polarity
+     - a ready, grant or valid between units
+     - one inverter, or a NAND2 or NOR2 in place of the driving gate
+   * - a changed constant
+     - a reset value, a count limit, a default of the ring's registers
+     - the island's tie-low net for a 0, a spare inverter on it for a 1
+   * - one more register in a control path
+     - the hit and report arbitration, the ring's capture, the spine's
+       control
+     - one scan flop, with a gate in front of it for its enable
+
+An island therefore holds, in this order of priority, NAND2x1, NOR2x1,
+INVx1, a scan flop SDFHx1, AND2x2, OR2x2, AOI21x1, OAI21x1, a second INVx1,
+NAND2x1 and NOR2x1, and a second scan flop, followed by AO22x1, XNOR2x1,
+BUFx2, NAND3x1, AOI22x1, NOR3x1 and OAI22x1 where an island is larger. Every
+spare is RVT; none is SLVT, and the threshold counts of each stage give the
+spares apart from the design's cells.
+
+The spares take about 1% of each level's cells. They are counted at the
+first global placement, where repair has not yet added about a tenth to the
+cells, so the sowing step takes 1.1% of that count and shares it evenly among
+the islands. A partition's 28,600 cells at that point give 19 islands of 17
+spares, and the spine's 30,200 give 32 islands of 10 (the figures of the
+final layouts are in ``runs/21_release_2_0.rst``).
+
+The islands are placed from the placed logic. Every standard cell of a level
+must lie within 25 um of the centre of an island, so that a spare reaches any
+gate of the level with short wires. Islands are picked one at a time, each
+where it reaches the most cells that no island reaches yet, and every free
+2 um bin of the core counts as one cell more, so that the islands also reach
+rows that are empty at the first placement but may be filled later. Each
+island is then moved to the centre of the cells nearest to it, wherever that
+keeps the reach, and an island whose cells the others reach is dropped. The
+sowing step aims at 21 um, which leaves 4 um for the
+cells that later steps add and for the island's own extent. No island centre
+lies within 1.5 um of a macro.
+
+In the partition this gives islands along its whole length in two bands: one
+in the logic below the register files, among the ring segment, the
+configuration, the slide units, the report queue and the arbiter, and one
+between the register files, in each bank's queue and accumulator logic. At
+the top the islands run along the spine from the sample input past the FFT,
+the power unit, the channel select and the spine's control to the report
+merge, clear of the spine's register files, and four more stand in the
+channel between the partitions, whose rows are empty at the first placement.
+
+The spares are sown after the first global placement and before the scan
+chains are stitched. Each island is packed on free sites of the rows nearest
+its centre, avoiding taps and blockages, and made firm, so that the next
+placement and legalization move the design's cells around it and the island
+stays together. Every input of a spare gate and the data input of a spare
+flop is tied low through the island's own TIELOx1 cells, at most 12 inputs a
+tie cell, and every gate output stays unconnected. The gates, their tie cells
+and the tie nets are marked dont_touch, because the repair steps resize,
+remove and rebuild cells that were added by a script unless they are marked.
+The spare flops are left free of dont_touch, because the clock tree builder
+must take their clock pins onto its leaf buffers and the scan stitching must
+connect their scan inputs, and a dont_touch cell keeps its connections as
+they are. Each spare flop takes the clock of its island: the first that of
+most flops within reach, the second the other clock where registers of both
+clocks lie within reach (``ring_clk`` near the ring segments, ``clk``
+elsewhere). ASAP7's scan flop has no reset pin, and the design's registers
+take their reset through logic, so a spare flop has no reset pin to tie.
+
+The spare flops are stitched into the scan chains of their clock like every
+other flop, so a spare that an ECO takes into use is on a chain from the
+start. The chains stay within 400 flops (see Scan).
+
+``make check-spares-accum`` and ``make check-spares-top`` check the final
+layouts: the spare count against 0.8% to 1.5% of the level's cells, every
+island's mix (an inverter, a NAND2 or NOR2, an AND2 or OR2, an AOI or OAI or
+AO gate, a flop), no SLVT spare, every spare input on a tie cell, no gate
+output loaded and a flop output loaded by the scan chain alone, and the
+greatest distance from a standard cell to its nearest island centre against
+25 um. ``make test-check-spares`` shows the check failing on a copy of the
+partition's layout with its easternmost island removed and on one with a
+spare input floating.
+
 Clock trees
 -----------
 

@@ -507,18 +507,40 @@ def cut_row(x0, x1, y0, y1, blockages):
 
 
 def check_thresholds(result, design, masters):
-    """The share of SLVT cells among the standard cells, taps, fill and decap aside."""
+    """The share of SLVT cells among the standard cells, taps, fill, decap and spares aside."""
     counts = {}
-    for component in design["components"].values():
+    spares = {}
+    for name, component in design["components"].items():
         master = masters.get(component["master"], {})
         if master.get("class") != "CORE":
             continue
         flavour = component["master"].rsplit("_", 1)[-1]
-        counts[flavour] = counts.get(flavour, 0) + 1
+        tally = spares if name.startswith("spare_") else counts
+        tally[flavour] = tally.get(flavour, 0) + 1
     total = sum(counts.values())
     share = 100.0 * counts.get("SL", 0) / total if total else 0.0
-    result.report("threshold share", f"{counts.get('SL', 0)} SLVT of {total} standard cells, {share:.1f}% (at most {MAX_SLVT_PERCENT:.0f}%)",
+    result.report("threshold share", f"{counts.get('SL', 0)} SLVT of {total} standard cells, {share:.1f}% (at most {MAX_SLVT_PERCENT:.0f}%); "
+                  f"spares apart: {sum(spares.values())} cells, {spares.get('SL', 0)} of them SLVT",
                   total > 0 and share <= MAX_SLVT_PERCENT)
+
+
+def report_spare_area(design, masters):
+    """The share of the core that the design's cells and the spares take in the layout, for the record."""
+    rows = design.get("rows") or []
+    if not rows:
+        return
+    site_height = row_height(rows)
+    core_area = ((max(row["x"] + row["count_x"] * row["step_x"] for row in rows) - min(row["x"] for row in rows))
+                 * (max(row["y"] for row in rows) + site_height - min(row["y"] for row in rows)))
+    areas = {"design": 0.0, "spare": 0.0, "macro": 0.0}
+    for name, component in design["components"].items():
+        master = masters.get(component["master"])
+        if master is None or master["class"].startswith(PHYSICAL_CLASSES):
+            continue
+        kind = "macro" if master["class"].startswith("BLOCK") else "spare" if name.startswith("spare_") else "design"
+        areas[kind] += master["width"] * master["height"]
+    print(f"NOTE  {'layout utilization':<22} design cells {100.0 * areas['design'] / core_area:.1f}%, spares "
+          f"{100.0 * areas['spare'] / core_area:.2f}%, macros {100.0 * areas['macro'] / core_area:.1f}% of the core", flush=True)
 
 
 def check_pin_sides(result, level, design):
@@ -771,6 +793,7 @@ def main():
 
     if args.level == "acq_accum":
         check_utilization(result, args.level, floorplan, masters)
+    report_spare_area(design, masters)
     check_aspect(result, args.level, design)
     if args.level == "acq_accum":
         check_partition_macros(result, design, masters)

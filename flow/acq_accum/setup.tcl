@@ -2,7 +2,7 @@
 
 set level acq_accum
 set flow_dir [file dirname [file dirname [file normalize [info script]]]]
-foreach file {util timing scan} {
+foreach file {util timing scan spares} {
   source $flow_dir/common/$file.tcl
 }
 set platform $::env(PLATFORM_DIR)

@@ -17,6 +17,13 @@ set density 0.65
 global_placement -density $density
 flow_log "first placement done"
 
+# Sow the spare cells among the placed logic, before stitching, so that the spare flops join the chains
+# The islands reach 4 um short of the plan's 25 um, which leaves room for the cells that later
+# steps add. Repair adds about a tenth to the cell count, so the spares take 1.1% of it here.
+set spare_reach 21
+set spare_share 0.011
+sow_spares scan_en clk $spare_reach $spare_share
+
 # Stitch the spine's scan chains by place, west to east
 stitch_scan_chains scan_in scan_out $scan_chains $scan_max_length BUFx2_ASAP7_75t_R across
 list_partition_chains acq_accum $::env(FLOW_PARTITION_CHAINS)

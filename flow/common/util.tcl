@@ -57,20 +57,28 @@ proc ports_of {pattern} {
 # Count the cells of each threshold, and stop the stage if SLVT passes the specification's 28%
 proc check_thresholds {stage} {
   set counts [dict create L 0 R 0 SL 0]
+  set spares [dict create L 0 R 0 SL 0]
   set total 0
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [$master getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST CORE_SPACER}} {
       continue
     }
-    if {[regexp {_ASAP7_75t_(SL|L|R)$} [$master getName] -> tag]} {
+    if {![regexp {_ASAP7_75t_(SL|L|R)$} [$master getName] -> tag]} {
+      continue
+    }
+    if {[string match spare_* [$inst getName]]} {
+      dict incr spares $tag
+    } else {
       dict incr counts $tag
       incr total
     }
   }
+
+  # Give the spares apart from the design's cells
   set file [open $::results/$stage.thresholds.txt w]
   dict for {tag count} $counts {
-    set line [format "%-3s %7d cells %6.2f%%" $tag $count [expr {100.0 * $count / max(1, $total)}]]
+    set line [format "%-3s %7d cells %6.2f%%   spares %4d" $tag $count [expr {100.0 * $count / max(1, $total)}] [dict get $spares $tag]]
     flow_log "threshold $line"
     puts $file $line
   }

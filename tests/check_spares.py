@@ -1,0 +1,251 @@
+#!/usr/bin/env python3
+# Spare cell check of a layout
+
+import argparse
+import math
+import re
+import sys
+from collections import Counter, defaultdict
+
+# The plan's spare targets (doc/plan.rst, Spare cells)
+SHARE_RANGE = (0.8, 1.5)
+REACH_UM = 25.0
+MIX = {
+    "inverter": r"^INV",
+    "nand or nor": r"^N(AND|OR)\d",
+    "and or or": r"^(AND|OR)\d",
+    "and-or or or-and": r"^(AO|OA|AOI|OAI)\d",
+    "flop": r"^(SDFH|DFFH)",
+}
+SCAN_PINS = {"CLK", "SE", "SI"}
+SPARE = re.compile(r"^spare_i(\d+)_(.+)$")
+PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+
+
+def read_lefs(paths):
+    masters = {}
+    for path in paths:
+        text = open(path).read()
+        for match in re.finditer(r"^MACRO (\S+)\n(.*?)^END \1", text, re.M | re.S):
+            name, body = match.groups()
+            size = re.search(r"^\s*SIZE ([\d.]+) BY ([\d.]+) ;", body, re.M)
+            kind = re.search(r"^\s*CLASS ([A-Z ]+?) ;", body, re.M)
+            pins = {}
+            for pin, pin_body in re.findall(r"^\s*PIN (\S+)\n(.*?)^\s*END \1", body, re.M | re.S):
+                direction = re.search(r"DIRECTION (\w+)", pin_body)
+                use = re.search(r"USE (\w+)", pin_body)
+                pins[pin] = (direction.group(1) if direction else "", use.group(1) if use else "SIGNAL")
+            if not size or not kind:
+                raise ValueError(f"{path}: macro {name} has no size or class")
+            masters[name] = {"size": (float(size.group(1)), float(size.group(2))), "class": kind.group(1), "pins": pins}
+    return masters
+
+
+def read_def(path):
+    text = open(path).read()
+    units = float(re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M).group(1))
+    section = re.search(r"^COMPONENTS (\d+) ;\n(.*?)^END COMPONENTS", text, re.M | re.S)
+    if not section:
+        raise ValueError(f"{path}: no COMPONENTS section")
+    components = {}
+    for entry in section.group(2).split(";"):
+        entry = entry.strip()
+        if not entry:
+            continue
+        match = re.match(r"^- (\S+) (\S+)(?:.*?\+ (?:PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\w+))?", entry, re.S)
+        if not match:
+            raise ValueError(f"{path}: unparsed component: {entry[:80]}")
+        name, master, x, y, orient = match.groups()
+        if x is None:
+            raise ValueError(f"{path}: component {name} is not placed")
+        components[name.replace("\\", "")] = (master, int(x) / units, int(y) / units, orient)
+    if len(components) != int(section.group(1)):
+        raise ValueError(f"{path}: {len(components)} components read, {section.group(1)} declared")
+    section = re.search(r"^NETS (\d+) ;\n(.*?)^END NETS", text, re.M | re.S)
+    if not section:
+        raise ValueError(f"{path}: no NETS section")
+    nets = {}
+    pins_of = defaultdict(dict)
+    for entry in re.split(r";\s*\n(?=\s*-)", section.group(2)):
+        entry = entry.strip()
+        if not entry:
+            continue
+        head = re.match(r"^- (\S+)", entry)
+        if not head:
+            raise ValueError(f"{path}: unparsed net: {entry[:80]}")
+        name = head.group(1).replace("\\", "")
+        connections = []
+        body = entry.split("+", 1)[0]
+        for instance, pin in re.findall(r"\( (\S+) (\S+) \)", body):
+            instance = instance.replace("\\", "")
+            connections.append((instance, pin))
+            if instance != "PIN":
+                pins_of[instance][pin] = name
+        nets[name] = connections
+    return components, nets, pins_of
+
+
+def chain_loads(loads, components, masters, pins_of, nets, depth=0):
+    # Follow the buffers and inverters that repair put on a scan chain net to the pins they drive
+    found = []
+    for instance, pin in loads:
+        master = components.get(instance, ("",))[0]
+        if depth < 8 and re.match(r"^(BUF|INV)", master) and not SPARE.match(instance):
+            outputs = [other for other, (direction, _) in masters[master]["pins"].items() if direction == "OUTPUT"]
+            net = pins_of.get(instance, {}).get(outputs[0]) if outputs else None
+            if net is not None:
+                onward = [(other, other_pin) for other, other_pin in nets[net] if other != instance]
+                found += chain_loads(onward, components, masters, pins_of, nets, depth + 1)
+                continue
+        found.append((instance, pin))
+    return found
+
+
+def centre(component, masters):
+    master, x, y, orient = component
+    width, height = masters[master]["size"]
+    if orient in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return x + width / 2, y + height / 2
+
+
+class Result:
+    def __init__(self):
+        self.failed = 0
+
+    def report(self, name, text, ok):
+        print(f"spares: {'pass' if ok else 'FAIL'} {name}: {text}")
+        if not ok:
+            self.failed += 1
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Checks a layout's spare cells against the plan.")
+    parser.add_argument("--level", required=True)
+    parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--lef", nargs="+", required=True)
+    args = parser.parse_args()
+
+    print(f"spares: reading {args.def_path}")
+    try:
+        masters = read_lefs(args.lef)
+        components, nets, pins_of = read_def(args.def_path)
+    except (OSError, ValueError, AttributeError) as error:
+        print(f"spares: FAIL, {error}")
+        return 1
+    unknown = sorted({component[0] for component in components.values() if component[0] not in masters})
+    if unknown:
+        print(f"spares: FAIL, no LEF for {len(unknown)} masters, such as {unknown[0]}")
+        return 1
+
+    result = Result()
+
+    # Sort the cells into design cells, spares and their ties
+    islands = defaultdict(list)
+    ties = defaultdict(list)
+    design = []
+    for name, component in components.items():
+        master = masters[component[0]]
+        if not master["class"].startswith("CORE") or PHYSICAL.match(component[0]):
+            continue
+        match = SPARE.match(name)
+        if not match:
+            design.append(name)
+        elif match.group(2).startswith("tie"):
+            ties[match.group(1)].append(name)
+        else:
+            islands[match.group(1)].append(name)
+    spares = [name for cells in islands.values() for name in cells]
+    print(f"spares: {len(design)} design cells, {len(spares)} spares in {len(islands)} islands, {sum(map(len, ties.values()))} tie cells")
+    if not spares:
+        result.report("count", "no spare cells", False)
+        return 1
+
+    # Count against the level's cells
+    share = 100.0 * len(spares) / len(design)
+    result.report("count", f"{len(spares)} spares, {share:.2f}% of {len(design)} cells (target {SHARE_RANGE[0]} to {SHARE_RANGE[1]}%)",
+                  SHARE_RANGE[0] <= share <= SHARE_RANGE[1])
+
+    # Mix of every island
+    short = []
+    for island, cells in sorted(islands.items()):
+        kinds = [components[name][0].split("_ASAP7")[0] for name in cells]
+        for group, pattern in MIX.items():
+            if not any(re.match(pattern, kind) for kind in kinds):
+                short.append(f"spare_i{island} has no {group}")
+    result.report("mix", f"every island holds {', '.join(MIX)}" if not short else f"{len(short)} gaps, {short[0]}", not short)
+    mix = Counter(components[name][0].split("_ASAP7")[0] for name in spares)
+    print("spares: mix " + ", ".join(f"{count} {kind}" for kind, count in sorted(mix.items())))
+
+    # Thresholds
+    slvt = [name for name in spares + [name for cells in ties.values() for name in cells] if components[name][0].endswith("_SL")]
+    result.report("threshold", f"{len(slvt)} spares in SLVT" + (f", such as {slvt[0]}" if slvt else ""), not slvt)
+
+    # Inputs tied, outputs unloaded
+    tie_nets = set()
+    for cells in ties.values():
+        for name in cells:
+            for pin, net in pins_of.get(name, {}).items():
+                if masters[components[name][0]]["pins"].get(pin, ("", ""))[0] == "OUTPUT":
+                    tie_nets.add(net)
+    floating = []
+    untied = []
+    loaded = []
+    flop_faults = []
+    for name in spares:
+        master = masters[components[name][0]]
+        connected = pins_of.get(name, {})
+        is_flop = re.match(MIX["flop"], components[name][0])
+        for pin, (direction, use) in master["pins"].items():
+            if use in ("POWER", "GROUND"):
+                continue
+            net = connected.get(pin)
+            if direction == "INPUT":
+                if net is None:
+                    floating.append(f"{name}/{pin}")
+                elif is_flop and pin in SCAN_PINS:
+                    drivers = [(instance, other) for instance, other in nets[net] if (instance, other) != (name, pin)]
+                    if not drivers:
+                        flop_faults.append(f"{name}/{pin} on net {net} with nothing else")
+                elif net not in tie_nets:
+                    untied.append(f"{name}/{pin} on {net}")
+            elif direction == "OUTPUT" and net is not None:
+                loads = [(instance, other) for instance, other in nets[net] if (instance, other) != (name, pin)]
+                if is_flop:
+                    loads = [load for load in chain_loads(loads, components, masters, pins_of, nets)
+                             if not (load[1] == "SI" or (load[0] != "PIN" and load[0].endswith("_driver")))]
+                if loads:
+                    loaded.append(f"{name}/{pin} drives {loads[0][0]}/{loads[0][1]}")
+    result.report("inputs", f"{len(floating)} spare inputs floating" + (f", such as {floating[0]}" if floating else ""), not floating)
+    result.report("ties", f"{len(untied)} spare inputs not on a tie cell" + (f", such as {untied[0]}" if untied else ""), not untied)
+    result.report("outputs", f"{len(loaded)} spare outputs loaded beyond the scan chain" + (f", such as {loaded[0]}" if loaded else ""), not loaded)
+    result.report("flops", f"{len(flop_faults)} spare flops with a clock, scan enable or scan input unconnected"
+                  + (f", such as {flop_faults[0]}" if flop_faults else ""), not flop_faults)
+    tie_loads = [instance for net in tie_nets for instance, _ in nets[net] if instance != "PIN" and not SPARE.match(instance)]
+    result.report("tie loads", f"{len(tie_loads)} design cells on the spares' tie cells", not tie_loads)
+
+    # Reach from every design cell to the nearest island centre
+    centres = {}
+    for island, cells in islands.items():
+        points = [centre(components[name], masters) for name in cells]
+        centres[island] = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+    worst = (0.0, "", "")
+    for name in design:
+        x, y = centre(components[name], masters)
+        island, distance = min(((island, math.hypot(x - ix, y - iy)) for island, (ix, iy) in centres.items()), key=lambda pair: pair[1])
+        if distance > worst[0]:
+            worst = (distance, name, island)
+    spread = max(math.hypot(px - centres[island][0], py - centres[island][1])
+                 for island, cells in islands.items() for px, py in (centre(components[name], masters) for name in cells))
+    result.report("reach", f"greatest distance from a cell to its nearest island {worst[0]:.1f} um ({worst[1]} to spare_i{worst[2]}), "
+                  f"at most {REACH_UM:.0f} um; islands spread up to {spread:.1f} um from their centres", worst[0] <= REACH_UM)
+    for island in sorted(centres):
+        x, y = centres[island]
+        print(f"spares: island spare_i{island} at ({x:.1f}, {y:.1f}) um, {len(islands[island])} cells, {len(ties[island])} ties")
+
+    print(f"spares: {args.level} {'FAIL' if result.failed else 'pass'}, {result.failed} checks failed")
+    return 1 if result.failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
