@@ -790,12 +790,14 @@ BUFx2, NAND3x1, AOI22x1, NOR3x1 and OAI22x1 where an island is larger. Every
 spare is RVT; none is SLVT, and the threshold counts of each stage give the
 spares apart from the design's cells.
 
-The spares take about 1% of each level's cells. They are counted at the
-first global placement, where repair has not yet added about a tenth to the
-cells, so the sowing step takes 1.1% of that count and shares it evenly among
-the islands. A partition's 28,600 cells at that point give 19 islands of 17
-spares, and the spine's 30,200 give 32 islands of 10 (the figures of the
-final layouts are in ``runs/21_release_2_0.rst``).
+The spares take about 1% of each level's final cells. They are sown at the
+first global placement, before repair, the clock trees and the hold fixes
+add their buffers. Release 1.0's final partition held 1.26 times the cells of
+its first placement, and its top 1.48 times, so the sowing step takes 1.26%
+and 1.48% of the count at that point and shares it evenly among the islands.
+A partition's 28,600 cells at that point give 19 islands of 19 spares, and
+the spine's 30,200 give 32 islands of 14 (the figures of the final layouts
+are in ``runs/21_release_2_0.rst``).
 
 The islands are placed from the placed logic. Every standard cell of a level
 must lie within 25 um of the centre of an island, so that a spare reaches any

@@ -213,7 +213,8 @@ def main():
                 loads = [(instance, other) for instance, other in nets[net] if (instance, other) != (name, pin)]
                 if is_flop:
                     loads = [load for load in chain_loads(loads, components, masters, pins_of, nets)
-                             if not (load[1] == "SI" or (load[0] != "PIN" and load[0].endswith("_driver")))]
+                             if not (load[1] == "SI" or (load[0] == "PIN" and load[1].startswith("scan_out"))
+                                     or (load[0] != "PIN" and load[0].endswith("_driver")))]
                 if loads:
                     loaded.append(f"{name}/{pin} drives {loads[0][0]}/{loads[0][1]}")
     result.report("inputs", f"{len(floating)} spare inputs floating" + (f", such as {floating[0]}" if floating else ""), not floating)

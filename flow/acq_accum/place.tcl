@@ -19,9 +19,10 @@ flow_log "first placement done"
 
 # Sow the spare cells among the placed logic, before stitching, so that the spare flops join the chains
 # The islands reach 4 um short of the plan's 25 um, which leaves room for the cells that later
-# steps add. Repair adds about a tenth to the cell count, so the spares take 1.1% of it here.
+# steps add. The final layout holds 1.26 times the cells counted here, so the spares take
+# 1.26% of them to come to about 1% at the end.
 set spare_reach 21
-set spare_share 0.011
+set spare_share 0.0126
 sow_spares scan_en clk $spare_reach $spare_share
 
 # Stitch the scan chains by place
