@@ -233,6 +233,7 @@ def ring_vector(bases, power_shift, dwell_length, rates, thresholds, bist_start=
 # The model works per block. Its sums and reports are those of a partition
 # whose hit registers and report queue never overflow, so drop_count stays 0.
 # A sum is None while its macro word is unknown (after reset or BIST).
+# Threshold 0 keeps the partition quiet, even for a saturated sum.
 class Partition:
     def __init__(self, hypotheses=8):
         self.hypotheses = hypotheses
@@ -288,7 +289,7 @@ class Partition:
                     if self.reporting:
                         if old is None:
                             raise ValueError("readout of an unwritten sum (h %d, bin %d)" % (hypothesis, target))
-                        if old >= self.threshold:
+                        if self.threshold and old >= self.threshold:
                             reports.append((hypothesis, target, old))
                     self.sums[hypothesis][target] = value
                 elif old is not None:

@@ -15,6 +15,7 @@ module accum_bank #(
   input  logic             bin_readout,
   input  logic             bin_report,
   input  logic [31:0]      threshold,
+  input  logic             threshold_enabled,
 
   // memory BIST
   input  logic             bist_enable,
@@ -266,7 +267,9 @@ module accum_bank #(
 
     // test the old sum at a readout
     assign over[half] = at_or_above(old_sum, threshold);
-    assign candidate[half] = add_valid && add_report && add_mask[half];
+    // Threshold 0 turns the hits off. The flag gates the candidate, which is the
+    // hit registers' enable, and stays off the compare, the partition's critical path.
+    assign candidate[half] = add_valid && add_report && add_mask[half] && threshold_enabled;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin

@@ -9,7 +9,8 @@ module accum_config
   input  logic                                  accept,
   input  logic                                  load,
   output logic [HYPOTHESES-1:0][RATE_WIDTH-1:0] rate,
-  output logic [SUM_WIDTH-1:0]                  threshold
+  output logic [SUM_WIDTH-1:0]                  threshold,
+  output logic                                  threshold_enabled
 );
 
   logic [ACCUM_CONFIG_BITS-1:0] pending;
@@ -31,6 +32,28 @@ module accum_config
     else if (load)
       working <= accept ? shadow : pending;
   end
+
+  // Threshold 0 turns the partition's hits off. The flag loads with the working
+  // configuration and always equals |threshold, so the banks' hit enables take one
+  // register output in place of a 32-bit OR of the threshold.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      threshold_enabled <= 1'b0;
+    else if (load)
+      threshold_enabled <= accept ? |shadow[ACCUM_CONFIG_BITS-1 -: SUM_WIDTH]
+                                  : |pending[ACCUM_CONFIG_BITS-1 -: SUM_WIDTH];
+  end
+
+`ifndef SYNTHESIS
+  // The flag equals |threshold from the first reset on; the state before it is arbitrary, as in
+  // gate-level runs that start from random values.
+  bit reset_seen = 1'b0;
+  always @(posedge clk)
+    if (rst_n !== 1'b1)
+      reset_seen <= 1'b1;
+  threshold_flag: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+    threshold_enabled == |threshold);
+`endif
 
   assign rate = working[HYPOTHESES*RATE_WIDTH-1:0];
   assign threshold = working[ACCUM_CONFIG_BITS-1 -: SUM_WIDTH];

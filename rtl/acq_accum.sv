@@ -98,6 +98,7 @@ module acq_accum
   logic [DROP_COUNT_WIDTH-1:0]           drop_count;
   logic [HYPOTHESES-1:0][RATE_WIDTH-1:0] rate;
   logic [SUM_WIDTH-1:0]                  threshold;
+  logic                                  threshold_enabled;
 
   assign status = {drop_count, bank_fail};
 
@@ -127,7 +128,8 @@ module acq_accum
     .accept(config_accept_pin),
     .load(bin_valid_pin && bin_load_pin),
     .rate(rate),
-    .threshold(threshold)
+    .threshold(threshold),
+    .threshold_enabled(threshold_enabled)
   );
 
   // shifted addresses
@@ -174,6 +176,7 @@ module acq_accum
       .bin_readout(readout),
       .bin_report(report),
       .threshold(threshold),
+      .threshold_enabled(threshold_enabled),
       .bist_enable(bist_enable_pin),
       .bist_write(bist_write_pin),
       .bist_read(bist_read_pin),

@@ -217,6 +217,9 @@ module acq_accum_tb;
   int hits_received = 0;
   int hits_missing = 0;
   int unknown_reads = 0;
+  int quiet_sums = 0;
+  int saturated_hits = 0;
+  int unit_hits = 0;
 
   // stimulus coverage, counted at the pins
   int merge_count [BANKS];
@@ -326,8 +329,11 @@ module acq_accum_tb;
       shifted = (k - shift_of(block, working_model[RATE_WIDTH*h +: RATE_WIDTH])) & (KEPT_BINS - 1);
       if (block == 0) begin
         if (readout_enabled) begin
+          // threshold 0 keeps the partition quiet, as of release 1.1
           if (!accumulator_known[shifted][h])
             unknown_reads++;
+          else if (threshold == '0)
+            quiet_sums++;
           else if (accumulator[shifted][h] >= longint'(threshold)) begin
             hit_t hit;
             hit.hypothesis = h;
@@ -336,6 +342,10 @@ module acq_accum_tb;
             hit.cycle = cycle;
             hit.guaranteed = 1'b0;
             burst.push_back(hit);
+            if (hit.sum == SUM_MAX)
+              saturated_hits++;
+            if (hit.sum == 1)
+              unit_hits++;
           end
         end
         accumulator[shifted][h] = power;
@@ -640,6 +650,36 @@ module acq_accum_tb;
     end
   endtask
 
+  // Update the shadow while dwells of the current configuration go on, and
+  // accept it with the bin_load of the dwell that follows them.
+  task automatic configure_in_traffic(string label, int length);
+    logic [CONFIG_BITS-1:0] vector;
+    bit updated;
+    int dwells;
+    vector = config_vector();
+    updated = 1'b0;
+    dwells = 0;
+    fork
+      begin
+        ring_shift_word({{(SEGMENT_BITS-CONFIG_BITS){1'b0}}, vector});
+        ring_update_command(1'b1, vector);
+        updated = 1'b1;
+      end
+      while (!updated) begin
+        send_dwells(1, length, 1'b0);
+        dwells++;
+      end
+    join
+    note($sformatf("configuration %s in the shadow after %0d dwells of traffic, accepted with the next bin_load: threshold 0x%08h",
+                   label, dwells, cfg_threshold));
+    make_powers(0);
+    send_block_accepted(0);
+    for (int n = 1; n < length; n++) begin
+      make_powers(n);
+      send_block(n, 1'b0);
+    end
+  endtask
+
   task automatic configure(string label);
     logic [CONFIG_BITS-1:0] vector;
     vector = config_vector();
@@ -670,7 +710,9 @@ module acq_accum_tb;
   endtask
 
   // wait until traffic and reports have settled, then account for every hit
-  task automatic checkpoint(string label);
+  // A quiet checkpoint expects no hit at all, and needs readout sums that
+  // threshold 0 kept quiet. With every_hit set, every hit must be reported.
+  task automatic checkpoint(string label, bit quiet = 1'b0, bit every_hit = 1'b0);
     int dropped;
     ready_mode = READY_HIGH;
     wait (bus_queue.size() == 0);
@@ -688,8 +730,16 @@ module acq_accum_tb;
     dropped = (hits_missing > DROP_MAX) ? DROP_MAX : hits_missing;
     note($sformatf("%s: %0d hits, %0d certain, %0d reported, %0d missing", label, hits_total, hits_guaranteed,
                    hits_received, hits_missing));
-    if (hits_total == 0)
+    if (quiet) begin
+      note($sformatf("%s: %0d readout sums kept quiet by threshold 0", label, quiet_sums));
+      if (hits_total != 0 || quiet_sums == 0)
+        fail($sformatf("%s: the stimulus does not give a quiet readout", label));
+    end else if (hits_total == 0) begin
       fail($sformatf("%s: no hit expected, so nothing was checked", label));
+    end
+    if (every_hit && hits_received != hits_total)
+      fail($sformatf("%s: %0d of %0d hits reported", label, hits_received, hits_total));
+    quiet_sums = 0;
     read_status(label, dropped, '0, 1'b0);
     clear_accounting();
   endtask
@@ -977,8 +1027,8 @@ module acq_accum_tb;
     checkpoint("random ready");
 
     note("drop counter saturates at 65535");
-    cfg_threshold = 32'd0;
-    configure("every sum a hit");
+    cfg_threshold = 32'd1;
+    configure("every nonzero sum a hit");
     ready_mode = READY_LOW;
     send_dwells(70, 1, 1'b1);
     ready_mode = READY_HIGH;
@@ -1285,7 +1335,8 @@ module acq_accum_tb;
     send_block(1, 1'b0);
     block_power[5] = 1;
     send_block(0, 1'b0);
-    checkpoint("bin in the first cycle");
+    // The cleared configuration has threshold 0, which keeps the readout quiet as of release 1.1
+    checkpoint("bin in the first cycle", 1'b1);
 
     note("a capture just after rst_n rises sees the clk domain in reset");
     ring_wait(10);
@@ -1412,6 +1463,182 @@ module acq_accum_tb;
     checkpoint("bin every cycle");
   endtask
 
+  // Threshold 0 at a dwell boundary in mid-traffic. report_ready stays low
+  // from the last active readouts to the first quiet one, so hit registers
+  // are still full when the quiet readout comes and no drop may count there.
+  task automatic test_threshold_zero();
+    set_distinct_bases(0);
+    set_rates(0, 0, 300, 300, -700, 1500, 2047, -2048);
+    cfg_threshold = 32'd3_000_000;
+    background_max = 4096;
+    clear_tones();
+    add_tone(index_at(12), 0, 1_000_000);
+    add_tone(index_at(140), 300, 1_000_000);
+    configure("active");
+    send_dwells(2, 4, 1'b1);
+    send_readout();
+    checkpoint("active");
+
+    note("dense hits with report_ready low, then threshold 0 at a dwell boundary");
+    cfg_threshold = 32'd2_000;
+    configure("dense");
+    send_dwells(1, 4, 1'b1);
+    ready_mode = READY_LOW;
+    cfg_threshold = 32'd0;
+    configure_in_traffic("quiet", 4);
+    send_dwells(1, 4, 1'b0);
+    note($sformatf("%0d hits waiting or dropped with report_ready low", expected.size()));
+    ready_mode = READY_HIGH;
+    send_readout();
+    checkpoint("threshold 0 with full hit registers");
+
+    note("traffic goes on at threshold 0, report_ready high and at random");
+    send_dwells(2, 4, 1'b0);
+    ready_mode = READY_RANDOM;
+    ready_percent = 50;
+    send_dwells(2, 4, 1'b0);
+    send_readout();
+    checkpoint("threshold 0", 1'b1);
+  endtask
+
+  // saturated sums at threshold 2^32 - 1 are reported, and at threshold 0 not
+  task automatic test_saturated();
+    int k_full;
+    int k_exact;
+    int k_under;
+    set_distinct_bases(0);
+    set_rates(0, 0, 0, 0, 0, 0, 0, 0);
+    k_full = index_at(8);
+    k_exact = index_at(72);
+    k_under = index_at(200);
+    for (int pass = 0; pass < 2; pass++) begin
+      cfg_threshold = (pass == 0) ? 32'hFFFF_FFFF : 32'd0;
+      configure(pass == 0 ? "threshold 2^32 - 1" : "threshold 0");
+      note("dwell of 257 blocks: one sum saturates, one reaches 2^32 - 1 exactly, one 2^32 - 2");
+      for (int n = 0; n < 257; n++) begin
+        for (int k = 0; k < KEPT_BINS; k++) begin
+          block_power[k] = longint'(random_below(64));
+          block_mask[k] = 1'b1;
+        end
+        block_power[k_full] = POWER_MAX;
+        block_power[k_exact] = (n < 256) ? POWER_MAX : 255;
+        block_power[k_under] = (n < 256) ? POWER_MAX : 254;
+        send_block(n, n == 0);
+      end
+      for (int k = 0; k < KEPT_BINS; k++)
+        block_power[k] = 0;
+      send_block(0, 1'b0);
+      if (pass == 0) begin
+        require_count("reported sums at 2^32 - 1", saturated_hits);
+        checkpoint("threshold 2^32 - 1", 1'b0, 1'b1);
+      end else begin
+        checkpoint("threshold 0 with saturated sums", 1'b1);
+      end
+    end
+  endtask
+
+  // threshold 1 reports every sum but 0, including sums of exactly 1
+  task automatic test_threshold_one();
+    set_distinct_bases(0);
+    set_rates(0, 2047, 1024, 1024, -2048, -683, 5, -5);
+    background_percent = 3;
+    background_max = 3;
+    clear_tones();
+    for (int pass = 0; pass < 2; pass++) begin
+      cfg_threshold = (pass == 0) ? 32'd1 : 32'd0;
+      configure(pass == 0 ? "threshold 1" : "threshold 0");
+      for (int d = 0; d < 3; d++) begin
+        for (int n = 0; n < 2; n++) begin
+          make_powers(n);
+          if (n == 0)
+            block_power[index_at(40 + 16 * d)] = 1;
+          send_block(n, d == 0 && n == 0);
+        end
+      end
+      send_readout();
+      if (pass == 0) begin
+        require_count("reported sums of exactly 1", unit_hits);
+        checkpoint("threshold 1");
+      end else begin
+        checkpoint("threshold 0 with sparse sums", 1'b1);
+      end
+    end
+    background_percent = 100;
+  endtask
+
+  // threshold set back from 0 in mid-traffic; every hit of the first readout after it is reported
+  task automatic test_threshold_restore();
+    set_distinct_bases(0);
+    set_rates(0, 0, 700, 700, -2048, 2047, 1024, -1024);
+    cfg_threshold = 32'd0;
+    background_max = 4096;
+    clear_tones();
+    add_tone(index_at(20), 0, 1_000_000);
+    add_tone(index_at(150), 700, 1_000_000);
+    add_tone(index_at(220), -2048, 1_000_000);
+    configure("quiet");
+    send_dwells(3, 4, 1'b1);
+    send_readout();
+    checkpoint("threshold 0", 1'b1);
+
+    note("threshold 3,000,000 at a dwell boundary in mid-traffic");
+    send_dwells(1, 4, 1'b0);
+    cfg_threshold = 32'd3_000_000;
+    configure_in_traffic("restored", 4);
+    send_readout();
+    checkpoint("first readout after threshold 0", 1'b0, 1'b1);
+
+    note("back to threshold 0 and on to 1,500,000, with report_ready at random");
+    cfg_threshold = 32'd0;
+    configure_in_traffic("quiet again", 4);
+    cfg_threshold = 32'd1_500_000;
+    configure_in_traffic("restored again", 4);
+    ready_mode = READY_RANDOM;
+    ready_percent = 30;
+    send_dwells(2, 4, 1'b0);
+    send_readout();
+    checkpoint("second restore");
+
+    // An accept in the middle of a readout changes only pending: the rest of
+    // that readout keeps the working threshold, and threshold 0 applies from
+    // the next bin_load. The tones lie at positions 20, 150 and 220, so the
+    // accept at position 128 falls between their hits.
+    note("threshold 0 accepted in the middle of a readout at 1,500,000");
+    ready_mode = READY_HIGH;
+    send_dwells(1, 4, 1'b0);
+    cfg_threshold = 32'd0;
+    accept_in_readout("quiet at the next bin_load", FFT_POINTS / 2);
+    for (int n = 1; n < 4; n++) begin
+      make_powers(n);
+      send_block(n, 1'b0);
+    end
+    make_powers(0);
+    send_block(0, 1'b1);
+    for (int n = 1; n < 4; n++) begin
+      make_powers(n);
+      send_block(n, 1'b0);
+    end
+    send_readout();
+    checkpoint("threshold 0 accepted in mid-readout", 1'b0, 1'b1);
+  endtask
+
+  // Update the shadow, then send a readout block with config_accept at the
+  // given position and no bin_load.
+  task automatic accept_in_readout(string label, int position);
+    logic [CONFIG_BITS-1:0] vector;
+    int start;
+    vector = config_vector();
+    ring_shift_word({{(SEGMENT_BITS-CONFIG_BITS){1'b0}}, vector});
+    ring_update_command(1'b1, vector);
+    note($sformatf("configuration %s in the shadow, accepted at position %0d of a readout: threshold 0x%08h",
+                   label, position, cfg_threshold));
+    make_powers(0);
+    start = bus_queue.size();
+    queue_block(0, 1'b0, FFT_POINTS);
+    bus_queue[start + position].accept = 1'b1;
+    wait (bus_queue.size() <= 2);
+  endtask
+
   // watchdog
   initial begin
     real limit_us = 2000.0;
@@ -1452,6 +1679,10 @@ module acq_accum_tb;
       "reset": test_reset();
       "ring_reset": test_ring_reset();
       "workload": test_workload();
+      "threshold_zero": test_threshold_zero();
+      "saturated": test_saturated();
+      "threshold_one": test_threshold_one();
+      "threshold_restore": test_threshold_restore();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     if (test_name == "workload")

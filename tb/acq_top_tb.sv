@@ -17,6 +17,11 @@ module acq_top_tb;
   localparam logic [11:0] STATUS_BIST_RUNNING = 12'h800;
 
   localparam real RING_PERIOD_NS = 10.0;
+  // where threshold_restore's first update meets the first bin_load (run_threshold_meet)
+  localparam int MEET_PHASE = 2;
+  localparam int MEET_RING_CYCLES = 52;
+  // the partition whose threshold the release 1.1 cases change (u_accum_ne)
+  localparam int QUIET_PARTITION = 1;
   localparam real RING_PHASE_NS = 3.3;
   localparam real WATCHDOG_NS = 120000.0;
   localparam int DRAIN_CYCLES = 1500;
@@ -176,12 +181,16 @@ module acq_top_tb;
 
   // sequencing helpers
 
+  // The cases are read from tests/cases, or from the folder that +cases= names (release 1.1's
+  // patched copy keeps its own cases).
   task automatic load_case(string name);
+    string cases = "tests/cases";
+    void'($value$plusargs("cases=%s", cases));
     for (int i = 0; i < 16; i++)
       rings[i] = '1;
-    u_samples.load($sformatf("tests/cases/top_%s_stimulus.hex", name));
-    u_reports.load($sformatf("tests/cases/top_%s_reports.hex", name));
-    $readmemh($sformatf("tests/cases/top_%s_ring.hex", name), rings);
+    u_samples.load($sformatf("%s/top_%s_stimulus.hex", cases, name));
+    u_reports.load($sformatf("%s/top_%s_reports.hex", cases, name));
+    $readmemh($sformatf("%s/top_%s_ring.hex", cases, name), rings);
     if (rings[0] === '1)
       error($sformatf("no ring vectors for test %s", name));
     $display("[%0t] test %s: %0d expected reports loaded", $time, name, u_reports.count);
@@ -506,7 +515,7 @@ module acq_top_tb;
     u_ring.read(rings[3], status);
     check_ring("status after BIST in a block", status, readback(rings[2], STATUS_BIST_DONE), '1);
 
-    // flood the report path, with every accumulator a hit
+    // flood the report path, with every nonzero accumulator a hit
     received = u_reports.received_from;
     u_reports.keep_order = 1'b0;
     u_ring.issue(u_ring.UPDATE);
@@ -677,6 +686,131 @@ module acq_top_tb;
     check_ring("saturated drop counts", status, expected, '1);
   endtask
 
+  // Threshold 0 keeps a partition quiet (release 1.1). Print each
+  // partition's reports against the case, and fail a partition whose
+  // threshold is not 0 and that the case gives no report.
+  task automatic count_reports(ring_vector_t configuration);
+    longint threshold;
+    for (int p = 0; p < PARTITIONS; p++) begin
+      threshold = field_value(configuration, partition_offset(p) + 12 * HYPOTHESES);
+      $display("[%0t] %s: threshold %0d, %0d reports of %0d expected", $time, PARTITION_NAMES[p], threshold,
+               u_reports.received_from[p], u_reports.hits(p, 0));
+      if (threshold != 0 && u_reports.hits(p, 0) == 0)
+        error($sformatf("%s has no report in the case, so its threshold is not tested", PARTITION_NAMES[p]));
+    end
+  endtask
+
+  // one configuration for the whole stream; every drop count must stay 0
+  task automatic run_steady();
+    ring_vector_t status;
+
+    u_ring.write(rings[0]);
+    stream();
+    drain();
+    u_reports.finish_segment(0);
+    count_reports(rings[0]);
+    u_ring.read(rings[0], status);
+    check_ring("drop counts after the stream", status, readback(rings[0], STATUS_UNDERRUN), '1);
+  endtask
+
+  // The second configuration changes the threshold of u_accum_ne to or from
+  // 0. It waits in the ring and is updated at marker 1, in mid-traffic, so a
+  // block soon after starts its dwell with bin_load.
+  task automatic run_threshold_switch();
+    ring_vector_t status;
+    ring_vector_t unused;
+
+    u_ring.write(rings[0]);
+    u_ring.exchange(rings[1], unused);
+    start_stream();
+    wait_marker(1);
+    u_ring.issue(u_ring.UPDATE);
+    $display("[%0t] update issued in mid-traffic", $time);
+    wait_stream_end();
+    drain();
+    u_reports.finish_segment(0);
+    count_reports(rings[1]);
+    u_ring.read(rings[1], status);
+    check_ring("drop counts after the update", status, readback(rings[1], STATUS_UNDERRUN), '1);
+  endtask
+
+  // threshold_zero: the switch in mid-traffic, then segment 1 with
+  // report_ready held low. There the bench updates to the first
+  // configuration while the engine is idle and to the second at marker 2.
+  // u_accum_ne's hits before the update fill its report path, so its hit
+  // registers are full at its first quiet readout, where no drop may count.
+  // Each partition's drop count must equal its hits less its reports.
+  task automatic run_threshold_zero();
+    ring_vector_t status;
+    ring_vector_t unused;
+    ring_vector_t expected;
+    int reported [PARTITIONS];
+    int dropped;
+
+    run_threshold_switch();
+    for (int p = 0; p < PARTITIONS; p++)
+      reported[p] = u_reports.received_from[p];
+    u_reports.keep_order = 1'b0;
+    u_ring.write(rings[0]);
+    u_ring.exchange(rings[1], unused);
+    u_reports.ready_mode = u_reports.READY_LOW;
+    start_stream();
+    wait_marker(2);
+    u_ring.issue(u_ring.UPDATE);
+    $display("[%0t] update issued with report_ready held low", $time);
+    wait_stream_end();
+    drain();
+    u_reports.ready_mode = u_reports.READY_HIGH;
+    drain();
+    u_reports.finish_segment(1);
+    expected = readback(rings[1], STATUS_UNDERRUN);
+    for (int p = 0; p < PARTITIONS; p++) begin
+      dropped = u_reports.hits(p, 1) - (u_reports.received_from[p] - reported[p]);
+      $display("[%0t] %s, report_ready held: %0d hits, %0d reported, %0d dropped", $time, PARTITION_NAMES[p],
+               u_reports.hits(p, 1), u_reports.received_from[p] - reported[p], dropped);
+      if (p == QUIET_PARTITION && dropped <= 0)
+        error("ne dropped no hit with report_ready held, so its hit registers were not shown full");
+      for (int i = 0; i < 16; i++)
+        expected[partition_offset(p) + DROP_COUNT + i] = dropped[i];
+    end
+    u_ring.read(rings[1], status);
+    check_ring("drop counts with report_ready held", status, expected, '1);
+  endtask
+
+  // The first update of threshold_restore meets the first block's bin_load in
+  // u_accum_ne: the spine accepts it just after that block has started, so
+  // the partition's config_accept arrives with the block's first bin, and the
+  // spine applies it at the next block. The stream starts MEET_PHASE clk
+  // cycles after a falling ring_clk edge, and the update is raised
+  // MEET_RING_CYCLES ring_clk cycles later. The reports cannot show the
+  // meeting: the spine's own bin_load at the second block replaces the
+  // working configuration before any readout is reported. Branch coverage of
+  // accum_config and the threshold_flag assertion, which a flag that ignores
+  // the meeting breaks (eco/mutant_meet.patch), show it.
+  task automatic run_threshold_meet();
+    ring_vector_t status;
+    ring_vector_t unused;
+
+    u_ring.write(rings[0]);
+    u_ring.exchange(rings[1], unused);
+    @(negedge ring_clk);
+    repeat (MEET_PHASE) @(negedge clk);
+    start_stream();
+    u_ring.idle(MEET_RING_CYCLES);
+    u_ring.raise(u_ring.UPDATE);
+    $display("[%0t] update raised to meet the first bin_load", $time);
+    u_ring.exchange(rings[2], unused);
+    wait_marker(1);
+    u_ring.issue(u_ring.UPDATE);
+    $display("[%0t] update issued in mid-traffic", $time);
+    wait_stream_end();
+    drain();
+    u_reports.finish_segment(0);
+    count_reports(rings[2]);
+    u_ring.read(rings[2], status);
+    check_ring("drop counts after the updates", status, readback(rings[2], STATUS_UNDERRUN), '1);
+  endtask
+
   // run one test
   initial begin
     rst_n = 1'b0;
@@ -705,6 +839,10 @@ module acq_top_tb;
       "bist_stuck": run_bist_stuck();
       "underrun": run_underrun();
       "drops": run_drops();
+      "threshold_zero": run_threshold_zero();
+      "threshold_restore": run_threshold_meet();
+      "saturated": run_steady();
+      "threshold_one": run_steady();
       default: error($sformatf("unknown test %s", test));
     endcase
     finish();

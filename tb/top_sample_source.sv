@@ -10,7 +10,8 @@ module top_sample_source (
   //   [23:0] sample, [24] offer it in the first cycle, [25] also offer its
   //   complement in the second cycle (an overrun), [26] end of a segment,
   //   [31:28] marker number reached at this slot.
-  localparam int DEPTH = 1 << 15;
+  // A dwell of 260 blocks needs more than 2^15 slots
+  localparam int DEPTH = 1 << 16;
   localparam logic [31:0] END_WORD = 32'h0400_0000;
 
   logic [31:0] stimulus [DEPTH];

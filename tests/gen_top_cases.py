@@ -167,8 +167,9 @@ def burst_fits(hits, positions):
 
 def tune_thresholds(config, runs):
     """Lowest threshold of each partition whose hits always fit the report path.
-    runs is a list of functions that give blocks for a configuration."""
-    open_config = config.copy(thresholds=[0] * PARTITIONS)
+    runs is a list of functions that give blocks for a configuration. The
+    open run takes threshold 1, since threshold 0 keeps a partition quiet."""
+    open_config = config.copy(thresholds=[1] * PARTITIONS)
     all_readouts = []
     for run in runs:
         all_readouts += readouts(run(open_config))
@@ -508,7 +509,7 @@ def case_update():
     check_bursts(third, blocks[late_block:], "update")
 
     # sums late in the readout that lie between the old and new thresholds
-    open_blocks = fresh_run(first.copy(thresholds=[0] * PARTITIONS), samples[:NEW_SAMPLES * (readout_block + 2)])
+    open_blocks = fresh_run(first.copy(thresholds=[1] * PARTITIONS), samples[:NEW_SAMPLES * (readout_block + 2)])
     positions = first.positions()
     for partition in range(PARTITIONS):
         low, high = sorted((first.thresholds[partition], second.thresholds[partition]))
@@ -553,13 +554,14 @@ def case_queue():
     if bank_backlog(config, blocks[:config.dwell_length]) < QUEUE_DEPTH:
         raise ValueError("queue: no bank queue fills")
 
-    # Flood the report path with threshold 0, so that every accumulator is a
-    # hit. Fewer than one in ten is reported and the rest are dropped, and the
-    # bench checks every reported sum and the exact drop counts.
+    # Flood the report path with threshold 1, so that every nonzero
+    # accumulator is a hit. Fewer than one in ten is reported and the rest are
+    # dropped, and the bench checks every reported sum and the exact drop
+    # counts.
     flood_tones = [(600, 10.0, 0.25, 0.0), (500, 77.0, -0.5, 1.0), (500, 133.0, 1.0, 2.0), (400, 190.0, 0.0, 0.5),
                    (500, 240.0, -1.0, 1.5)]
     flood_samples = tone_stream(NEW_SAMPLES * (FLOOD_READOUTS * FLOOD_DWELL + 2), flood_tones, 150.0, 62)
-    flood = Config(FLOOD_BASES, 11, FLOOD_DWELL, FLOOD_RATES)
+    flood = Config(FLOOD_BASES, 11, FLOOD_DWELL, FLOOD_RATES, [1] * PARTITIONS)
     check_rate_bits(flood, "queue")
     flood_blocks = fresh_run(flood, flood_samples)
     backlogs = bank_backlogs(flood, flood_blocks[:FLOOD_DWELL])
@@ -695,10 +697,10 @@ def case_drops():
     config = tune_thresholds(config, [lambda c: fresh_run(c, samples)])
     blocks = fresh_run(config, samples)
 
-    # With threshold 0 every readout brings 1,024 hits a partition, so the
-    # drop counts saturate. Only the first reported readout can get through,
-    # because its hits fill every register and queue on the way.
-    saturating = Config(list(range(3, 19)), 12, 1, MIXED_RATES)
+    # With threshold 1 nearly every readout sum is a hit, so the drop counts
+    # saturate. Only the first reported readout can get through, because its
+    # hits fill every register and queue on the way.
+    saturating = Config(list(range(3, 19)), 12, 1, MIXED_RATES, [1] * PARTITIONS)
     readouts_needed = (1 << 16) // (HYPOTHESES * model.KEPT_BINS) + 2
     saturating_samples = tone_stream(NEW_SAMPLES * (readouts_needed + 2), BUSY_TONES, 25.0, 102)
     saturating_blocks = fresh_run(saturating, saturating_samples)
@@ -719,6 +721,209 @@ def case_drops():
     write_case("drops", stimulus, [config, saturating], expected)
 
 
+# threshold 0 keeps a partition quiet (release 1.1); u_accum_ne is the one that changes
+QUIET_PARTITION = 1
+SWITCH_DWELL = 8
+SWITCH_READOUT = 24
+# Blocks 0 to 64: after any of the candidate updates four readouts fit
+SWITCH_BLOCKS = SWITCH_READOUT + 5 * SWITCH_DWELL + 2
+
+
+def switch_case(name, first, second, samples, seed, readout=SWITCH_READOUT, prelude=None, held=None):
+    """Update from first to second at marker 1, in the middle of the block
+    after a readout. Every block is the same, and the blocks that may take
+    the update are none of them a readout, so the reports are the same
+    whichever of them starts the new dwell. A prelude configuration runs the
+    first block alone: the bench's first update meets that block's bin_load,
+    and the spine applies first from the second block on."""
+    offset = 1 if prelude else 0
+    readout += offset
+    marker = (readout + 3) * NEW_SAMPLES + 64
+
+    def run(switch):
+        engine = model.Engine(HYPOTHESES, PARTITIONS)
+        blocks = []
+        if prelude:
+            prelude.apply(engine)
+            blocks = engine.feed(samples[:model.FFT_POINTS])
+            first.apply(engine)
+            blocks += engine.feed(samples[model.FFT_POINTS:switch * NEW_SAMPLES + NEW_SAMPLES])
+        else:
+            first.apply(engine)
+            blocks = engine.feed(samples[:switch * NEW_SAMPLES + NEW_SAMPLES])
+        second.apply(engine)
+        return blocks + engine.feed(samples[switch * NEW_SAMPLES + NEW_SAMPLES:])
+
+    candidates = range(readout + 2, readout + SWITCH_DWELL)
+    expected = None
+    for switch in candidates:
+        blocks = run(switch)
+        if prelude:
+            check_bursts(prelude, blocks[:offset], name)
+        check_bursts(first, blocks[offset:switch], name)
+        check_bursts(second, blocks[switch:], name)
+        entries = Expected()
+        entries.add(blocks, 0)
+        if expected is None:
+            expected = entries
+            reference = blocks
+        elif entries.entries != expected.entries:
+            raise ValueError("%s: the reports depend on the block that takes the update" % name)
+
+    # reports of every partition before and after the update, but the quiet one
+    before = collections.Counter(report[0] for block in reference[:readout + 1] for report in block.reports)
+    after = collections.Counter(report[0] for block in reference[readout + SWITCH_DWELL:] for report in block.reports)
+    for partition in range(PARTITIONS):
+        if (before[partition] > 0) != (first.thresholds[partition] > 0):
+            raise ValueError("%s: partition %d reports wrongly before the update" % (name, partition))
+        if (after[partition] > 0) != (second.thresholds[partition] > 0):
+            raise ValueError("%s: partition %d reports wrongly after the update" % (name, partition))
+
+    stimulus = Stimulus(seed)
+    stimulus.samples(samples, {marker: 1})
+    stimulus.end()
+    if held:
+        held_segment(name, first, second, held, stimulus, expected)
+    write_case(name, stimulus, ([prelude] if prelude else []) + [first, second], expected)
+
+
+def held_segment(name, first, second, samples, stimulus, expected):
+    """A second segment with report_ready held low: the bench updates to
+    first while the engine is idle and to second at marker 2, after
+    HELD_READOUT, and raises report_ready once the stream has ended. Every
+    report is optional, and the bench counts each partition's drops as its
+    hits less its reports. The quiet partition's hits before the update
+    outnumber what its report path holds, so its hit registers are full at
+    its first quiet readout, where no drop may count."""
+    marker = (HELD_READOUT + 3) * NEW_SAMPLES + 64
+
+    def run(switch):
+        engine = model.Engine(HYPOTHESES, PARTITIONS)
+        first.apply(engine)
+        blocks = engine.feed(samples[:switch * NEW_SAMPLES + NEW_SAMPLES])
+        second.apply(engine)
+        return blocks + engine.feed(samples[switch * NEW_SAMPLES + NEW_SAMPLES:])
+
+    reference = None
+    for switch in range(HELD_READOUT + 2, HELD_READOUT + SWITCH_DWELL):
+        blocks = run(switch)
+        reports = sorted(report for block in blocks if block.number == 0 for report in block.reports)
+        quiet_readouts = [number for number, block in enumerate(blocks)
+                          if number >= switch + SWITCH_DWELL and block.number == 0]
+        if not quiet_readouts:
+            raise ValueError("%s: the held segment ends before the first quiet readout" % name)
+        if reference is None:
+            reference = (blocks, reports)
+        elif reports != reference[1]:
+            raise ValueError("%s: the held segment's reports depend on the block that takes the update" % name)
+    blocks = reference[0]
+    quiet_hits = sum(1 for report in reference[1] if report[0] == QUIET_PARTITION)
+    if quiet_hits < HELD_QUIET_HITS:
+        raise ValueError("%s: %d hits of the quiet partition in the held segment, fewer than %d"
+                         % (name, quiet_hits, HELD_QUIET_HITS))
+    stimulus.samples(samples, {marker: 2})
+    stimulus.end()
+    expected.add(blocks, 1, optional_after=0)
+
+
+def switch_configs(samples):
+    config = Config(CONSECUTIVE_BASES, 12, SWITCH_DWELL, PAIRED_RATES)
+    config = tune_thresholds(config, [lambda c: fresh_run(c, samples[:NEW_SAMPLES * 3 * SWITCH_DWELL])])
+    quiet = list(config.thresholds)
+    quiet[QUIET_PARTITION] = 0
+    return config, config.copy(thresholds=quiet)
+
+
+SWITCH_TONES = [(700, 100, 0, 0.0), (600, 120, 0, 1.0), (500, 64, 0, 2.0), (550, 200, 0, 0.5), (400, 140, 0, 1.5)]
+
+
+# The held segment: five readouts before the update, and the quiet partition's
+# hits then at least twice what its report queue, the spine's FIFO and the
+# merge loop hold (16 + 8 + 5)
+HELD_READOUT = 40
+HELD_QUIET_HITS = 2 * (16 + 8 + 5)
+
+
+def case_threshold_zero():
+    # marker 1: update to threshold 0 in u_accum_ne. Segment 1, with
+    # report_ready held low: the same change at marker 2, with u_accum_ne's
+    # hit registers full at its first quiet readout.
+    samples = periodic_stream(NEW_SAMPLES * SWITCH_BLOCKS, SWITCH_TONES, 20.0, 111)
+    active, quiet = switch_configs(samples)
+    held = periodic_stream(NEW_SAMPLES * (HELD_READOUT + 2 * SWITCH_DWELL + 3), SWITCH_TONES, 20.0, 111)
+    switch_case("threshold_zero", active, quiet, samples, 12, held=held)
+
+
+# The bench shifts the third vector in after the first update and before
+# marker 1, which takes about 29 blocks.
+MEET_READOUT = 40
+
+
+def case_threshold_restore():
+    # The first update, to threshold 0 in u_accum_ne, meets the first block's
+    # bin_load there (the bench times it). marker 1: update from threshold 0
+    # to a value in u_accum_ne.
+    samples = periodic_stream(NEW_SAMPLES * (MEET_READOUT + 1 + 5 * SWITCH_DWELL + 2), SWITCH_TONES, 20.0, 121)
+    active, quiet = switch_configs(samples)
+    switch_case("threshold_restore", quiet, active, samples, 13, MEET_READOUT, prelude=active)
+
+
+def case_saturated():
+    # A steady full-scale tone saturates the sums of every hypothesis at rate
+    # 0 over a dwell of 260 blocks. Threshold 2^32 - 1 reports them, and
+    # threshold 0 in u_accum_ne keeps them quiet.
+    dwell = 260
+    samples = periodic_stream(NEW_SAMPLES * (dwell + 3), [(700, 128, 0, 0.0)], 20.0, 131)
+    thresholds = [model.SUM_LIMIT] * PARTITIONS
+    thresholds[QUIET_PARTITION] = 0
+    config = Config(CONSECUTIVE_BASES, 8, dwell, PAIRED_RATES, thresholds)
+    blocks = fresh_run(config, samples)
+    check_bursts(config, blocks, "saturated")
+    open_blocks = fresh_run(config.copy(thresholds=[model.SUM_LIMIT] * PARTITIONS), samples)
+    for partition in range(PARTITIONS):
+        saturated = [report for block in open_blocks for report in block.reports if report[0] == partition]
+        if not saturated:
+            raise ValueError("saturated: partition %d has no saturated sum" % partition)
+    if any(report[0] == QUIET_PARTITION for block in blocks for report in block.reports):
+        raise ValueError("saturated: the quiet partition reports")
+
+    stimulus = Stimulus(14)
+    stimulus.samples(samples)
+    stimulus.end()
+    expected = Expected()
+    expected.add(blocks, 0)
+    write_case("saturated", stimulus, [config], expected)
+
+
+def case_threshold_one():
+    # One weak steady tone in faint noise, dwell length 1, so that each sum
+    # is one block's power. At the largest power shift that leaves any power
+    # the tone's bin has power 1, which threshold 1 reports while the zero
+    # sums stay quiet. Threshold 0 in u_accum_ne keeps it quiet.
+    samples = periodic_stream(NEW_SAMPLES * 12, [(60, 100, 0, 0.0)], 0.5, 141)
+    thresholds = [1] * PARTITIONS
+    thresholds[QUIET_PARTITION] = 0
+    for shift in range(31, -1, -1):
+        config = Config(CONSECUTIVE_BASES, shift, 1, PAIRED_RATES, thresholds)
+        blocks = fresh_run(config, samples)
+        if any(block.reports for block in blocks):
+            break
+    check_bursts(config, blocks, "threshold_one")
+    if 1 not in [report[3] for block in blocks for report in block.reports]:
+        raise ValueError("threshold_one: no sum of exactly 1 is reported")
+    for partition in range(PARTITIONS):
+        reported = any(report[0] == partition for block in blocks for report in block.reports)
+        if reported != (partition != QUIET_PARTITION):
+            raise ValueError("threshold_one: partition %d reports wrongly" % partition)
+
+    stimulus = Stimulus(15)
+    stimulus.samples(samples)
+    stimulus.end()
+    expected = Expected()
+    expected.add(blocks, 0)
+    write_case("threshold_one", stimulus, [config], expected)
+
+
 def main():
     case_workload()
     case_clk_reset()
@@ -731,6 +936,10 @@ def main():
     case_bist_stuck()
     case_underrun()
     case_drops()
+    case_threshold_zero()
+    case_threshold_restore()
+    case_saturated()
+    case_threshold_one()
 
 
 if __name__ == "__main__":
