@@ -181,8 +181,7 @@ module acq_top_tb;
 
   // sequencing helpers
 
-  // The cases are read from tests/cases, or from the folder that +cases= names (release 1.1's
-  // patched copy keeps its own cases).
+  // read the cases from tests/cases, or from the folder that +cases= names
   task automatic load_case(string name);
     string cases = "tests/cases";
     void'($value$plusargs("cases=%s", cases));

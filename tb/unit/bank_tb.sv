@@ -39,6 +39,7 @@ module bank_tb;
     .bin_readout(readout_in),
     .bin_report(report_in),
     .threshold(threshold),
+    .threshold_enabled(threshold != '0),
     .bist_enable(bist_enable),
     .bist_write(bist_write),
     .bist_read(bist_read),
