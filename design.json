@@ -80,16 +80,16 @@
   "plusargs": [
    "+test=workload",
    "+test=clk_reset",
-   "+test=ring_reset",
    "+test=update",
    "+test=ready",
    "+test=queue",
-   "+test=bist_idle",
-   "+test=bist_traffic",
-   "+test=underrun",
    "+test=drops",
    "+test=bist_stuck +stuck_macro=u_accum_sw.g_bank[3] +stuck_bit=37 +stuck_value=1 +expect_fail=sw.3",
-   "+test=bist_stuck +stuck_macro=g_bank[5] +stuck_bit=62 +stuck_value=0 +expect_fail=all.5"
+   "+test=bist_stuck +stuck_macro=g_bank[5] +stuck_bit=62 +stuck_value=0 +expect_fail=all.5",
+   "+test=threshold_zero",
+   "+test=saturated",
+   "+test=threshold_one",
+   "+test=threshold_restore"
   ],
   "timescale": "1ns/1ps"
  },

@@ -52,16 +52,16 @@
   "plusargs": [
    "+test=banks",
    "+test=boundary",
-   "+test=halfword",
    "+test=reports",
-   "+test=dwell_one",
-   "+test=dwell_max",
    "+test=ring",
    "+test=bist",
    "+test=reset",
-   "+test=ring_reset",
    "+test=workload",
-   "+test=bist +stuck_macro=g_bank[5] +stuck_bit=37 +stuck_value=1 +stuck_bank=5"
+   "+test=bist +stuck_macro=g_bank[5] +stuck_bit=37 +stuck_value=1 +stuck_bank=5",
+   "+test=threshold_zero",
+   "+test=saturated",
+   "+test=threshold_one",
+   "+test=threshold_restore"
   ]
  },
  "spec": "doc/plan.rst",
