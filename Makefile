@@ -33,6 +33,8 @@ KLAYOUT ?= klayout
 .DEFAULT_GOAL := accum-place
 include tools/tools.mk
 include tools/checks.mk
+include tests/mutants/mutants.mk
+include tools/bench.mk
 include eco/eco.mk
 include tools/eco_checks.mk
 

@@ -1,0 +1,24 @@
+# Threshold mutant copies
+
+MUTANTS := drop flag meet
+MUTANT_DIR := $(BUILD)/mutants
+
+# RTL folder of each mutant's runs
+MUTANT_SOURCES_drop ?= $(MUTANT_DIR)/drop
+MUTANT_SOURCES_flag ?= $(MUTANT_DIR)/flag
+MUTANT_SOURCES_meet ?= $(MUTANT_DIR)/meet
+
+.PHONY: $(MUTANTS:%=mutant-sources-%)
+
+# Copy rtl/ and apply one patch
+# A dry run comes first and refuses any offset or fuzz, so a patch that no longer fits the RTL
+# stops here instead of landing on the wrong lines.
+$(MUTANTS:%=mutant-sources-%): mutant-sources-%:
+	@echo "mutant: tests/mutants/$*.patch into $(MUTANT_DIR)/$*"
+	@rm -rf $(MUTANT_DIR)/$* && mkdir -p $(MUTANT_DIR)/$*
+	@cp -r rtl $(MUTANT_DIR)/$*/
+	@if ! patch -p1 --dry-run --fuzz=0 -d $(MUTANT_DIR)/$* < tests/mutants/$*.patch > $(MUTANT_DIR)/$*.dry_run.log 2>&1 \
+	  || grep -qE "offset|fuzz|already applied|Reversed" $(MUTANT_DIR)/$*.dry_run.log; then \
+	  cat $(MUTANT_DIR)/$*.dry_run.log; echo "mutant: tests/mutants/$*.patch does not apply exactly to rtl/"; exit 1; fi
+	@patch -p1 --fuzz=0 --no-backup-if-mismatch -s -d $(MUTANT_DIR)/$* < tests/mutants/$*.patch
+	@rm -f $(MUTANT_DIR)/$*.dry_run.log
