@@ -487,3 +487,4 @@ own-checks:
 top-power-sources: $(T)/final.odb
 	python3 flow/acq_top/power_sources.py $(T)/power_sources.toml signoff/acq_top.toml
 include eco/layout.mk
+include flow/functional_eco.mk
