@@ -35,8 +35,6 @@ include tools/tools.mk
 include tools/checks.mk
 include tests/mutants/mutants.mk
 include tools/bench.mk
-include eco/eco.mk
-include tools/eco_checks.mk
 
 # Sources of each level
 # The design description in designs/ names the files when it is there; the macro models are
@@ -332,7 +330,7 @@ handoff_views = $(1).lef $(1).v $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corne
   $(foreach mode,$(HANDOFF_MODES),$(1)_$(mode).sdc)
 .PHONY: handoff-readback test-handoff-readback
 
-# HANDOFF_FROM names the folder that holds both levels' builds (release 1.1: make eco-handoff).
+# HANDOFF_FROM names the folder that holds both levels' builds.
 HANDOFF_FROM ?= $(BUILD)
 HANDOFF_BUILD ?= accum-final top-final
 handoff: $(HANDOFF_BUILD)
@@ -448,33 +446,16 @@ SIGNOFF_FLAGS ?=
 OWN_CHECKS := check-floorplan-accum check-floorplan-top check-clocks-accum check-clocks-top \
   scan-shift-accum scan-shift-top xcheck-accum xcheck-top bin-latency bin-latency-bad-inputs
 .PHONY: signoff-accum signoff-top signoff-top-inputs own-checks
-# Release 1.1 follows: its ECO on release 1.0's final databases, its sign-offs, own checks and BIST
-# netlist runs (eco/layout.mk).
-# Release 1.1 comes along: its ECO on release 1.0's final databases (eco/layout.mk), its sign-offs,
-# own checks and BIST netlist runs. The partition ECO is built after the partition's sign-off, in
-# the same chain, and its sign-off follows; the top's build in the other chain takes longer than
-# those two steps (45 against about 25 minutes), so it finds the partition ECO built when it
-# reaches the top ECO.
 signoff: accum-final
-	$(MAKE) -j2 --no-print-directory signoff-partitions signoff-top-inputs
-	$(MAKE) --no-print-directory checks-models check-eco-signoff-configs
-	$(MAKE) -j11 --no-print-directory signoff-tops own-checks eco-own-checks bist-netlist eco-bist-netlist CHECKS_THREADS=1
+	$(MAKE) -j2 --no-print-directory signoff-accum signoff-top-inputs
+	$(MAKE) --no-print-directory checks-models
+	$(MAKE) -j6 --no-print-directory signoff-top own-checks bist-netlist CHECKS_THREADS=1
 
 signoff-accum:
 	signoff run signoff/acq_accum.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
-.PHONY: signoff-partitions signoff-tops
-signoff-partitions:
-	$(MAKE) --no-print-directory signoff-accum
-	$(MAKE) --no-print-directory eco-accum-final
-	$(MAKE) --no-print-directory signoff-accum-eco
-
-signoff-tops:
-	$(MAKE) --no-print-directory signoff-top
-	$(MAKE) --no-print-directory signoff-top-eco
-
 signoff-top-inputs:
-	$(MAKE) -j1 --no-print-directory top-final top-power-sources handoff eco-top-final eco-handoff
+	$(MAKE) -j1 --no-print-directory top-final top-power-sources handoff
 
 signoff-top:
 	signoff run signoff/acq_top.toml -j $(THREADS) $(SIGNOFF_FLAGS)
@@ -486,5 +467,4 @@ own-checks:
 .PHONY: top-power-sources
 top-power-sources: $(T)/final.odb
 	python3 flow/acq_top/power_sources.py $(T)/power_sources.toml signoff/acq_top.toml
-include eco/layout.mk
 include flow/functional_eco.mk

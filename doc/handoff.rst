@@ -6,11 +6,6 @@ integration: the accumulation partition ``acq_accum``, placed four times in the
 top, and the top ``acq_top``, which the chip places once. ``make handoff``
 builds it in ``build/handoff/`` from the final layouts of both levels, with one
 folder a level. The file ``README.rst`` in that folder is a copy of this page.
-Release 1.1's hand-off has the same files, from the layouts of its functional
-ECO on release 1.0's (``make eco-handoff``, in ``build/eco/handoff/``): the
-top's layout, DEF, netlist and SPEF are release 1.0's, and the partition's
-layout, views and netlist are the ECO's; ``files.txt`` names the layouts'
-folder and run.
 
 Files
 -----

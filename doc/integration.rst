@@ -8,19 +8,13 @@ edge, take threshold reports from its east edge, and program it through a
 serial register ring on a separate clock. What each port and register does is
 described in ``doc/interface.rst``.
 
-The layout figures below are those of release 1.1: run 11, the functional ECO
-on run 10's layouts (``runs/19_release_1_1.rst``), in which the top keeps its
-cells, wires and pins and the partition gains one register, 29 gates and a
-buffer.
+The layout figures below are those of run 10 (``runs/15_report_budget.rst``),
+whose layouts the hand-off of release 1.0.1 carries (``runs/17_release_1_0_1.rst``).
 Their tables are written from the hand-off files by
-``flow/handoff/integration_tables.py`` into ``doc/integration_tables_1_1.rst``,
-and ``make eco-handoff`` fails when that file differs from what the hand-off
-gives, so the tables and the files you receive agree. Release 1.0's tables
-(run 10, ``runs/15_report_budget.rst``, carried by the hand-off of release
-1.0.1, ``runs/17_release_1_0_1.rst``) stay in ``doc/integration_tables.rst``,
-which ``make handoff`` checks in the same way; the two differ only in the
-clock arrivals at the partition's port registers, by 0.2 ps at most, and in
-their count, which the new register raises by one.
+``flow/handoff/integration_tables.py`` into ``doc/integration_tables.rst``, and
+``make handoff`` fails when that file differs from what the hand-off gives, so
+the tables and the files you receive agree. Run 10's partition is the same
+layout as run 9's.
 
 Outline
 -------
@@ -30,7 +24,7 @@ pins are on the two short edges, since the long edges are meant to abut other
 blocks. The partition is hardened in its frame (R0) with all its pins on the
 south edge.
 
-.. include:: integration_tables_1_1.rst
+.. include:: integration_tables.rst
    :start-after: .. outline-table-start
    :end-before: .. outline-table-end
 
@@ -40,7 +34,7 @@ toward the spine. The spine is 30.24 um high, and the channel between the two
 partitions of a row is 5.35 um. The spine's four register files stand at its
 west end.
 
-.. include:: integration_tables_1_1.rst
+.. include:: integration_tables.rst
    :start-after: .. places-table-start
    :end-before: .. places-table-end
 
@@ -54,7 +48,7 @@ outputs leave on the east edge. The table gives the pin centres, measured up
 from the die's south edge, with each port's pins from the lowest to the
 highest. The LEF and DEF hold the exact shapes.
 
-.. include:: integration_tables_1_1.rst
+.. include:: integration_tables.rst
    :start-after: .. pins-acq_top-table-start
    :end-before: .. pins-acq_top-table-end
 
@@ -65,7 +59,7 @@ and ``scan_out`` are spread over the rest of the edge, from x = 3.372 to
 253.644 um, each pair beside the strip of its chain. The table gives the pin
 centres, measured from the partition's west edge.
 
-.. include:: integration_tables_1_1.rst
+.. include:: integration_tables.rst
    :start-after: .. pins-acq_accum-table-start
    :end-before: .. pins-acq_accum-table-end
 
@@ -80,7 +74,7 @@ whole die, and reach the spine's grid and the partitions' supply pins.
 The partition's supply pins are M7 straps 0.544 um wide across its height, at
 a pitch of 5.4 um for each net. The top reaches them from its M8 straps.
 
-.. include:: integration_tables_1_1.rst
+.. include:: integration_tables.rst
    :start-after: .. supply-table-start
    :end-before: .. supply-table-end
 
@@ -94,7 +88,7 @@ the final layout, and the hand-off carries them as
 this plan. A package with fewer supply bumps over the block, or bumps farther
 apart, needs a new analysis.
 
-.. include:: integration_tables_1_1.rst
+.. include:: integration_tables.rst
    :start-after: .. feed-table-start
    :end-before: .. feed-table-end
 
@@ -169,7 +163,7 @@ and early at FF, with the 5% derates of the constraints. ``make
 check-clocks-top`` and ``make check-clocks-accum`` hold them to 30 ps from the
 mean and to an insertion of 700 ps at the top or 400 ps in the partition.
 
-.. include:: integration_tables_1_1.rst
+.. include:: integration_tables.rst
    :start-after: .. port-clocks-table-start
    :end-before: .. port-clocks-table-end
 
@@ -180,7 +174,7 @@ that mean at each corner, as the constraints' helper computes it from the
 hand-off netlist, SPEF and ``func`` constraints of each level
 (``flow/handoff/clock_means.tcl``).
 
-.. include:: integration_tables_1_1.rst
+.. include:: integration_tables.rst
    :start-after: .. clock-means-table-start
    :end-before: .. clock-means-table-end
 

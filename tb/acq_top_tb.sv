@@ -785,7 +785,7 @@ module acq_top_tb;
   // meeting: the spine's own bin_load at the second block replaces the
   // working configuration before any readout is reported. Branch coverage of
   // accum_config and the threshold_flag assertion, which a flag that ignores
-  // the meeting breaks (eco/mutant_meet.patch), show it.
+  // the meeting breaks (tests/mutants/meet.patch), show it.
   task automatic run_threshold_meet();
     ring_vector_t status;
     ring_vector_t unused;
