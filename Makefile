@@ -96,7 +96,7 @@ $(A)/synth/acq_accum.v: $(A)/synth.stamp
 	$(call synthesize,acq_accum,$(A)/files.f,$(ACCUM_SDC),$(A)/synth,,$(ACCUM_KEEP_MODULES))
 
 $(A)/floorplan.stamp: $(A)/synth/acq_accum.v FORCE
-	$(call stamp,$(A)/synth/acq_accum.v $(FLOW_COMMON) $(addprefix flow/acq_accum/,setup.tcl floorplan.tcl power_grid.tcl) $(TOOL_FILES),$(PLATFORM_DIR))
+	$(call stamp,$(A)/synth/acq_accum.v $(FLOW_COMMON) $(addprefix flow/acq_accum/,setup.tcl floorplan.tcl pins.tcl power_grid.tcl) $(TOOL_FILES),$(PLATFORM_DIR))
 
 $(A)/floorplan.odb: $(A)/floorplan.stamp
 	$(call layout_stage,acq_accum,floorplan,$(A),$(A)/synth/acq_accum.v,$(ACCUM_SDC))
@@ -208,7 +208,7 @@ $(T)/synth/acq_top.v: $(T)/synth.stamp
 	$(call synthesize,acq_top,$(T)/files.f,$(TOP_SDC),$(T)/synth,acq_accum,$(TOP_KEEP_MODULES),$(P)/acq_accum_slow.lib)
 
 $(T)/floorplan.stamp: $(T)/synth/acq_top.v $(P)/acq_accum.lef FORCE
-	$(call stamp,$(T)/synth/acq_top.v $(ABSTRACTS) $(FLOW_COMMON) $(addprefix flow/acq_top/,setup.tcl floorplan.tcl power_grid.tcl) $(TOOL_FILES),$(PLATFORM_DIR))
+	$(call stamp,$(T)/synth/acq_top.v $(ABSTRACTS) $(FLOW_COMMON) $(addprefix flow/acq_top/,setup.tcl floorplan.tcl pins.tcl power_grid.tcl) $(TOOL_FILES),$(PLATFORM_DIR))
 
 $(T)/floorplan.odb: $(T)/floorplan.stamp
 	$(call layout_stage,acq_top,floorplan,$(T),$(T)/synth/acq_top.v,$(TOP_SDC))

@@ -3,19 +3,17 @@
 source [file join [file dirname [info script]] setup.tcl]
 read_verilog $::env(FLOW_NETLIST)
 link_design $level
-set scan_chains [llength [get_ports scan_in*]]
 
-# Size the core from the synthesized cells and the register files
-# The partition starts at 54% utilization. Its core is shaped at 5.35:1, which gives a die of
-# about 5.15:1, so that four partitions, the spine and the channel make a 4:1 top. Rows are
-# 0.27 um high and sites 0.054 um wide, and the margin keeps a ring of tracks between core and
-# die for the pins. The height is a whole number of row pairs and the width is rounded up to
-# four sites, so the utilization stays at or below 54%.
-set utilization 0.54
-set aspect 5.35
+# Keep the outline of release 1.0
+# The core was sized at the RTL freeze for 54% starting utilization from the synthesized cells and
+# the register files, shaped at 5.35:1 in whole row pairs (doc/plan.rst, Floorplan). Release 2.0
+# keeps that outline, so that the top's slots, the pins and the die area stay as they are, and the
+# utilization follows the cells.
 set margin 1.08
 set row_height 0.27
 set site_width 0.054
+set core_width [expr {4812 * $site_width}]
+set core_height [expr {180 * $row_height}]
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [[ord::get_db_block] getInsts] {
@@ -27,13 +25,10 @@ foreach inst [[ord::get_db_block] getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [snap [expr {sqrt($core_area / $aspect)}] [expr {2 * $row_height}]]
-set core_width [expr {ceil($core_area / $core_height / (4 * $site_width) - 1e-9) * 4 * $site_width}]
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
-flow_log [format "cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
-  $cell_area $macro_area $core_width $core_height $die_width $die_height]
+flow_log [format "cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, die %.2f x %.2f um, utilization %.1f%%" \
+  $cell_area $macro_area $core_width $core_height $die_width $die_height [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
@@ -78,32 +73,12 @@ tapcell -distance 25 \
   -halo_width_x $halo_x \
   -halo_width_y $halo_y
 
-# Place every pin on the spine edge
-# The bin bus, BIST, report, ring, clock and reset pins sit at the middle of the south edge,
-# where the pair repeater and report stage of the spine stand. The scan pairs are spread over
-# the rest of the edge, so that each chain starts and ends near its strip of the partition.
-set middle [expr {$margin + $core_width / 2}]
-set middle_half 20.0
-set middle_pins [concat \
-  [ports_of bin_*] [ports_of config_accept] [ports_of bist_*] [ports_of report_*] \
-  [ports_of ring_*] [ports_of clk] [ports_of rst_n] [ports_of scan_en]]
-set_io_pin_constraint -pin_names $middle_pins \
-  -region bottom:[expr {$middle - $middle_half}]-[expr {$middle + $middle_half}]
-set left_pairs [expr {$scan_chains / 2}]
-set right_pairs [expr {$scan_chains - $left_pairs}]
-set side_width [expr {$core_width / 2 - $middle_half - 2.0}]
-for {set index 0} {$index < $scan_chains} {incr index} {
-  if {$index < $left_pairs} {
-    set pitch [expr {$side_width / $left_pairs}]
-    set centre [expr {$margin + 1.0 + $pitch * ($index + 0.5)}]
-  } else {
-    set pitch [expr {$side_width / $right_pairs}]
-    set centre [expr {$middle + $middle_half + 1.0 + $pitch * ($index - $left_pairs + 0.5)}]
-  }
-  set_io_pin_constraint -pin_names [list "scan_in\[$index\]" "scan_out\[$index\]"] \
-    -region bottom:[expr {$centre - $pitch / 3}]-[expr {$centre + $pitch / 3}]
-}
-place_pins -hor_layers M4 -ver_layers M5 -exclude top:* -exclude left:* -exclude right:*
+# Place every pin where release 1.0 placed it
+# Release 1.0 took the bin bus, BIST, report, ring, clock and reset pins to the middle of the south
+# edge, where the pair repeater and report stage of the spine stand, and spread the scan pairs over
+# the rest of the edge, each near its strip. pins.tcl holds those places, so that the top's wires
+# and the chip's view of the partition stay as they are.
+source [file join [file dirname [info script]] pins.tcl]
 
 # Build the power grid
 source [file join [file dirname [info script]] power_grid.tcl]

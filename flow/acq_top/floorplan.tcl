@@ -135,16 +135,11 @@ tapcell -distance 25 \
   -halo_width_x $halo_x \
   -halo_width_y $halo_y
 
-# Place the pins on the short edges, within the spine
-# Samples, the ring, clocks, resets and scan inputs enter on the west edge, and reports and scan
-# outputs leave on the east edge. The long edges abut other blocks and carry no pins.
-set band [list [expr {$spine_bottom + 1.0}] [expr {$spine_top - 1.0}]]
-set west_pins [concat [ports_of sample_*] [ports_of ring_*] [ports_of clk] [ports_of rst_n] \
-  [ports_of scan_en] [ports_of scan_in*]]
-set east_pins [concat [ports_of report_*] [ports_of scan_out*]]
-set_io_pin_constraint -pin_names $west_pins -region left:[join $band -]
-set_io_pin_constraint -pin_names $east_pins -region right:[join $band -]
-place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -exclude top:* -exclude bottom:*
+# Place every pin where release 1.0 placed it
+# Release 1.0 took samples, the ring, clocks, resets and scan inputs to the west edge within the
+# spine, and reports and scan outputs to the east edge; the long edges abut other blocks and carry
+# no pins. pins.tcl holds those places, so that the chip's wires to the block stay as they are.
+source [file join [file dirname [info script]] pins.tcl]
 
 # Build the power grid
 source [file join [file dirname [info script]] power_grid.tcl]
