@@ -142,9 +142,12 @@ $(A)/final.gds: $(A)/gds.stamp $(A)/klayout.lyt
 	  -rd out_file=$@ -r $(FLOW_HOME)/util/def2stream.py > $(A)/gds.log 2>&1 || { tail -20 $(A)/gds.log; rm -f $@; exit 1; }
 	@grep -E "WARNING|ERROR|All LEF|No orphan" $(A)/gds.log
 
-# Views for the top from the final layout: the LEF, the netlist and a timing view at each corner
+# Views for the top from the final layout: the LEF, the netlist and a timing view of each mode at
+# each corner, one session a mode and corner
+VIEW_CORNERS := slow typical fast
+VIEW_TEST_MODES := scan bist
 $(A)/views.stamp: $(A)/final.odb FORCE
-	$(call stamp,$(A)/final.def $(FLOW_COMMON) $(addprefix flow/acq_accum/,setup.tcl views.tcl) $(ACCUM_SDC) $(SDC_FILES) $(TOOL_FILES),$(PLATFORM_DIR))
+	$(call stamp,$(A)/final.def $(FLOW_COMMON) $(addprefix flow/acq_accum/,setup.tcl views.tcl views_scan.tcl views_bist.tcl) $(ACCUM_SDC) $(SDC_FILES) $(TOOL_FILES),$(PLATFORM_DIR))
 
 $(A)/views/acq_accum.lef $(A)/views/acq_accum.v $(A)/views/acq_accum_slow.lib &: $(A)/views.stamp
 	$(call layout_stage,acq_accum,views,$(A),$(A)/synth/acq_accum.v,$(ACCUM_SDC),,slow)
@@ -152,7 +155,14 @@ $(A)/views/acq_accum.lef $(A)/views/acq_accum.v $(A)/views/acq_accum_slow.lib &:
 $(A)/views/acq_accum_typical.lib $(A)/views/acq_accum_fast.lib: $(A)/views/acq_accum_%.lib: $(A)/views.stamp
 	$(call layout_stage,acq_accum,views,$(A),$(A)/synth/acq_accum.v,$(ACCUM_SDC),,$*)
 
-ACCUM_VIEWS := $(addprefix $(A)/views/,acq_accum.lef acq_accum.v acq_accum_slow.lib acq_accum_typical.lib acq_accum_fast.lib)
+$(VIEW_CORNERS:%=$(A)/views/acq_accum_scan_%.lib): $(A)/views/acq_accum_scan_%.lib: $(A)/views.stamp
+	$(call layout_stage,acq_accum,views_scan,$(A),$(A)/synth/acq_accum.v,$(ACCUM_SDC),,$*)
+
+$(VIEW_CORNERS:%=$(A)/views/acq_accum_bist_%.lib): $(A)/views/acq_accum_bist_%.lib: $(A)/views.stamp
+	$(call layout_stage,acq_accum,views_bist,$(A),$(A)/synth/acq_accum.v,$(ACCUM_SDC),,$*)
+
+ACCUM_VIEWS := $(addprefix $(A)/views/,acq_accum.lef acq_accum.v acq_accum_slow.lib acq_accum_typical.lib acq_accum_fast.lib) \
+  $(foreach mode,$(VIEW_TEST_MODES),$(VIEW_CORNERS:%=$(A)/views/acq_accum_$(mode)_%.lib))
 
 # Placed abstract: the LEF and a timing view at each corner, each written in a session of its own,
 # so that the top can start before the partition is routed
@@ -254,10 +264,10 @@ $(T)/final.gds: $(T)/gds.stamp $(T)/klayout.lyt
 	  -rd out_file=$@ -r $(FLOW_HOME)/util/def2stream.py > $(T)/gds.log 2>&1 || { tail -20 $(T)/gds.log; rm -f $@; exit 1; }
 	@grep -E "WARNING|ERROR|All LEF|No orphan" $(T)/gds.log
 
-# Views for the chip from the final layout: the LEF, the netlist, the constraints of each mode, and
-# a timing view and SPEF at each corner, one session a corner
+# Views for the chip from the final layout: the LEF, the netlist, the constraints of each mode, a
+# SPEF at each corner and a timing view of each mode at each corner, one session a mode and corner
 $(T)/views.stamp: $(T)/final.odb FORCE
-	$(call stamp,$(T)/final.def $(ABSTRACTS) $(call TOP_STAGE_FILES,views.tcl),$(PLATFORM_DIR))
+	$(call stamp,$(T)/final.def $(ABSTRACTS) $(call TOP_STAGE_FILES,views.tcl views_scan.tcl views_bist.tcl),$(PLATFORM_DIR))
 
 $(T)/views/acq_top.lef $(T)/views/acq_top.v $(T)/views/acq_top_slow.lib &: $(T)/views.stamp
 	$(call layout_stage,acq_top,views,$(T),$(T)/final.v,$(TOP_SDC),,slow)
@@ -265,7 +275,25 @@ $(T)/views/acq_top.lef $(T)/views/acq_top.v $(T)/views/acq_top_slow.lib &: $(T)/
 $(T)/views/acq_top_typical.lib $(T)/views/acq_top_fast.lib: $(T)/views/acq_top_%.lib: $(T)/views.stamp
 	$(call layout_stage,acq_top,views,$(T),$(T)/final.v,$(TOP_SDC),,$*)
 
-TOP_VIEWS := $(addprefix $(T)/views/,acq_top.lef acq_top.v acq_top_slow.lib acq_top_typical.lib acq_top_fast.lib)
+# A test mode's views of the top take the partition's views of that mode. ABSTRACTS is set for
+# their sessions alone (private), since the top's other stages and stamps must keep the
+# functional views.
+mode_abstracts = $(P)/acq_accum.lef $(foreach corner,$(VIEW_CORNERS),$(P)/acq_accum_$(1)_$(corner).lib)
+$(VIEW_TEST_MODES:%=$(T)/views_%.stamp): $(T)/views_%.stamp: $(T)/views.stamp $(call mode_abstracts,%) FORCE
+	$(call stamp,$(T)/views.stamp $(call mode_abstracts,$*),$*)
+
+TOP_SCAN_VIEWS := $(VIEW_CORNERS:%=$(T)/views/acq_top_scan_%.lib)
+$(TOP_SCAN_VIEWS): private ABSTRACTS = $(call mode_abstracts,scan)
+$(TOP_SCAN_VIEWS): $(T)/views/acq_top_scan_%.lib: $(T)/views_scan.stamp
+	$(call layout_stage,acq_top,views_scan,$(T),$(T)/final.v,$(TOP_SDC),,$*)
+
+TOP_BIST_VIEWS := $(VIEW_CORNERS:%=$(T)/views/acq_top_bist_%.lib)
+$(TOP_BIST_VIEWS): private ABSTRACTS = $(call mode_abstracts,bist)
+$(TOP_BIST_VIEWS): $(T)/views/acq_top_bist_%.lib: $(T)/views_bist.stamp
+	$(call layout_stage,acq_top,views_bist,$(T),$(T)/final.v,$(TOP_SDC),,$*)
+
+TOP_VIEWS := $(addprefix $(T)/views/,acq_top.lef acq_top.v acq_top_slow.lib acq_top_typical.lib acq_top_fast.lib) \
+  $(TOP_SCAN_VIEWS) $(TOP_BIST_VIEWS)
 
 # Flat timing of both levels, one session a corner and mode, on the final netlists and extracted
 # wires. The script finds the partition's netlist and SPEF beside its LEF.
