@@ -354,12 +354,17 @@ HANDOFF := $(BUILD)/handoff
 HANDOFF_LEVELS := acq_accum acq_top
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func bist scan
+# HANDOFF_FROM names the folder that holds both levels' builds (release 1.1: make eco-handoff).
+HANDOFF_FROM ?= $(BUILD)
+# The layouts of this build have timing views of every mode. Release 1.1's have the functional
+# views alone, so its hand-off keeps the files and tables of release 1.0.1.
+HANDOFF_OWN = $(filter $(BUILD),$(HANDOFF_FROM))
+HANDOFF_LIBERTY_MODES = func $(if $(HANDOFF_OWN),scan bist)
 handoff_views = $(1).lef $(1).v $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib $(1)_$(corner).spef) \
+  $(foreach mode,$(filter-out func,$(HANDOFF_LIBERTY_MODES)),$(HANDOFF_CORNERS:%=$(1)_$(mode)_%.lib)) \
   $(foreach mode,$(HANDOFF_MODES),$(1)_$(mode).sdc)
 .PHONY: handoff-readback test-handoff-readback
 
-# HANDOFF_FROM names the folder that holds both levels' builds (release 1.1: make eco-handoff).
-HANDOFF_FROM ?= $(BUILD)
 HANDOFF_BUILD ?= accum-final top-final
 handoff: $(HANDOFF_BUILD)
 	@rm -rf $(HANDOFF) $(HANDOFF).readback && mkdir -p $(addprefix $(HANDOFF)/,$(HANDOFF_LEVELS))
@@ -434,16 +439,24 @@ test-integration-tables:
 	@grep -E '^[-+]  +- |FAIL' $(TABLES_TEST).log
 	@echo "test-integration-tables: pass, the check refused the moved pin"
 
-# Read every LEF and Liberty view of a hand-off folder back in a layout session
+# Read every LEF and Liberty view of a hand-off folder back, one layout session a mode
+# A session maps the timing views of its corners onto one another, and warns where one lacks an arc
+# of another, as the views of other modes lack the scan view's checks on scan_en.
 HANDOFF_READ ?= $(HANDOFF)
-handoff-readback:
-	@test -d $(HANDOFF_READ) || { echo "handoff-readback: no folder $(HANDOFF_READ)"; exit 1; }
-	$(call layout_stage,handoff,readback,$(HANDOFF_READ).readback,$(HANDOFF_READ),)
+READBACK_RUNS := $(HANDOFF_MODES:%=handoff-readback-%)
+.PHONY: $(READBACK_RUNS)
+handoff-readback: $(HANDOFF_LIBERTY_MODES:%=handoff-readback-%)
 
-# Damage a copy of the views in four ways, and see the read-back refuse each copy after passing
+$(READBACK_RUNS): export HANDOFF_MODE = $(patsubst handoff-readback-%,%,$@)
+$(READBACK_RUNS): handoff-readback-%:
+	@test -d $(HANDOFF_READ) || { echo "handoff-readback: no folder $(HANDOFF_READ)"; exit 1; }
+	$(call layout_stage,handoff,readback,$(HANDOFF_READ).readback/$*,$(HANDOFF_READ),)
+
+# Damage a copy of the views in seven ways, and see the read-back refuse each copy after passing
 # the sound one
 HANDOFF_TEST := $(BUILD)/handoff_test
-HANDOFF_DAMAGE := truncated_lef truncated_liberty missing_pin unmarked_supply
+HANDOFF_DAMAGE := truncated_lef truncated_liberty missing_pin unmarked_supply truncated_scan_liberty \
+  missing_bist_liberty func_as_scan
 test-handoff-readback:
 	@test -f $(HANDOFF)/acq_top/acq_top.lef || { echo "test-handoff-readback: run make handoff first"; exit 1; }
 	@rm -rf $(HANDOFF_TEST) && mkdir -p $(HANDOFF_TEST)
@@ -457,12 +470,15 @@ test-handoff-readback:
 	@lib=$(HANDOFF_TEST)/truncated_liberty/acq_top/acq_top_typical.lib; head -c $$(($$(stat -c %s $$lib) / 2)) $(HANDOFF)/acq_top/acq_top_typical.lib > $$lib
 	@sed -i '/^  PIN ring_out$$/,/^  END ring_out$$/d' $(HANDOFF_TEST)/missing_pin/acq_accum/acq_accum.lef
 	@sed -i '/^  PIN VDD$$/,/^  END VDD$$/{/USE POWER/d}' $(HANDOFF_TEST)/unmarked_supply/acq_top/acq_top.lef
+	@lib=$(HANDOFF_TEST)/truncated_scan_liberty/acq_accum/acq_accum_scan_fast.lib; head -c $$(($$(stat -c %s $$lib) / 2)) $(HANDOFF)/acq_accum/acq_accum_scan_fast.lib > $$lib
+	@rm $(HANDOFF_TEST)/missing_bist_liberty/acq_top/acq_top_bist_typical.lib
+	@sed 's/^library (acq_top_slow)/library (acq_top_scan_slow)/' $(HANDOFF)/acq_top/acq_top_slow.lib > $(HANDOFF_TEST)/func_as_scan/acq_top/acq_top_scan_slow.lib
 	@$(MAKE) --no-print-directory handoff-readback HANDOFF_READ=$(HANDOFF_TEST)/sound
 	@set -e; for damage in $(HANDOFF_DAMAGE); do \
 	  if $(MAKE) --no-print-directory handoff-readback HANDOFF_READ=$(HANDOFF_TEST)/$$damage > $(HANDOFF_TEST)/$$damage.log 2>&1; then \
 	    echo "test-handoff-readback: $$damage passed the read-back"; exit 1; \
 	  fi; \
-	  echo "test-handoff-readback: $$damage refused, $$(grep -m1 'readback fault' $(HANDOFF_TEST)/$$damage.readback/readback.log)"; \
+	  echo "test-handoff-readback: $$damage refused, $$(cat $(HANDOFF_TEST)/$$damage.readback/*/readback.log | grep -m1 'readback fault')"; \
 	done
 
 # Both levels from a clean checkout to GDS, the sign-off of each, partition first, and the

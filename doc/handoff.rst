@@ -6,18 +6,18 @@ integration: the accumulation partition ``acq_accum``, placed four times in the
 top, and the top ``acq_top``, which the chip places once. ``make handoff``
 builds it in ``build/handoff/`` from the final layouts of both levels, with one
 folder a level. The file ``README.rst`` in that folder is a copy of this page.
-Release 1.1's hand-off has the same files, from the layouts of its functional
-ECO on release 1.0's (``make eco-handoff``, in ``build/eco/handoff/``): the
-top's layout, DEF, netlist and SPEF are release 1.0's, and the partition's
-layout, views and netlist are the ECO's; ``files.txt`` names the layouts'
-folder and run.
+Release 1.1's hand-off comes from the layouts of its functional ECO on release
+1.0's (``make eco-handoff``, in ``build/eco/handoff/``): the top's layout, DEF,
+netlist and SPEF are release 1.0's, and the partition's layout, views and
+netlist are the ECO's; ``files.txt`` names the layouts' folder and run. It has
+the files of release 1.0.1, with timing views of ``func`` alone.
 
 Files
 -----
 
 Every file of a level is named after the level (``LEVEL`` below). The views
 come from the final layout: ``flow/acq_accum/views.tcl`` writes the partition's
-and ``flow/acq_top/views.tcl`` the top's, one session a corner.
+and ``flow/acq_top/views.tcl`` the top's, one session a mode and corner.
 
 .. list-table::
    :header-rows: 1
@@ -32,6 +32,10 @@ and ``flow/acq_top/views.tcl`` the top's, one session a corner.
      - abstract: pins, supply pins and obstructions
    * - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
      - timing view of the ``func`` mode at SS, TT and FF
+   * - ``LEVEL_scan_slow.lib``, ``LEVEL_scan_typical.lib``, ``LEVEL_scan_fast.lib``
+     - timing view of the ``scan`` mode at SS, TT and FF
+   * - ``LEVEL_bist_slow.lib``, ``LEVEL_bist_typical.lib``, ``LEVEL_bist_fast.lib``
+     - timing view of the ``bist`` mode at SS, TT and FF
    * - ``LEVEL_slow.spef``, ``LEVEL_typical.spef``, ``LEVEL_fast.spef``
      - extracted wires of the final layout, written in each corner's session
    * - ``LEVEL.v``
@@ -53,7 +57,9 @@ and ``flow/acq_top/views.tcl`` the top's, one session a corner.
 The database can be read only by the team's layout tool (``tools/README.rst``),
 so the DEF goes with it. The timing views are written without the port drivers,
 because the level above counts its own. The constraints keep them, so that you
-can time the level alone as it was signed off.
+can time the level alone as it was signed off. Each timing view's library is
+named as its file, so a name without a mode, such as ``acq_accum_slow``, is a
+``func`` view.
 
 Pins
 ----
@@ -98,35 +104,47 @@ is in ``doc/plan.rst``, section Partition budgets.
 Read-back
 ---------
 
-``make handoff`` reads every LEF and Liberty view back in a session of the
-layout tool (``flow/handoff/readback.tcl``) and fails if a read prints a warning
-or an error. It also checks that each timing view has exactly the signal pins of
-the LEF with the same directions, that the signal pins lie on the level's edges,
-that the supply pins have their use and layer, and that one instance of each
-level links. Its log is ``build/handoff.readback/readback.log``. To read another
-hand-off folder back, run ``make handoff-readback HANDOFF_READ=FOLDER``.
+``make handoff`` reads every LEF and Liberty view back in sessions of the
+layout tool (``flow/handoff/readback.tcl``), one a mode, and fails if a read
+prints a warning or an error. A session reads both LEFs and the three timing
+views of each level in its mode. It checks that each timing view has exactly
+the signal pins of the LEF with the same directions, that the signal pins lie
+on the level's edges, that the supply pins have their use and layer, and that
+one instance of each level links. It also checks that the view was timed in
+its mode: ``scan_en`` has setup and hold checks in the ``scan`` views and none
+in the others. The logs are ``build/handoff.readback/MODE/readback.log``. To
+read another hand-off folder back, run ``make handoff-readback
+HANDOFF_READ=FOLDER``.
+
+The modes need sessions of their own, because a session maps the timing views
+of its corners onto one another and warns where one lacks an arc of another,
+as the ``func`` views lack the ``scan`` views' checks on ``scan_en``.
 
 ``make test-handoff-readback`` shows that the read-back refuses a damaged copy.
-It passes the sound views, and then fails each of four copies: a LEF cut in
-half, a Liberty view cut in half, a LEF without one pin and a LEF whose ``VDD``
-pin lost its ``USE POWER``.
+It passes the sound views, and then fails each of seven copies: a LEF cut in
+half, a Liberty view cut in half, a LEF without one pin, a LEF whose ``VDD``
+pin lost its ``USE POWER``, a ``scan`` view cut in half, a copy without one
+``bist`` view, and a ``func`` view renamed as the ``scan`` view.
 
 Limits
 ------
 
 Note the following when you use the views:
 
-- The timing views hold the ``func`` mode alone. In them ``scan_en`` is held at
-  0 and has no check, the top's scan inputs carry hold checks only, and the
-  BIST enable registers keep their ``func`` value. Time ``scan`` and ``bist``
-  with the netlist, the SPEF and the mode's constraints.
+- Each timing view holds one mode. In the ``func`` and ``bist`` views
+  ``scan_en`` is held at 0 and has no check, and the top's scan inputs carry
+  hold checks only. The BIST enable registers are free in every mode. Because
+  ``func`` and ``bist`` have the same constraints, the ``bist`` views of release
+  1.0's layouts equal the ``func`` views but for their library name.
+- The ``scan`` views time shift and capture at 200 MHz on both clocks, with
+  ``scan_en`` free.
 - Path exceptions with ``-through`` or ``-to`` are left out of the timing views,
   so a view may be tighter than the level.
 - The clock insertion of a level is given as a range (minimum and maximum clock
   tree path) at each clock pin. The level above cannot remove the pessimism of
   the clock path that it shares with the level.
-- The top's timing views are built on the partition's timing views, not on its
-  netlist, so the partitions are abstracted twice in them.
+- The top's timing views are built on the partition's timing views of the same
+  mode, not on its netlist, so the partitions are abstracted twice in them.
 - The kit's extraction rules have a single RC corner, so the three SPEF files
   of a level come from the same extraction and differ only in rounding.
 - The read-back does not read the constraints, the netlists or the GDS.

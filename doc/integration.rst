@@ -518,7 +518,7 @@ runs ``handoff`` on its way.
    * - LEF
      - abstract with pins, supply pins and obstructions
    * - Liberty
-     - timing view at SS, TT and FF
+     - timing view of each mode (``func``, ``scan`` and ``bist``) at SS, TT and FF
    * - netlist
      - final Verilog netlist
    * - SPEF
@@ -534,10 +534,13 @@ Every file is named after its level, and ``doc/handoff.rst`` lists them. It is
 copied into the folder as ``README.rst``. ``build/handoff/files.txt`` gives the
 commit that the hand-off was built from, whether the working tree had changes,
 and the size of every file. The target reads each LEF and Liberty view back
-and stops if one does not load or if a view's pins differ from its LEF. Each
-level's Liberty views are written in ``func`` without port drivers, one corner
-a session (``flow/acq_accum/views.tcl`` and ``flow/acq_top/views.tcl``), and
-the top's are built on the partition's timing views.
+and stops if one does not load, if a view's pins differ from its LEF or if a
+view was not timed in its mode. Each level's Liberty views are written without
+port drivers, one mode and corner a session (``flow/acq_accum/views.tcl`` and
+``flow/acq_top/views.tcl``), and the top's are built on the partition's timing
+views of the same mode. Time each mode of the chip with the views of that mode
+(``acq_top_scan_slow.lib`` for ``scan`` at SS, for example), and ``func`` with
+the views whose names carry no mode (``acq_top_slow.lib``).
 Because ASAP7 has one set of extraction rules, the three SPEF files of a level
 carry the same wire values. The register files have no layout in the kit, so
 both GDS files hold them as empty cells.

@@ -11,6 +11,11 @@ set_thread_count $::env(FLOW_THREADS)
 
 set levels {acq_accum acq_top}
 set corners {slow typical fast}
+# Each session reads the timing views of one mode
+set mode $::env(HANDOFF_MODE)
+if {$mode ni {func scan bist}} {
+  error "readback: unknown mode $mode"
+}
 set pin_edges {acq_accum {south} acq_top {west east}}
 set supply_layers {acq_accum M7 acq_top M9}
 set faults 0
@@ -38,6 +43,14 @@ proc read_clean {args} {
   return [expr {!$failed}]
 }
 
+# Name the timing view of a level at a corner in this session's mode
+proc library_name {level corner} {
+  if {$::mode eq "func"} {
+    return ${level}_$corner
+  }
+  return ${level}_${::mode}_$corner
+}
+
 # Read the technology and one scene a corner
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 define_corners {*}$corners
@@ -53,7 +66,7 @@ foreach level $levels {
     read_clean read_lef $lef
   }
   foreach corner $corners {
-    set liberty $folder/${level}_$corner.lib
+    set liberty $folder/[library_name $level $corner].lib
     if {![file exists $liberty]} {
       fault "$liberty is missing"
     } else {
@@ -128,7 +141,7 @@ foreach level $levels {
 
   # Compare the pins of each timing view with those of the LEF
   foreach corner $corners {
-    set library ${level}_$corner
+    set library [library_name $level $corner]
     if {![llength [get_lib_cells -quiet $library/$level]]} {
       fault "$level: no cell $level in library $library"
       continue
@@ -153,7 +166,21 @@ foreach level $levels {
     if {[llength $mismatched]} {
       fault "$library: [llength $mismatched] pins differ from the LEF, first [lindex $mismatched 0]"
     }
-    flow_log "readback: $library has [dict size $lib_pins] pins"
+
+    # Check that the view was timed in its mode: scan_en has setup and hold checks in scan alone,
+    # since the other modes hold it at 0
+    set scan_checks 0
+    foreach arcs [[get_lib_cells $library/$level] timing_arc_sets] {
+      if {[[$arcs to] name] eq "scan_en" && [$arcs role] in {setup hold}} {
+        incr scan_checks
+      }
+    }
+    if {$mode eq "scan" && !$scan_checks} {
+      fault "$library: no timing check on scan_en, which scan leaves free"
+    } elseif {$mode ne "scan" && $scan_checks} {
+      fault "$library: $scan_checks timing checks on scan_en, which $mode holds at 0"
+    }
+    flow_log "readback: $library has [dict size $lib_pins] pins and $scan_checks timing checks on scan_en"
   }
 }
 
@@ -205,6 +232,6 @@ if {[read_clean read_verilog $wrapper] && [read_clean link_design handoff_readba
 }
 
 if {$faults} {
-  error "readback: $faults faults in $handoff"
+  error "readback: $faults faults in $handoff, mode $mode"
 }
-flow_log "readback: every LEF and Liberty view in $handoff reads back cleanly"
+flow_log "readback: every LEF and Liberty view of mode $mode in $handoff reads back cleanly"
