@@ -360,6 +360,10 @@ HANDOFF_FROM ?= $(BUILD)
 # views alone, so its hand-off keeps the files and tables of release 1.0.1.
 HANDOFF_OWN = $(filter $(BUILD),$(HANDOFF_FROM))
 HANDOFF_LIBERTY_MODES = func $(if $(HANDOFF_OWN),scan bist)
+# The sign-off runs whose power and IR figures the hand-off carries, each checked to have read the
+# hand-off's DEF. make signoff-bist runs the two under memory BIST.
+HANDOFF_SIGNOFF ?= $(BUILD)/signoff
+HANDOFF_SIGNOFF_RUNS = $(if $(HANDOFF_OWN),acq_accum acq_top acq_accum_bist acq_top_bist)
 handoff_views = $(1).lef $(1).v $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib $(1)_$(corner).spef) \
   $(foreach mode,$(filter-out func,$(HANDOFF_LIBERTY_MODES)),$(HANDOFF_CORNERS:%=$(1)_$(mode)_%.lib)) \
   $(foreach mode,$(HANDOFF_MODES),$(1)_$(mode).sdc)
@@ -375,6 +379,8 @@ handoff: $(HANDOFF_BUILD)
 	done
 	@cp doc/handoff.rst $(HANDOFF)/README.rst
 	@cp $(HANDOFF_FROM)/acq_top/power_sources.toml $(HANDOFF)/acq_top/acq_top_feed_points.toml
+	$(if $(HANDOFF_SIGNOFF_RUNS),@$(PYTHON) flow/handoff/signoff_reports.py --signoff $(HANDOFF_SIGNOFF) --handoff $(HANDOFF) \
+	  --runs $(HANDOFF_SIGNOFF_RUNS))
 	@for level in $(HANDOFF_LEVELS); do cp $(HANDOFF_FROM)/$$level/final.port_clocks.txt $(HANDOFF)/$$level/$${level}_port_clocks.txt; done
 	@$(MAKE) --no-print-directory handoff-readback HANDOFF_READ=$(HANDOFF)
 	@$(MAKE) --no-print-directory -j6 handoff-clock-means
@@ -388,11 +394,12 @@ handoff: $(HANDOFF_BUILD)
 	@cat $(HANDOFF)/files.txt
 
 # Integration tables
-# The layout tables of doc/integration.rst come from the hand-off through doc/integration_tables.rst,
-# and the hand-off fails when the committed include differs from what its files give.
-# make integration-tables writes the include again after a new layout.
+# The layout tables of doc/integration.rst, and its power and IR table, come from the hand-off
+# through doc/integration_tables.rst, and the hand-off fails when the committed include differs from
+# what its files give. make integration-tables writes the include again after a new layout.
 HANDOFF_RUN ?= 10
 INTEGRATION_TABLES ?= doc/integration_tables.rst
+INTEGRATION_TABLES_FLAGS = --handoff $(HANDOFF) --run $(HANDOFF_RUN) $(if $(HANDOFF_SIGNOFF_RUNS),--signoff-runs $(HANDOFF_SIGNOFF_RUNS))
 CLOCK_MEAN_RUNS := $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(level)_$(corner)))
 .PHONY: handoff-clock-means check-integration-tables integration-tables test-integration-tables $(CLOCK_MEAN_RUNS:%=clock-mean-%)
 
@@ -409,7 +416,7 @@ $(CLOCK_MEAN_RUNS:%=clock-mean-%): clock-mean-%:
 	@echo "clock means: $$(cut -d' ' -f2- $(HANDOFF).clocks/$*.txt | tr '\n' ' ')"
 
 check-integration-tables:
-	@$(PYTHON) flow/handoff/integration_tables.py --handoff $(HANDOFF) --run $(HANDOFF_RUN) --output $(HANDOFF)/integration_tables.rst
+	@$(PYTHON) flow/handoff/integration_tables.py $(INTEGRATION_TABLES_FLAGS) --output $(HANDOFF)/integration_tables.rst
 	@if diff -u $(INTEGRATION_TABLES) $(HANDOFF)/integration_tables.rst > $(HANDOFF).tables.diff; then \
 	  echo "integration tables: pass, $(INTEGRATION_TABLES) equals what the hand-off gives"; \
 	else \
@@ -418,9 +425,10 @@ check-integration-tables:
 	fi
 
 integration-tables:
-	@$(PYTHON) flow/handoff/integration_tables.py --handoff $(HANDOFF) --run $(HANDOFF_RUN) --output $(INTEGRATION_TABLES)
+	@$(PYTHON) flow/handoff/integration_tables.py $(INTEGRATION_TABLES_FLAGS) --output $(INTEGRATION_TABLES)
 
-# Move one pin of the top by one track in a copy of the hand-off, and see the check refuse it
+# Move one pin of the top by one track in a copy of the hand-off, and see the check refuse it, after
+# it refused the copy without one of its sign-off reports
 TABLES_TEST := $(BUILD)/integration_tables_test
 test-integration-tables:
 	@test -f $(HANDOFF)/clock_means.txt || { echo "test-integration-tables: run make handoff first"; exit 1; }
@@ -429,7 +437,15 @@ test-integration-tables:
 	  cp $(HANDOFF)/$$level/$$level.def $(HANDOFF)/$$level/$${level}_port_clocks.txt $(TABLES_TEST)/$$level/; done
 	@cp $(HANDOFF)/acq_top/acq_top_feed_points.toml $(HANDOFF)/clock_means.txt $(TABLES_TEST)/
 	@mv $(TABLES_TEST)/acq_top_feed_points.toml $(TABLES_TEST)/acq_top/
+	$(if $(HANDOFF_SIGNOFF_RUNS),@cp -r $(HANDOFF)/signoff $(TABLES_TEST)/)
 	@$(MAKE) --no-print-directory check-integration-tables HANDOFF=$(TABLES_TEST)
+	@if [ -n "$(HANDOFF_SIGNOFF_RUNS)" ]; then \
+	  report=$(TABLES_TEST)/signoff/$(lastword $(HANDOFF_SIGNOFF_RUNS)).json; mv $$report $$report.kept; \
+	  if $(MAKE) --no-print-directory check-integration-tables HANDOFF=$(TABLES_TEST) > $(TABLES_TEST).report.log 2>&1; then \
+	    echo "test-integration-tables: the copy without $$(basename $$report) passed the check"; exit 1; fi; \
+	  echo "test-integration-tables: without $$(basename $$report), $$(grep -m1 FAIL $(TABLES_TEST).report.log)"; \
+	  mv $$report.kept $$report; \
+	fi
 	@$(PYTHON) -c 'import re, sys; path = sys.argv[1]; text = open(path).read(); \
 	  text = re.sub(r"(- clk \+ NET clk .*?\+ PLACED \( \d+ )(\d+)", lambda m: m.group(1) + str(int(m.group(2)) + 144), text, count=1, flags=re.S); \
 	  open(path, "w").write(text)' $(TABLES_TEST)/acq_top/acq_top.def
@@ -438,6 +454,12 @@ test-integration-tables:
 	  echo "test-integration-tables: the moved pin passed the check"; exit 1; fi
 	@grep -E '^[-+]  +- |FAIL' $(TABLES_TEST).log
 	@echo "test-integration-tables: pass, the check refused the moved pin"
+
+# Power and IR drop under memory BIST, which the whole sign-offs leave out, partition first
+.PHONY: signoff-bist
+signoff-bist:
+	signoff run signoff/acq_accum_bist.toml --only power,ir -j $(THREADS)
+	signoff run signoff/acq_top_bist.toml --only power,ir -j $(THREADS)
 
 # Read every LEF and Liberty view of a hand-off folder back, one layout session a mode
 # A session maps the timing views of its corners onto one another, and warns where one lacks an arc

@@ -10,7 +10,8 @@ Release 1.1's hand-off comes from the layouts of its functional ECO on release
 1.0's (``make eco-handoff``, in ``build/eco/handoff/``): the top's layout, DEF,
 netlist and SPEF are release 1.0's, and the partition's layout, views and
 netlist are the ECO's; ``files.txt`` names the layouts' folder and run. It has
-the files of release 1.0.1, with timing views of ``func`` alone.
+the files of release 1.0.1: timing views of ``func`` alone, and no sign-off
+reports.
 
 Files
 -----
@@ -48,8 +49,13 @@ and ``flow/acq_top/views.tcl`` the top's, one session a mode and corner.
      - the top's supply feed points under the bump plan of its IR analysis
    * - ``clock_means.txt``
      - mean clock arrival at each level's registers at SS, TT and FF
+   * - ``signoff/RUN.json``
+     - report of each sign-off run whose power and IR figures the integration
+       notes give: ``acq_accum``, ``acq_top``, and ``acq_accum_bist`` and
+       ``acq_top_bist`` under memory BIST
    * - ``integration_tables.rst``
-     - the layout tables of ``doc/integration.rst``, written from these files
+     - the layout tables and the power and IR table of ``doc/integration.rst``,
+       written from these files
    * - ``files.txt``
      - size in bytes of every file, the commit that the hand-off was built from
        and whether the working tree had changes
@@ -100,6 +106,17 @@ The partition's port budgets go with it as its constraints. Each
 the input and output delays of each port group as a share of the period. The
 table of budgets, with the delays measured in every placed and routed context,
 is in ``doc/plan.rst``, section Partition budgets.
+
+Sign-off reports
+----------------
+
+``make handoff`` copies the ``report.json`` of each sign-off run named above
+from ``build/signoff/RUN/`` into ``signoff/RUN.json``, and stops if a report is
+missing, belongs to another run or was run on a DEF other than the hand-off's
+(the report keeps a hash of each input). Run it after the sign-offs of both
+levels and after ``make signoff-bist``, which runs the partial power and IR
+sign-offs under memory BIST, partition first. The power and IR table of
+``doc/integration.rst`` is written from the copies alone.
 
 Read-back
 ---------

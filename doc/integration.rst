@@ -504,8 +504,9 @@ one folder a level (``acq_accum/`` and ``acq_top/``). It depends on
 ``accum-final`` and ``top-final``. From an empty ``build/``, run ``make
 accum-final`` first and then ``make handoff``, with the same ``THREADS``,
 because the top takes the routed partition's views only when they exist at the
-start of its call. ``make signoff`` builds both levels, signs them off and
-runs ``handoff`` on its way.
+start of its call. The hand-off also carries the reports of both levels'
+sign-offs and of the two power and IR runs under BIST, so run it after those
+(``signoff run`` of each level, then ``make signoff-bist``).
 
 .. list-table::
    :header-rows: 1
@@ -565,42 +566,17 @@ The worst drop at the top is on VSS, at the 32 x 46 file of the FFT's third
 delay line (``u_fft.u_delay_3``). The limits split the specification's 3% into
 0.75% for the partition and 2.25% for the top.
 
-.. list-table::
-   :header-rows: 1
+The table gives the power and IR drop of each level under the testbench's
+workload and over one march of memory BIST, as its sign-off run reported them
+on release 1.0's layouts (run 10). ``flow/handoff/integration_tables.py``
+writes it into ``doc/integration_tables.rst`` from the reports that the
+hand-off carries, and ``make handoff`` fails when a report is missing, was run
+on another layout or differs from the table. The BIST rows come from partial
+sign-off runs (``--only power,ir``, ``make signoff-bist``) with configurations
+of their own, ``signoff/acq_accum_bist.toml`` and ``signoff/acq_top_bist.toml``.
+The top's BIST run counts each partition at 61.0 mW, the partition's own BIST
+figure rounded up.
 
-   * - level
-     - activity
-     - power
-     - drop VDD
-     - drop VSS
-     - source
-   * - ``acq_accum``
-     - functional workload
-     - 47.8 mW
-     - 0.53%
-     - 0.53%
-     - run 9, the layout of run 10
-   * - ``acq_top``
-     - functional workload
-     - 231.2 mW
-     - 1.75%
-     - 1.85%
-     - run 10
-   * - ``acq_accum``
-     - one march of memory BIST
-     - 61.0 mW
-     - 0.70%
-     - 0.70%
-     - run 9, the layout of run 10
-   * - ``acq_top``
-     - one march of memory BIST
-     - 282.9 mW
-     - 1.47%
-     - 1.19%
-     - run 10
-
-Power is at TT over the testbench's workload, or over one march of BIST. The
-BIST rows come from partial sign-off runs (``--only power,ir``) with
-configurations of their own, ``signoff/acq_accum_bist.toml`` and
-``signoff/acq_top_bist.toml``. The top's run counts each partition at 61.0 mW,
-its own BIST run's figure rounded up.
+.. include:: integration_tables.rst
+   :start-after: .. power-table-start
+   :end-before: .. power-table-end

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # Integration tables from the hand-off
 import argparse
+import json
 import re
 import sys
 from pathlib import Path
@@ -160,11 +161,47 @@ def read_clock_means(path):
     return means
 
 
+def power_row(path):
+    report = json.loads(path.read_text())
+    checks = report["checks"]
+    for name in ("power", "ir"):
+        if name not in checks:
+            raise ValueError(f"{path}: {name} was not run")
+        if checks[name]["status"] != "pass":
+            raise ValueError(f"{path}: {name} is {checks[name]['status']}, not pass")
+
+    # activity of the power run
+    totals = [item["text"] for item in checks["power"]["items"] if item["name"] == "total"]
+    run = re.search(r"on the run test=(\S+), mode (\w+), corner (\w+)", totals[0] if totals else "")
+    if not run:
+        raise ValueError(f"{path}: no test, mode and corner in the power check")
+    activity = f"test ``{run.group(1)}`` in ``{run.group(2)}`` at {run.group(3)}"
+    for note in checks["power"].get("notes", []):
+        window = re.search(r"activity is counted from ([\d.]+) to ([\d.]+) ns", note)
+        if window:
+            activity += f", {float(window.group(1)):,.0f} to {float(window.group(2)):,.0f} ns"
+
+    # drop and limit of each rail
+    drops = {}
+    limits = set()
+    for item in checks["ir"]["items"]:
+        rail = re.fullmatch(r"drop/(\w+)", item["name"])
+        figures = re.match(r"([\d.]+) % \(at most ([\d.]+)\), ([\d.]+) mV", item["text"])
+        if rail and figures:
+            drops[rail.group(1)] = f"{float(figures.group(1)):.2f}% ({figures.group(3)} mV)"
+            limits.add(float(figures.group(2)))
+    if set(drops) != {"VDD", "VSS"} or len(limits) != 1:
+        raise ValueError(f"{path}: IR drops of {sorted(drops)} with limits {sorted(limits)}, expected VDD and VSS under one limit")
+    return [f"``{report['top']}``", activity, f"{report['figures']['power_mw']:.1f}", drops["VDD"], drops["VSS"],
+            f"{limits.pop():.2f}%", f"``{report['name']}``"]
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--handoff", required=True, type=Path)
     parser.add_argument("--run", required=True, help="run that made the layouts")
     parser.add_argument("--output", required=True, type=Path)
+    parser.add_argument("--signoff-runs", nargs="*", default=[], help="sign-off runs of the power and IR table")
     args = parser.parse_args()
     handoff = args.handoff
     try:
@@ -175,7 +212,8 @@ def main():
         means = read_clock_means(handoff / "clock_means.txt")
         clock_rows = [row for level in LEVELS
                       for row in port_clock_rows(level, handoff / level / f"{level}_port_clocks.txt")]
-    except (OSError, ValueError, AttributeError) as error:
+        power_rows = [power_row(handoff / "signoff" / f"{run}.json") for run in args.signoff_runs]
+    except (OSError, ValueError, AttributeError, KeyError) as error:
         print(f"integration tables: FAIL, {error}")
         return 1
     print(f"integration tables: read {', '.join(LEVELS)} from {handoff}")
@@ -233,6 +271,11 @@ def main():
                 print(f"integration tables: FAIL, no clock mean for {missing}")
                 return 1
     lines += list_table("clock-means-table", ["level, clock", "SS (ps)", "TT (ps)", "FF (ps)"], mean_rows)
+
+    # power and IR drop
+    if power_rows:
+        lines += list_table("power-table", ["level", "activity", "power (mW)", "drop VDD", "drop VSS", "limit", "sign-off run"],
+                            power_rows)
 
     args.output.parent.mkdir(parents=True, exist_ok=True)
     args.output.write_text("\n".join(lines).rstrip() + "\n")
