@@ -385,6 +385,7 @@ handoff: $(HANDOFF_BUILD)
 	@$(MAKE) --no-print-directory handoff-readback HANDOFF_READ=$(HANDOFF)
 	@$(MAKE) --no-print-directory -j6 handoff-clock-means
 	@$(MAKE) --no-print-directory check-integration-tables
+	$(if $(HANDOFF_OWN),@$(MAKE) --no-print-directory check-spare-cells)
 	@{ echo "commit $$(git rev-parse HEAD)"; \
 	  if [ -n "$$(git status --porcelain)" ]; then echo "working tree dirty:"; git status --porcelain; else echo "working tree clean"; fi; \
 	  echo "layouts: $(HANDOFF_FROM), run $(HANDOFF_RUN)"; \
@@ -454,6 +455,37 @@ test-integration-tables:
 	  echo "test-integration-tables: the moved pin passed the check"; exit 1; fi
 	@grep -E '^[-+]  +- |FAIL' $(TABLES_TEST).log
 	@echo "test-integration-tables: pass, the check refused the moved pin"
+
+# Spare cells
+# doc/spare_cells.rst lists the spare cell islands of each level from its hand-off DEF, and the
+# hand-off fails when it differs. A level in HANDOFF_NO_SPARES must hold no spare cells and every
+# other level must hold some, so that a layout that lost its spares fails instead of giving an
+# empty table. Release 1.0's layouts hold none.
+HANDOFF_NO_SPARES ?= acq_accum acq_top
+SPARE_TABLE ?= doc/spare_cells.rst
+SPARE_FLAGS = --handoff $(HANDOFF) --run $(HANDOFF_RUN) --without-spares $(HANDOFF_NO_SPARES) \
+  --lef $(foreach vt,L R SL,$(KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+.PHONY: check-spare-cells spare-cells test-spare-cells
+
+check-spare-cells:
+	@$(PYTHON) flow/handoff/spare_cells.py $(SPARE_FLAGS) --output $(HANDOFF)/spare_cells.rst \
+	  || { echo "spare cells: HANDOFF_NO_SPARES lists the levels without spare cells ($(HANDOFF_NO_SPARES))"; exit 1; }
+	@if diff -u $(SPARE_TABLE) $(HANDOFF)/spare_cells.rst > $(HANDOFF).spares.diff; then \
+	  echo "spare cells: pass, $(SPARE_TABLE) equals what the hand-off gives"; \
+	else \
+	  head -40 $(HANDOFF).spares.diff; \
+	  echo "spare cells: FAIL, $(SPARE_TABLE) differs from the hand-off (make spare-cells writes it)"; exit 1; \
+	fi
+
+spare-cells:
+	@$(PYTHON) flow/handoff/spare_cells.py $(SPARE_FLAGS) --output $(SPARE_TABLE)
+
+# Add islands of spare cells to a copy of the partition's DEF, and see the table list them, and
+# refuse a layout without spares, misnumbered islands and a misnamed spare cell
+test-spare-cells:
+	@test -f $(HANDOFF)/acq_accum/acq_accum.def || { echo "test-spare-cells: run make handoff first"; exit 1; }
+	@$(PYTHON) tests/test_spare_cells.py --def $(HANDOFF)/acq_accum/acq_accum.def \
+	  --lef $(foreach vt,L R SL,$(KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) --work $(BUILD)/spare_cells_test
 
 # Power and IR drop under memory BIST, which the whole sign-offs leave out, partition first
 .PHONY: signoff-bist

@@ -11,7 +11,7 @@ Release 1.1's hand-off comes from the layouts of its functional ECO on release
 netlist and SPEF are release 1.0's, and the partition's layout, views and
 netlist are the ECO's; ``files.txt`` names the layouts' folder and run. It has
 the files of release 1.0.1: timing views of ``func`` alone, and no sign-off
-reports.
+reports or spare cell tables.
 
 Files
 -----
@@ -56,6 +56,8 @@ and ``flow/acq_top/views.tcl`` the top's, one session a mode and corner.
    * - ``integration_tables.rst``
      - the layout tables and the power and IR table of ``doc/integration.rst``,
        written from these files
+   * - ``spare_cells.rst``
+     - the spare cell tables of ``doc/integration.rst``, written from the DEFs
    * - ``files.txt``
      - size in bytes of every file, the commit that the hand-off was built from
        and whether the working tree had changes

@@ -546,6 +546,28 @@ Because ASAP7 has one set of extraction rules, the three SPEF files of a level
 carry the same wire values. The register files have no layout in the kit, so
 both GDS files hold them as empty cells.
 
+Spare cells
+-----------
+
+Spare cells are kept for metal-only ECOs. They stand in islands of a few gates
+and flops with tie cells of their own. Every spare cell is named after its
+island, ``spare_iNN_...``, where ``NN`` is the island's two-digit number
+counted from west to east along the level, and an island's tie cells are named
+``spare_iNN_tie...``. The tables give each island's place, as the centroid of
+its cells in the level's own frame, and its cells by type, with the tie cells
+apart. A threshold other than R follows the type in parentheses. The tables are
+written from the hand-off DEFs by ``flow/handoff/spare_cells.py`` into
+``doc/spare_cells.rst``, and ``make handoff`` fails when that file differs from
+what the DEFs give. Release 1.0's layouts hold no spare cells.
+
+.. include:: spare_cells.rst
+   :start-after: .. spares-acq_top-table-start
+   :end-before: .. spares-acq_top-table-end
+
+.. include:: spare_cells.rst
+   :start-after: .. spares-acq_accum-table-start
+   :end-before: .. spares-acq_accum-table-end
+
 Estimated figures
 -----------------
 
