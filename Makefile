@@ -142,9 +142,12 @@ $(A)/final.gds: $(A)/gds.stamp $(A)/klayout.lyt
 	  -rd out_file=$@ -r $(FLOW_HOME)/util/def2stream.py > $(A)/gds.log 2>&1 || { tail -20 $(A)/gds.log; rm -f $@; exit 1; }
 	@grep -E "WARNING|ERROR|All LEF|No orphan" $(A)/gds.log
 
-# Views for the top from the final layout: the LEF, the netlist and a timing view at each corner
+# Views for the top from the final layout: the LEF, the netlist and a timing view of each mode at
+# each corner, one session a mode and corner
+VIEW_CORNERS := slow typical fast
+VIEW_TEST_MODES := scan bist
 $(A)/views.stamp: $(A)/final.odb FORCE
-	$(call stamp,$(A)/final.def $(FLOW_COMMON) $(addprefix flow/acq_accum/,setup.tcl views.tcl) $(ACCUM_SDC) $(SDC_FILES) $(TOOL_FILES),$(PLATFORM_DIR))
+	$(call stamp,$(A)/final.def $(FLOW_COMMON) $(addprefix flow/acq_accum/,setup.tcl views.tcl views_scan.tcl views_bist.tcl) $(ACCUM_SDC) $(SDC_FILES) $(TOOL_FILES),$(PLATFORM_DIR))
 
 $(A)/views/acq_accum.lef $(A)/views/acq_accum.v $(A)/views/acq_accum_slow.lib &: $(A)/views.stamp
 	$(call layout_stage,acq_accum,views,$(A),$(A)/synth/acq_accum.v,$(ACCUM_SDC),,slow)
@@ -152,7 +155,14 @@ $(A)/views/acq_accum.lef $(A)/views/acq_accum.v $(A)/views/acq_accum_slow.lib &:
 $(A)/views/acq_accum_typical.lib $(A)/views/acq_accum_fast.lib: $(A)/views/acq_accum_%.lib: $(A)/views.stamp
 	$(call layout_stage,acq_accum,views,$(A),$(A)/synth/acq_accum.v,$(ACCUM_SDC),,$*)
 
-ACCUM_VIEWS := $(addprefix $(A)/views/,acq_accum.lef acq_accum.v acq_accum_slow.lib acq_accum_typical.lib acq_accum_fast.lib)
+$(VIEW_CORNERS:%=$(A)/views/acq_accum_scan_%.lib): $(A)/views/acq_accum_scan_%.lib: $(A)/views.stamp
+	$(call layout_stage,acq_accum,views_scan,$(A),$(A)/synth/acq_accum.v,$(ACCUM_SDC),,$*)
+
+$(VIEW_CORNERS:%=$(A)/views/acq_accum_bist_%.lib): $(A)/views/acq_accum_bist_%.lib: $(A)/views.stamp
+	$(call layout_stage,acq_accum,views_bist,$(A),$(A)/synth/acq_accum.v,$(ACCUM_SDC),,$*)
+
+ACCUM_VIEWS := $(addprefix $(A)/views/,acq_accum.lef acq_accum.v acq_accum_slow.lib acq_accum_typical.lib acq_accum_fast.lib) \
+  $(foreach mode,$(VIEW_TEST_MODES),$(VIEW_CORNERS:%=$(A)/views/acq_accum_$(mode)_%.lib))
 
 # Placed abstract: the LEF and a timing view at each corner, each written in a session of its own,
 # so that the top can start before the partition is routed
@@ -254,10 +264,10 @@ $(T)/final.gds: $(T)/gds.stamp $(T)/klayout.lyt
 	  -rd out_file=$@ -r $(FLOW_HOME)/util/def2stream.py > $(T)/gds.log 2>&1 || { tail -20 $(T)/gds.log; rm -f $@; exit 1; }
 	@grep -E "WARNING|ERROR|All LEF|No orphan" $(T)/gds.log
 
-# Views for the chip from the final layout: the LEF, the netlist, the constraints of each mode, and
-# a timing view and SPEF at each corner, one session a corner
+# Views for the chip from the final layout: the LEF, the netlist, the constraints of each mode, a
+# SPEF at each corner and a timing view of each mode at each corner, one session a mode and corner
 $(T)/views.stamp: $(T)/final.odb FORCE
-	$(call stamp,$(T)/final.def $(ABSTRACTS) $(call TOP_STAGE_FILES,views.tcl),$(PLATFORM_DIR))
+	$(call stamp,$(T)/final.def $(ABSTRACTS) $(call TOP_STAGE_FILES,views.tcl views_scan.tcl views_bist.tcl),$(PLATFORM_DIR))
 
 $(T)/views/acq_top.lef $(T)/views/acq_top.v $(T)/views/acq_top_slow.lib &: $(T)/views.stamp
 	$(call layout_stage,acq_top,views,$(T),$(T)/final.v,$(TOP_SDC),,slow)
@@ -265,7 +275,25 @@ $(T)/views/acq_top.lef $(T)/views/acq_top.v $(T)/views/acq_top_slow.lib &: $(T)/
 $(T)/views/acq_top_typical.lib $(T)/views/acq_top_fast.lib: $(T)/views/acq_top_%.lib: $(T)/views.stamp
 	$(call layout_stage,acq_top,views,$(T),$(T)/final.v,$(TOP_SDC),,$*)
 
-TOP_VIEWS := $(addprefix $(T)/views/,acq_top.lef acq_top.v acq_top_slow.lib acq_top_typical.lib acq_top_fast.lib)
+# A test mode's views of the top take the partition's views of that mode. ABSTRACTS is set for
+# their sessions alone (private), since the top's other stages and stamps must keep the
+# functional views.
+mode_abstracts = $(P)/acq_accum.lef $(foreach corner,$(VIEW_CORNERS),$(P)/acq_accum_$(1)_$(corner).lib)
+$(VIEW_TEST_MODES:%=$(T)/views_%.stamp): $(T)/views_%.stamp: $(T)/views.stamp $(call mode_abstracts,%) FORCE
+	$(call stamp,$(T)/views.stamp $(call mode_abstracts,$*),$*)
+
+TOP_SCAN_VIEWS := $(VIEW_CORNERS:%=$(T)/views/acq_top_scan_%.lib)
+$(TOP_SCAN_VIEWS): private ABSTRACTS = $(call mode_abstracts,scan)
+$(TOP_SCAN_VIEWS): $(T)/views/acq_top_scan_%.lib: $(T)/views_scan.stamp
+	$(call layout_stage,acq_top,views_scan,$(T),$(T)/final.v,$(TOP_SDC),,$*)
+
+TOP_BIST_VIEWS := $(VIEW_CORNERS:%=$(T)/views/acq_top_bist_%.lib)
+$(TOP_BIST_VIEWS): private ABSTRACTS = $(call mode_abstracts,bist)
+$(TOP_BIST_VIEWS): $(T)/views/acq_top_bist_%.lib: $(T)/views_bist.stamp
+	$(call layout_stage,acq_top,views_bist,$(T),$(T)/final.v,$(TOP_SDC),,$*)
+
+TOP_VIEWS := $(addprefix $(T)/views/,acq_top.lef acq_top.v acq_top_slow.lib acq_top_typical.lib acq_top_fast.lib) \
+  $(TOP_SCAN_VIEWS) $(TOP_BIST_VIEWS)
 
 # Flat timing of both levels, one session a corner and mode, on the final netlists and extracted
 # wires. The script finds the partition's netlist and SPEF beside its LEF.
@@ -351,7 +379,13 @@ HANDOFF := $(BUILD)/handoff
 HANDOFF_LEVELS := acq_accum acq_top
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func bist scan
+HANDOFF_LIBERTY_MODES = func scan bist
+# The sign-off runs whose power and IR figures the hand-off carries, each checked to have read the
+# hand-off's DEF. make signoff-bist runs the two under memory BIST.
+HANDOFF_SIGNOFF ?= $(BUILD)/signoff
+HANDOFF_SIGNOFF_RUNS = acq_accum acq_top acq_accum_bist acq_top_bist
 handoff_views = $(1).lef $(1).v $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib $(1)_$(corner).spef) \
+  $(foreach mode,$(filter-out func,$(HANDOFF_LIBERTY_MODES)),$(HANDOFF_CORNERS:%=$(1)_$(mode)_%.lib)) \
   $(foreach mode,$(HANDOFF_MODES),$(1)_$(mode).sdc)
 .PHONY: handoff-readback test-handoff-readback
 
@@ -367,10 +401,13 @@ handoff: $(HANDOFF_BUILD)
 	done
 	@cp doc/handoff.rst $(HANDOFF)/README.rst
 	@cp $(HANDOFF_FROM)/acq_top/power_sources.toml $(HANDOFF)/acq_top/acq_top_feed_points.toml
+	$(if $(HANDOFF_SIGNOFF_RUNS),@$(PYTHON) flow/handoff/signoff_reports.py --signoff $(HANDOFF_SIGNOFF) --handoff $(HANDOFF) \
+	  --runs $(HANDOFF_SIGNOFF_RUNS))
 	@for level in $(HANDOFF_LEVELS); do cp $(HANDOFF_FROM)/$$level/final.port_clocks.txt $(HANDOFF)/$$level/$${level}_port_clocks.txt; done
 	@$(MAKE) --no-print-directory handoff-readback HANDOFF_READ=$(HANDOFF)
 	@$(MAKE) --no-print-directory -j6 handoff-clock-means
 	@$(MAKE) --no-print-directory check-integration-tables
+	@$(MAKE) --no-print-directory check-spare-cells
 	@{ echo "commit $$(git rev-parse HEAD)"; \
 	  if [ -n "$$(git status --porcelain)" ]; then echo "working tree dirty:"; git status --porcelain; else echo "working tree clean"; fi; \
 	  echo "layouts: $(HANDOFF_FROM), run $(HANDOFF_RUN)"; \
@@ -380,11 +417,12 @@ handoff: $(HANDOFF_BUILD)
 	@cat $(HANDOFF)/files.txt
 
 # Integration tables
-# The layout tables of doc/integration.rst come from the hand-off through doc/integration_tables.rst,
-# and the hand-off fails when the committed include differs from what its files give.
-# make integration-tables writes the include again after a new layout.
-HANDOFF_RUN ?= 10
+# The layout tables of doc/integration.rst, and its power and IR table, come from the hand-off
+# through doc/integration_tables.rst, and the hand-off fails when the committed include differs from
+# what its files give. make integration-tables writes the include again after a new layout.
+HANDOFF_RUN ?= 21
 INTEGRATION_TABLES ?= doc/integration_tables.rst
+INTEGRATION_TABLES_FLAGS = --handoff $(HANDOFF) --run $(HANDOFF_RUN) $(if $(HANDOFF_SIGNOFF_RUNS),--signoff-runs $(HANDOFF_SIGNOFF_RUNS))
 CLOCK_MEAN_RUNS := $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(level)_$(corner)))
 .PHONY: handoff-clock-means check-integration-tables integration-tables test-integration-tables $(CLOCK_MEAN_RUNS:%=clock-mean-%)
 
@@ -401,7 +439,7 @@ $(CLOCK_MEAN_RUNS:%=clock-mean-%): clock-mean-%:
 	@echo "clock means: $$(cut -d' ' -f2- $(HANDOFF).clocks/$*.txt | tr '\n' ' ')"
 
 check-integration-tables:
-	@$(PYTHON) flow/handoff/integration_tables.py --handoff $(HANDOFF) --run $(HANDOFF_RUN) --output $(HANDOFF)/integration_tables.rst
+	@$(PYTHON) flow/handoff/integration_tables.py $(INTEGRATION_TABLES_FLAGS) --output $(HANDOFF)/integration_tables.rst
 	@if diff -u $(INTEGRATION_TABLES) $(HANDOFF)/integration_tables.rst > $(HANDOFF).tables.diff; then \
 	  echo "integration tables: pass, $(INTEGRATION_TABLES) equals what the hand-off gives"; \
 	else \
@@ -410,9 +448,10 @@ check-integration-tables:
 	fi
 
 integration-tables:
-	@$(PYTHON) flow/handoff/integration_tables.py --handoff $(HANDOFF) --run $(HANDOFF_RUN) --output $(INTEGRATION_TABLES)
+	@$(PYTHON) flow/handoff/integration_tables.py $(INTEGRATION_TABLES_FLAGS) --output $(INTEGRATION_TABLES)
 
-# Move one pin of the top by one track in a copy of the hand-off, and see the check refuse it
+# Move one pin of the top by one track in a copy of the hand-off, and see the check refuse it, after
+# it refused the copy without one of its sign-off reports
 TABLES_TEST := $(BUILD)/integration_tables_test
 test-integration-tables:
 	@test -f $(HANDOFF)/clock_means.txt || { echo "test-integration-tables: run make handoff first"; exit 1; }
@@ -421,7 +460,15 @@ test-integration-tables:
 	  cp $(HANDOFF)/$$level/$$level.def $(HANDOFF)/$$level/$${level}_port_clocks.txt $(TABLES_TEST)/$$level/; done
 	@cp $(HANDOFF)/acq_top/acq_top_feed_points.toml $(HANDOFF)/clock_means.txt $(TABLES_TEST)/
 	@mv $(TABLES_TEST)/acq_top_feed_points.toml $(TABLES_TEST)/acq_top/
+	$(if $(HANDOFF_SIGNOFF_RUNS),@cp -r $(HANDOFF)/signoff $(TABLES_TEST)/)
 	@$(MAKE) --no-print-directory check-integration-tables HANDOFF=$(TABLES_TEST)
+	@if [ -n "$(HANDOFF_SIGNOFF_RUNS)" ]; then \
+	  report=$(TABLES_TEST)/signoff/$(lastword $(HANDOFF_SIGNOFF_RUNS)).json; mv $$report $$report.kept; \
+	  if $(MAKE) --no-print-directory check-integration-tables HANDOFF=$(TABLES_TEST) > $(TABLES_TEST).report.log 2>&1; then \
+	    echo "test-integration-tables: the copy without $$(basename $$report) passed the check"; exit 1; fi; \
+	  echo "test-integration-tables: without $$(basename $$report), $$(grep -m1 FAIL $(TABLES_TEST).report.log)"; \
+	  mv $$report.kept $$report; \
+	fi
 	@$(PYTHON) -c 'import re, sys; path = sys.argv[1]; text = open(path).read(); \
 	  text = re.sub(r"(- clk \+ NET clk .*?\+ PLACED \( \d+ )(\d+)", lambda m: m.group(1) + str(int(m.group(2)) + 144), text, count=1, flags=re.S); \
 	  open(path, "w").write(text)' $(TABLES_TEST)/acq_top/acq_top.def
@@ -431,16 +478,61 @@ test-integration-tables:
 	@grep -E '^[-+]  +- |FAIL' $(TABLES_TEST).log
 	@echo "test-integration-tables: pass, the check refused the moved pin"
 
-# Read every LEF and Liberty view of a hand-off folder back in a layout session
-HANDOFF_READ ?= $(HANDOFF)
-handoff-readback:
-	@test -d $(HANDOFF_READ) || { echo "handoff-readback: no folder $(HANDOFF_READ)"; exit 1; }
-	$(call layout_stage,handoff,readback,$(HANDOFF_READ).readback,$(HANDOFF_READ),)
+# Spare cells
+# doc/spare_cells.rst lists the spare cell islands of each level from its hand-off DEF, and the
+# hand-off fails when it differs. A level in HANDOFF_NO_SPARES must hold no spare cells and every
+# other level must hold some, so that a layout that lost its spares fails instead of giving an
+# empty table. Since release 2.0 both levels hold spares.
+HANDOFF_NO_SPARES ?=
+SPARE_TABLE ?= doc/spare_cells.rst
+SPARE_FLAGS = --handoff $(HANDOFF) --run $(HANDOFF_RUN) --without-spares $(HANDOFF_NO_SPARES) \
+  --lef $(foreach vt,L R SL,$(KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+.PHONY: check-spare-cells spare-cells test-spare-cells
 
-# Damage a copy of the views in four ways, and see the read-back refuse each copy after passing
+check-spare-cells:
+	@$(PYTHON) flow/handoff/spare_cells.py $(SPARE_FLAGS) --output $(HANDOFF)/spare_cells.rst \
+	  || { echo "spare cells: HANDOFF_NO_SPARES lists the levels without spare cells ($(HANDOFF_NO_SPARES))"; exit 1; }
+	@if diff -u $(SPARE_TABLE) $(HANDOFF)/spare_cells.rst > $(HANDOFF).spares.diff; then \
+	  echo "spare cells: pass, $(SPARE_TABLE) equals what the hand-off gives"; \
+	else \
+	  head -40 $(HANDOFF).spares.diff; \
+	  echo "spare cells: FAIL, $(SPARE_TABLE) differs from the hand-off (make spare-cells writes it)"; exit 1; \
+	fi
+
+spare-cells:
+	@$(PYTHON) flow/handoff/spare_cells.py $(SPARE_FLAGS) --output $(SPARE_TABLE)
+
+# Add islands of spare cells to a copy of the partition's DEF, and see the table list them, and
+# refuse a layout without spares, misnumbered islands and a misnamed spare cell
+test-spare-cells:
+	@test -f $(HANDOFF)/acq_accum/acq_accum.def || { echo "test-spare-cells: run make handoff first"; exit 1; }
+	@$(PYTHON) tests/test_spare_cells.py --def $(HANDOFF)/acq_accum/acq_accum.def \
+	  --lef $(foreach vt,L R SL,$(KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) --work $(BUILD)/spare_cells_test
+
+# Power and IR drop under memory BIST, which the whole sign-offs leave out, partition first
+.PHONY: signoff-bist
+signoff-bist:
+	signoff run signoff/acq_accum_bist.toml --only power,ir -j $(THREADS)
+	signoff run signoff/acq_top_bist.toml --only power,ir -j $(THREADS)
+
+# Read every LEF and Liberty view of a hand-off folder back, one layout session a mode
+# A session maps the timing views of its corners onto one another, and warns where one lacks an arc
+# of another, as the views of other modes lack the scan view's checks on scan_en.
+HANDOFF_READ ?= $(HANDOFF)
+READBACK_RUNS := $(HANDOFF_MODES:%=handoff-readback-%)
+.PHONY: $(READBACK_RUNS)
+handoff-readback: $(HANDOFF_LIBERTY_MODES:%=handoff-readback-%)
+
+$(READBACK_RUNS): export HANDOFF_MODE = $(patsubst handoff-readback-%,%,$@)
+$(READBACK_RUNS): handoff-readback-%:
+	@test -d $(HANDOFF_READ) || { echo "handoff-readback: no folder $(HANDOFF_READ)"; exit 1; }
+	$(call layout_stage,handoff,readback,$(HANDOFF_READ).readback/$*,$(HANDOFF_READ),)
+
+# Damage a copy of the views in seven ways, and see the read-back refuse each copy after passing
 # the sound one
 HANDOFF_TEST := $(BUILD)/handoff_test
-HANDOFF_DAMAGE := truncated_lef truncated_liberty missing_pin unmarked_supply
+HANDOFF_DAMAGE := truncated_lef truncated_liberty missing_pin unmarked_supply truncated_scan_liberty \
+  missing_bist_liberty func_as_scan
 test-handoff-readback:
 	@test -f $(HANDOFF)/acq_top/acq_top.lef || { echo "test-handoff-readback: run make handoff first"; exit 1; }
 	@rm -rf $(HANDOFF_TEST) && mkdir -p $(HANDOFF_TEST)
@@ -454,18 +546,23 @@ test-handoff-readback:
 	@lib=$(HANDOFF_TEST)/truncated_liberty/acq_top/acq_top_typical.lib; head -c $$(($$(stat -c %s $$lib) / 2)) $(HANDOFF)/acq_top/acq_top_typical.lib > $$lib
 	@sed -i '/^  PIN ring_out$$/,/^  END ring_out$$/d' $(HANDOFF_TEST)/missing_pin/acq_accum/acq_accum.lef
 	@sed -i '/^  PIN VDD$$/,/^  END VDD$$/{/USE POWER/d}' $(HANDOFF_TEST)/unmarked_supply/acq_top/acq_top.lef
+	@lib=$(HANDOFF_TEST)/truncated_scan_liberty/acq_accum/acq_accum_scan_fast.lib; head -c $$(($$(stat -c %s $$lib) / 2)) $(HANDOFF)/acq_accum/acq_accum_scan_fast.lib > $$lib
+	@rm $(HANDOFF_TEST)/missing_bist_liberty/acq_top/acq_top_bist_typical.lib
+	@sed 's/^library (acq_top_slow)/library (acq_top_scan_slow)/' $(HANDOFF)/acq_top/acq_top_slow.lib > $(HANDOFF_TEST)/func_as_scan/acq_top/acq_top_scan_slow.lib
 	@$(MAKE) --no-print-directory handoff-readback HANDOFF_READ=$(HANDOFF_TEST)/sound
 	@set -e; for damage in $(HANDOFF_DAMAGE); do \
 	  if $(MAKE) --no-print-directory handoff-readback HANDOFF_READ=$(HANDOFF_TEST)/$$damage > $(HANDOFF_TEST)/$$damage.log 2>&1; then \
 	    echo "test-handoff-readback: $$damage passed the read-back"; exit 1; \
 	  fi; \
-	  echo "test-handoff-readback: $$damage refused, $$(grep -m1 'readback fault' $(HANDOFF_TEST)/$$damage.readback/readback.log)"; \
+	  echo "test-handoff-readback: $$damage refused, $$(cat $(HANDOFF_TEST)/$$damage.readback/*/readback.log | grep -m1 'readback fault')"; \
 	done
 
 # Both levels from a clean checkout to GDS, the sign-off of each, partition first, and the
 # project's own checks on the final layouts. The partition's sign-off runs beside the top's build,
 # and the own checks beside the top's sign-off, which needs the partition's report. Only one
-# sign-off runs at a time. SIGNOFF_FLAGS passes options such as --release to both.
+# sign-off runs at a time. The power and IR runs under memory BIST follow, and the hand-off last,
+# since it carries the figures of all four. SIGNOFF_FLAGS passes options such as --release to the
+# two sign-offs.
 SIGNOFF_FLAGS ?=
 # The four BIST netlist runs take about an hour each and run side by side, one thread each.
 OWN_CHECKS := check-floorplan-accum check-floorplan-top check-clocks-accum check-clocks-top \
@@ -476,12 +573,14 @@ signoff: accum-final
 	$(MAKE) -j2 --no-print-directory signoff-accum signoff-top-inputs
 	$(MAKE) --no-print-directory checks-models
 	$(MAKE) -j6 --no-print-directory signoff-top own-checks bist-netlist CHECKS_THREADS=1
+	$(MAKE) --no-print-directory signoff-bist
+	$(MAKE) --no-print-directory handoff
 
 signoff-accum:
 	signoff run signoff/acq_accum.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 signoff-top-inputs:
-	$(MAKE) -j1 --no-print-directory top-final top-power-sources handoff
+	$(MAKE) -j1 --no-print-directory top-final top-power-sources
 
 signoff-top:
 	signoff run signoff/acq_top.toml -j $(THREADS) $(SIGNOFF_FLAGS)

@@ -498,8 +498,9 @@ one folder a level (``acq_accum/`` and ``acq_top/``). It depends on
 ``accum-final`` and ``top-final``. From an empty ``build/``, run ``make
 accum-final`` first and then ``make handoff``, with the same ``THREADS``,
 because the top takes the routed partition's views only when they exist at the
-start of its call. ``make signoff`` builds both levels, signs them off and
-runs ``handoff`` on its way.
+start of its call. The hand-off also carries the reports of both levels'
+sign-offs and of the two power and IR runs under BIST, so run it after those
+(``signoff run`` of each level, then ``make signoff-bist``).
 
 .. list-table::
    :header-rows: 1
@@ -512,7 +513,7 @@ runs ``handoff`` on its way.
    * - LEF
      - abstract with pins, supply pins and obstructions
    * - Liberty
-     - timing view at SS, TT and FF
+     - timing view of each mode (``func``, ``scan`` and ``bist``) at SS, TT and FF
    * - netlist
      - final Verilog netlist
    * - SPEF
@@ -528,13 +529,38 @@ Every file is named after its level, and ``doc/handoff.rst`` lists them. It is
 copied into the folder as ``README.rst``. ``build/handoff/files.txt`` gives the
 commit that the hand-off was built from, whether the working tree had changes,
 and the size of every file. The target reads each LEF and Liberty view back
-and stops if one does not load or if a view's pins differ from its LEF. Each
-level's Liberty views are written in ``func`` without port drivers, one corner
-a session (``flow/acq_accum/views.tcl`` and ``flow/acq_top/views.tcl``), and
-the top's are built on the partition's timing views.
+and stops if one does not load, if a view's pins differ from its LEF or if a
+view was not timed in its mode. Each level's Liberty views are written without
+port drivers, one mode and corner a session (``flow/acq_accum/views.tcl`` and
+``flow/acq_top/views.tcl``), and the top's are built on the partition's timing
+views of the same mode. Time each mode of the chip with the views of that mode
+(``acq_top_scan_slow.lib`` for ``scan`` at SS, for example), and ``func`` with
+the views whose names carry no mode (``acq_top_slow.lib``).
 Because ASAP7 has one set of extraction rules, the three SPEF files of a level
 carry the same wire values. The register files have no layout in the kit, so
 both GDS files hold them as empty cells.
+
+Spare cells
+-----------
+
+Spare cells are kept for metal-only ECOs. They stand in islands of a few gates
+and flops with tie cells of their own. Every spare cell is named after its
+island, ``spare_iNN_...``, where ``NN`` is the island's two-digit number
+counted from west to east along the level, and an island's tie cells are named
+``spare_iNN_tie...``. The tables give each island's place, as the centroid of
+its cells in the level's own frame, and its cells by type, with the tie cells
+apart. A threshold other than R follows the type in parentheses. The tables are
+written from the hand-off DEFs by ``flow/handoff/spare_cells.py`` into
+``doc/spare_cells.rst``, and ``make handoff`` fails when that file differs from
+what the DEFs give. Release 1.0's layouts hold no spare cells.
+
+.. include:: spare_cells.rst
+   :start-after: .. spares-acq_top-table-start
+   :end-before: .. spares-acq_top-table-end
+
+.. include:: spare_cells.rst
+   :start-after: .. spares-acq_accum-table-start
+   :end-before: .. spares-acq_accum-table-end
 
 Estimated figures
 -----------------
@@ -556,42 +582,17 @@ The worst drop at the top is on VSS, at the 32 x 46 file of the FFT's third
 delay line (``u_fft.u_delay_3``). The limits split the specification's 3% into
 0.75% for the partition and 2.25% for the top.
 
-.. list-table::
-   :header-rows: 1
+The table gives the power and IR drop of each level under the testbench's
+workload and over one march of memory BIST, as its sign-off run reported them
+on release 1.0's layouts (run 10). ``flow/handoff/integration_tables.py``
+writes it into ``doc/integration_tables.rst`` from the reports that the
+hand-off carries, and ``make handoff`` fails when a report is missing, was run
+on another layout or differs from the table. The BIST rows come from partial
+sign-off runs (``--only power,ir``, ``make signoff-bist``) with configurations
+of their own, ``signoff/acq_accum_bist.toml`` and ``signoff/acq_top_bist.toml``.
+The top's BIST run counts each partition at 61.0 mW, the partition's own BIST
+figure rounded up.
 
-   * - level
-     - activity
-     - power
-     - drop VDD
-     - drop VSS
-     - source
-   * - ``acq_accum``
-     - functional workload
-     - 47.8 mW
-     - 0.53%
-     - 0.53%
-     - run 9, the layout of run 10
-   * - ``acq_top``
-     - functional workload
-     - 231.2 mW
-     - 1.75%
-     - 1.85%
-     - run 10
-   * - ``acq_accum``
-     - one march of memory BIST
-     - 61.0 mW
-     - 0.70%
-     - 0.70%
-     - run 9, the layout of run 10
-   * - ``acq_top``
-     - one march of memory BIST
-     - 282.9 mW
-     - 1.47%
-     - 1.19%
-     - run 10
-
-Power is at TT over the testbench's workload, or over one march of BIST. The
-BIST rows come from partial sign-off runs (``--only power,ir``) with
-configurations of their own, ``signoff/acq_accum_bist.toml`` and
-``signoff/acq_top_bist.toml``. The top's run counts each partition at 61.0 mW,
-its own BIST run's figure rounded up.
+.. include:: integration_tables.rst
+   :start-after: .. power-table-start
+   :end-before: .. power-table-end
