@@ -242,3 +242,164 @@ and sign-off steps of the Makefile.
        change, so that ``u_accum_ne``'s hit registers are full at its first
        quiet readout, and checks every partition's drop count; a drop count
        left ungated fails it.
+
+Spare cells
+-----------
+
+The section Spare cells of ``doc/plan.rst`` was reviewed for release 2.0 by
+working one metal-only change at each level through it, from the plan, the
+interface and the spare islands and path reports of a trial layout of the
+plan's flow (release 1.0's netlists with spares sown, the partition routed
+and the top placed). Distances are Manhattan from the island's centre, with
+25 ps for an RVT AND2 at SS and 5 ps for every 10 um of new wire.
+
+* Partition, a gating term on bank 3's hit enable of half 0 (hit register at
+  128.4, 19.7 um): the AND2 of the nearest island, 19 um away, on the net
+  that carries the hit term into the register's enable gate, adds about 38 um
+  of wire and 44 ps (60 ps at the island's edge). The compare path into the
+  register had 180.9 ps of setup slack in the routed trial, so about 120 to
+  137 ps remain. The reset input of the same gate had 33.3 ps, so the term
+  must not be put on the register's data pin.
+* Top, a gating term on the report merge's round-robin grant (grant
+  registers at 455.2, 70.7 um): the AND2 of an island 8 um away adds about
+  16 um of wire and 33 ps (50 ps at the edge). The grant's path to the report
+  data had 151.5 ps at placement, so about 100 to 118 ps remain, less what
+  the clock tree and routing take.
+
+Both changes fit their island's cells and their paths' slack. The findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - SP1
+     - The plan's one AND2 for a gating term assumed one enable net. The
+       registers are scan flops without enable pins, so synthesis folds the
+       enable and reset into the gates in front of the data pin, often in
+       both polarities and once per bit.
+     - high
+     - The plan puts the term where it enters those gates, on every net
+       that carries it, as found by the functional ECO's cone finder, and
+       cites release 1.1's hit gating (eight OR gates) as the precedent.
+     - Release 1.1's functional ECO (``runs/19_release_1_1.rst``);
+       ``doc/functional_eco.rst``. No metal-only ECO was run on release 2.0.
+   * - SP2
+     - No procedure for the metal-only ECO itself: lifting dont_touch on one
+       spare, connecting it, routing again and proving that the base layers
+       did not change.
+     - high
+     - The plan states the steps. The flow's functional ECO stage adds new
+       cells; mapping them onto spares is not written.
+     - Open: listed as a weakness in the README and
+       ``runs/21_release_2_0.rst``.
+   * - SP3
+     - No spare port between the levels and no spare bit of the register
+       ring, so a change that software controls or that crosses the levels
+       cannot be made with spares.
+     - high
+     - Not taken into release 2.0, whose ports and ring are fixed by the
+       interface; the plan states the limit.
+     - Not covered (a limit of the spare plan).
+   * - SP4
+     - One more register costs about five cells (flop, an AO22 to hold it,
+       a gate for its reset, an inverter for QN), and an island held one
+       AO22.
+     - high
+     - Each spare flop is followed by an AO22 in the island's order, and the
+       plan gives the real cost.
+     - ``make check-spares-accum check-spares-top`` (the order item).
+   * - SP5
+     - Cutting a tie connection in metal was not defined for tie nets that
+       several spare inputs share and that are dont_touch.
+     - medium
+     - A metal-only change may change every metal and via layer; the ECO
+       lifts the dont_touch of the tie net and routes it again.
+     - Not run on release 2.0 (see SP2).
+   * - SP6
+     - The reach was measured to the island centre with no stated metric,
+       and the island's own extent (up to 4.8 um) was not counted.
+     - medium
+     - The plan states a straight-line distance to the mean place of the
+       island's spares and keeps 4 um of the 25 um for later cells and the
+       island's extent.
+     - ``make check-spares-accum check-spares-top`` (reach and spread).
+   * - SP7
+     - No slack rule for the endpoints that an ECO is likely to touch, while
+       one spare gate adds 45 ps to 60 ps.
+     - medium
+     - The plan states the added delay and that a slower path needs a
+       base-layer change. No slack rule is added: the partition closes its
+       clock by a few ps (``runs/21_release_2_0.rst``).
+     - Not covered.
+   * - SP8
+     - ``ring_clk`` spare flops stood only where ring registers were near
+       at sowing.
+     - medium
+     - The check measures, for each clock, the greatest distance from a
+       register to the nearest spare flop of that clock.
+     - ``make check-spares-accum check-spares-top`` (flop reach).
+   * - SP9
+     - What happens to scan when a spare flop is taken into use was not
+       stated.
+     - medium
+     - The plan states that the flop stays on its chain with the chain's
+       length and inversion unchanged, and that the patterns are generated
+       again.
+     - ``make scan-shift-accum scan-shift-top`` flush the chains with the
+       spare flops on them.
+   * - SP10
+     - A changed constant was to use the island's tie net, but synthesis
+       folds constants into logic, so no tie cell is left to reconnect.
+     - medium
+     - The plan counts a changed constant as a gate on the cone that took
+       it.
+     - The plan's change table.
+   * - SP11
+     - A partition ECO changes all four instances and needs new views, flat
+       timing and the budget check at the top; not stated.
+     - medium
+     - Stated in the plan.
+     - ``make top-flat-timing top-budgets-final`` after such a change.
+   * - SP12
+     - The check accepted any cell of five classes, and did not check flop
+       clocks, tie fanout or dont_touch.
+     - medium
+     - The check now holds each island to the order, tie cells to 12 inputs
+       and spare flops to a traced clock. dont_touch is not in the DEF and
+       stays unchecked; the bad-input test covers the reach and the inputs
+       only.
+     - ``make check-spares-accum check-spares-top test-check-spares``.
+   * - SP13
+     - The plan's island counts disagreed with the trial layout, and the top
+       was checked at placement only.
+     - low
+     - The counts come from the final layouts in the run record and
+       ``doc/spare_cells.rst``; ``make signoff`` runs the check on both
+       final layouts.
+     - ``make check-spares-top`` in ``make signoff``.
+   * - SP14
+     - The spares were said to be given apart by threshold, though design
+       cells are RVT too.
+     - low
+     - They are counted apart by name.
+     - Threshold counts of each stage; ``make check-floorplan-accum``.
+   * - SP15
+     - Some top islands stand where no unit is near (the channel and the
+       east end).
+     - low
+     - Not taken: those islands reach rows that the clock tree and hold
+       repair fill after the first placement.
+     - ``make check-spares-top`` (reach).
+   * - SP16
+     - Free routing tracks near the islands, antennas on new wires and the
+       clock power of the spare flops were not considered.
+     - low
+     - The spare flops are in the sign-off's power figure, since the final
+       netlist holds them. Free tracks and antennas of an ECO's wires are not
+       measured.
+     - Sign-off power; the rest open.

@@ -759,8 +759,9 @@ Spare cells
 -----------
 
 Both levels carry spare cells, so that a small logic change after tape-out
-can be made in metal alone. The changes that this block is likely to need are
-of four kinds:
+can be made in metal alone: every metal and via layer may change, while the
+base layers (wells, diffusion, poly and contacts) stay as they are. The
+changes that this block is likely to need are of four kinds:
 
 .. list-table::
    :header-rows: 1
@@ -771,45 +772,64 @@ of four kinds:
    * - a gating term on an enable
      - a bank's hit or write enable, the readout's advance, a ring
        segment's update, the spine's block and load strobes
-     - one AND2 or NAND2 with an inverter, or one AOI21 or OAI21
+     - one AND2 or NAND2 with an inverter, or one AOI21 or OAI21, on each
+       net that carries the term
    * - an inverted polarity
      - a ready, grant or valid between units
      - one inverter, or a NAND2 or NOR2 in place of the driving gate
    * - a changed constant
      - a reset value, a count limit, a default of the ring's registers
-     - the island's tie-low net for a 0, a spare inverter on it for a 1
+     - a gate on the cone into which synthesis folded the constant, as for
+       a gating term
    * - one more register in a control path
      - the hit and report arbitration, the ring's capture, the spine's
        control
-     - one scan flop, with a gate in front of it for its enable
+     - one scan flop, an AO22 that holds it when its enable is low, an AND2
+       or NOR2 for its reset and an inverter, since the flop gives QN alone
 
-An island therefore holds, in this order of priority, NAND2x1, NOR2x1,
-INVx1, a scan flop SDFHx1, AND2x2, OR2x2, AOI21x1, OAI21x1, a second INVx1,
-NAND2x1 and NOR2x1, and a second scan flop, followed by AO22x1, XNOR2x1,
-BUFx2, NAND3x1, AOI22x1, NOR3x1 and OAI22x1 where an island is larger. Every
-spare is RVT; none is SLVT, and the threshold counts of each stage give the
-spares apart from the design's cells.
+The registers of this design are scan flops without enable or reset pins, so
+synthesis folds an enable and a reset into the gates in front of the data
+pin, often in both polarities. A gating term is therefore put where the term
+enters those gates, at every net that carries it, and not at the data pin.
+``flow/common/eco_cones.py`` finds these nets by comparing the changed RTL's
+synthesis with the layout's netlist (``doc/functional_eco.rst``). Release
+1.1's change was of this kind: gating a bank's hit candidate took eight OR
+gates in the partition, and its enable register with the gates of its input
+another 22 cells (``runs/19_release_1_1.rst``). A change that needs a new
+port of a level, or a new bit of the register ring, cannot be made with
+spares, because every port and ring bit is in use.
+
+An island holds its spares in this order, and an island of n spares takes
+the first n: NAND2x1, NOR2x1, INVx1, a scan flop SDFHx1, AO22x1, AND2x2,
+OR2x2, AOI21x1, OAI21x1, a second INVx1 and NAND2x1, a second scan flop,
+a second AO22x1, a second NOR2x1, XNOR2x1, BUFx2, NAND3x1, AOI22x1, NOR3x1,
+OAI22x1 and a third scan flop. An island of 14 or more can thus make two
+registers with enables, and one of 12 can make one register and a gating term.
+Every spare is RVT, so none is SLVT. The threshold counts of each stage and
+the floorplan check count the spares by their names (``spare_iNN_``) apart
+from the design's cells, and the floorplan check gives the layout's
+utilization of design cells and of spares apart.
 
 The spares take about 1% of each level's final cells. They are sown at the
 first global placement, before repair, the clock trees and the hold fixes
 add their buffers. Release 1.0's final partition held 1.26 times the cells of
 its first placement, and its top 1.48 times, so the sowing step takes 1.26%
 and 1.48% of the count at that point and shares it evenly among the islands.
-A partition's 28,600 cells at that point give 19 islands of 19 spares, and
-the spine's 30,200 give 32 islands of 14 (the figures of the final layouts
-are in ``runs/21_release_2_0.rst``).
+The figures of the final layouts are in ``runs/21_release_2_0.rst`` and
+``doc/spare_cells.rst``.
 
 The islands are placed from the placed logic. Every standard cell of a level
-must lie within 25 um of the centre of an island, so that a spare reaches any
-gate of the level with short wires. Islands are picked one at a time, each
-where it reaches the most cells that no island reaches yet, and every free
-2 um bin of the core counts as one cell more, so that the islands also reach
-rows that are empty at the first placement but may be filled later. Each
-island is then moved to the centre of the cells nearest to it, wherever that
-keeps the reach, and an island whose cells the others reach is dropped. The
-sowing step aims at 21 um, which leaves 4 um for the
-cells that later steps add and for the island's own extent. No island centre
-lies within 1.5 um of a macro.
+must lie within 25 um of the centre of an island, measured in a straight line
+from the cell's centre to the mean place of the island's spares, so that a
+spare reaches any gate of the level with short wires. Islands are picked one
+at a time, each where it reaches the most cells that no island reaches yet,
+and every free 2 um bin of the core counts as one cell more, so that the
+islands also reach rows that are empty at the first placement but may be
+filled later. Each island is then moved to the centre of the cells nearest
+to it, wherever that keeps the reach, and an island whose cells the others
+reach is dropped. The sowing step aims at 21 um, which leaves 4 um for the
+cells that later steps add and for the island's own extent of about 5 um. No
+island centre lies within 1.5 um of a macro.
 
 In the partition this gives islands along its whole length in two bands: one
 in the logic below the register files, among the ring segment, the
@@ -817,7 +837,7 @@ configuration, the slide units, the report queue and the arbiter, and one
 between the register files, in each bank's queue and accumulator logic. At
 the top the islands run along the spine from the sample input past the FFT,
 the power unit, the channel select and the spine's control to the report
-merge, clear of the spine's register files, and four more stand in the
+merge, clear of the spine's register files, and a few more stand in the
 channel between the partitions, whose rows are empty at the first placement.
 
 The spares are sown after the first global placement and before the scan
@@ -839,18 +859,33 @@ elsewhere). ASAP7's scan flop has no reset pin, and the design's registers
 take their reset through logic, so a spare flop has no reset pin to tie.
 
 The spare flops are stitched into the scan chains of their clock like every
-other flop, so a spare that an ECO takes into use is on a chain from the
-start. The chains stay within 400 flops (see Scan).
+other flop, so a spare that an ECO takes into use stays on its chain: its
+QN still drives the next scan input, and the chain's length and inversion
+do not change. The test patterns must be generated again after such an ECO.
+The chains stay within 400 flops (see Scan).
+
+A metal-only ECO takes the spare nearest to the logic it changes, lifts the
+dont_touch of that spare and of its tie net, connects its pins and routes
+the touched nets again, the tie net included. Since the partition is
+hardened once, a partition ECO changes all four instances, and the top must
+take the partition's new views, be timed flat again and be checked against
+the port budgets. An RVT spare gate and its wires add about 45 ps to 60 ps at
+SS, so a path with less slack than that needs a faster cell of the
+design swapped into the same site, which is also a base-layer change.
 
 ``make check-spares-accum`` and ``make check-spares-top`` check the final
 layouts: the spare count against 0.8% to 1.5% of the level's cells, every
-island's mix (an inverter, a NAND2 or NOR2, an AND2 or OR2, an AOI or OAI or
-AO gate, a flop), no SLVT spare, every spare input on a tie cell, no gate
-output loaded and a flop output loaded by the scan chain alone, and the
-greatest distance from a standard cell to its nearest island centre against
-25 um. ``make test-check-spares`` shows the check failing on a copy of the
+island's mix (an inverter, a NAND2 or NOR2, an AND2 or OR2, an AO, AOI or OAI
+gate, a flop) and that it holds exactly the first cells of the order above,
+no SLVT spare, every spare input on a tie cell, at most 12 inputs a tie cell,
+no gate output loaded, a flop output loaded by the scan chain alone, every
+spare flop's clock traced to a clock port, the greatest distance from a
+register to the nearest spare flop of its clock, and the greatest distance
+from a standard cell to its nearest island centre, both against 25 um.
+``make test-check-spares`` shows the check failing on a copy of the
 partition's layout with its easternmost island removed and on one with a
-spare input floating.
+spare input floating. The check does not see dont_touch, which the DEF does
+not hold, nor free routing tracks near the islands.
 
 Clock trees
 -----------

@@ -17,6 +17,10 @@ MIX = {
     "and-or or or-and": r"^(AO|OA|AOI|OAI)\d",
     "flop": r"^(SDFH|DFFH)",
 }
+# Cells of an island in the order in which the sowing step takes them (flow/common/spares.tcl)
+ORDER = ["NAND2x1", "NOR2x1", "INVx1", "SDFHx1", "AO22x1", "AND2x2", "OR2x2", "AOI21x1", "OAI21x1", "INVx1",
+         "NAND2x1", "SDFHx1", "AO22x1", "NOR2x1", "XNOR2x1", "BUFx2", "NAND3x1", "AOI22x1", "NOR3x1", "OAI22x1", "SDFHx1"]
+TIE_LOADS = 12
 SCAN_PINS = {"CLK", "SE", "SI"}
 SPARE = re.compile(r"^spare_i(\d+)_(.+)$")
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
@@ -101,6 +105,28 @@ def chain_loads(loads, components, masters, pins_of, nets, depth=0):
     return found
 
 
+def clock_port(net, components, masters, pins_of, nets, sources, depth=0):
+    # Follow a clock net back through the tree's buffers, inverters and clock gates to its port
+    if net is None or depth > 40:
+        return None
+    if net in sources:
+        return sources[net]
+    found = None
+    for instance, pin in nets[net]:
+        if instance == "PIN":
+            found = pin
+            break
+        master = masters[components[instance][0]]
+        if master["pins"].get(pin, ("", ""))[0] == "OUTPUT":
+            for input_pin in ("A", "CLK"):
+                if input_pin in master["pins"] and input_pin in pins_of.get(instance, {}):
+                    found = clock_port(pins_of[instance][input_pin], components, masters, pins_of, nets, sources, depth + 1)
+                    break
+            break
+    sources[net] = found
+    return found
+
+
 def centre(component, masters):
     master, x, y, orient = component
     width, height = masters[master]["size"]
@@ -174,6 +200,14 @@ def main():
             if not any(re.match(pattern, kind) for kind in kinds):
                 short.append(f"spare_i{island} has no {group}")
     result.report("mix", f"every island holds {', '.join(MIX)}" if not short else f"{len(short)} gaps, {short[0]}", not short)
+    uneven = []
+    for island, cells in sorted(islands.items()):
+        kinds = Counter(components[name][0].split("_ASAP7")[0] for name in cells)
+        wanted = Counter(ORDER[index % len(ORDER)] for index in range(len(cells)))
+        if kinds != wanted:
+            uneven.append(f"spare_i{island} holds {dict(kinds - wanted)} over and {dict(wanted - kinds)} short of the order")
+    result.report("order", f"every island holds the first cells of the sowing order" if not uneven else f"{len(uneven)} islands differ, {uneven[0]}",
+                  not uneven)
     mix = Counter(components[name][0].split("_ASAP7")[0] for name in spares)
     print("spares: mix " + ", ".join(f"{count} {kind}" for kind, count in sorted(mix.items())))
 
@@ -224,6 +258,35 @@ def main():
                   + (f", such as {flop_faults[0]}" if flop_faults else ""), not flop_faults)
     tie_loads = [instance for net in tie_nets for instance, _ in nets[net] if instance != "PIN" and not SPARE.match(instance)]
     result.report("tie loads", f"{len(tie_loads)} design cells on the spares' tie cells", not tie_loads)
+    crowded = [net for net in tie_nets if len(nets[net]) - 1 > TIE_LOADS]
+    result.report("tie fanout", f"{len(crowded)} tie nets with more than {TIE_LOADS} inputs" + (f", such as {crowded[0]}" if crowded else ""),
+                  not crowded)
+
+    # Spare flops within reach of the registers of their clock
+    sources = {}
+    spare_flops = defaultdict(list)
+    registers = defaultdict(list)
+    untraced = []
+    for name, component in components.items():
+        if not re.match(MIX["flop"], component[0]):
+            continue
+        clock = clock_port(pins_of.get(name, {}).get("CLK"), components, masters, pins_of, nets, sources)
+        if clock is None:
+            untraced.append(name)
+            continue
+        (spare_flops if SPARE.match(name) else registers)[clock].append(centre(component, masters))
+    farthest_flop = {}
+    for clock, points in registers.items():
+        if not spare_flops.get(clock):
+            farthest_flop[clock] = math.inf
+            continue
+        farthest_flop[clock] = max(min(math.hypot(x - sx, y - sy) for sx, sy in spare_flops[clock]) for x, y in points)
+    result.report("flop clocks", f"{len(untraced)} flops whose clock reaches no port" + (f", such as {untraced[0]}" if untraced else "")
+                  + "; spare flops " + ", ".join(f"{len(spare_flops.get(clock, []))} on {clock}" for clock in sorted(registers)),
+                  not untraced and bool(registers))
+    result.report("flop reach", "greatest distance from a register to the nearest spare flop of its clock: "
+                  + ", ".join(f"{clock} {distance:.1f} um" for clock, distance in sorted(farthest_flop.items()))
+                  + f" (at most {REACH_UM:.0f} um)", bool(farthest_flop) and max(farthest_flop.values()) <= REACH_UM)
 
     # Reach from every design cell to the nearest island centre
     centres = {}

@@ -1,10 +1,11 @@
 # Spare cells
 
 # Cells of an island, in the order in which they are taken. An island of n cells takes the first n;
-# flops are scan flops, so that stitching puts them on a chain of their clock.
+# flops are scan flops, so that stitching puts them on a chain of their clock. Each flop comes with
+# an AO22, which holds it when it is taken into use as a register with an enable.
 set spare_kinds {
-  NAND2x1 NOR2x1 INVx1 SDFHx1 AND2x2 OR2x2 AOI21x1 OAI21x1 INVx1 NAND2x1 NOR2x1 SDFHx1
-  AO22x1 XNOR2x1 BUFx2 NAND3x1 AOI22x1 NOR3x1 OAI22x1 SDFHx1
+  NAND2x1 NOR2x1 INVx1 SDFHx1 AO22x1 AND2x2 OR2x2 AOI21x1 OAI21x1 INVx1 NAND2x1 SDFHx1
+  AO22x1 NOR2x1 XNOR2x1 BUFx2 NAND3x1 AOI22x1 NOR3x1 OAI22x1 SDFHx1
 }
 set spare_threshold R
 set spare_tie_loads 12
