@@ -853,9 +853,10 @@ The spare flops are left free of dont_touch, because the clock tree builder
 must take their clock pins onto its leaf buffers and the scan stitching must
 connect their scan inputs, and a dont_touch cell keeps its connections as
 they are. Each spare flop takes the clock of its island: the first that of
-most flops within reach, the second the other clock where registers of both
-clocks lie within reach (``ring_clk`` near the ring segments, ``clk``
-elsewhere). ASAP7's scan flop has no reset pin, and the design's registers
+most flops near it, the second the other clock where registers of both
+clocks lie near (``ring_clk`` near the ring segments, ``clk`` elsewhere).
+Near means within 1.5 times the reach, since the registers move after the
+first placement. ASAP7's scan flop has no reset pin, and the design's registers
 take their reset through logic, so a spare flop has no reset pin to tie.
 
 The spare flops are stitched into the scan chains of their clock like every

@@ -274,19 +274,20 @@ def main():
         if clock is None:
             untraced.append(name)
             continue
-        (spare_flops if SPARE.match(name) else registers)[clock].append(centre(component, masters))
+        (spare_flops if SPARE.match(name) else registers)[clock].append((centre(component, masters), name))
     farthest_flop = {}
     for clock, points in registers.items():
         if not spare_flops.get(clock):
-            farthest_flop[clock] = math.inf
+            farthest_flop[clock] = (math.inf, points[0][1])
             continue
-        farthest_flop[clock] = max(min(math.hypot(x - sx, y - sy) for sx, sy in spare_flops[clock]) for x, y in points)
+        farthest_flop[clock] = max((min(math.hypot(x - sx, y - sy) for (sx, sy), _ in spare_flops[clock]), name)
+                                   for (x, y), name in points)
     result.report("flop clocks", f"{len(untraced)} flops whose clock reaches no port" + (f", such as {untraced[0]}" if untraced else "")
                   + "; spare flops " + ", ".join(f"{len(spare_flops.get(clock, []))} on {clock}" for clock in sorted(registers)),
                   not untraced and bool(registers))
     result.report("flop reach", "greatest distance from a register to the nearest spare flop of its clock: "
-                  + ", ".join(f"{clock} {distance:.1f} um" for clock, distance in sorted(farthest_flop.items()))
-                  + f" (at most {REACH_UM:.0f} um)", bool(farthest_flop) and max(farthest_flop.values()) <= REACH_UM)
+                  + ", ".join(f"{clock} {distance:.1f} um ({name})" for clock, (distance, name) in sorted(farthest_flop.items()))
+                  + f" (at most {REACH_UM:.0f} um)", bool(farthest_flop) and max(farthest_flop.values())[0] <= REACH_UM)
 
     # Reach from every design cell to the nearest island centre
     centres = {}

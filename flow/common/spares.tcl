@@ -178,11 +178,13 @@ proc sow_spares {enable_port default_clock reach share} {
     lassign $island island_x island_y
     set prefix [format "spare_i%02d" $number]
 
-    # Take the clocks of the flops within reach, the most common first
+    # Take the clocks of the flops near the island, the most common first
+    # The registers move after this first placement, so the island looks half as far again as its
+    # reach, and a clock whose registers end up at its edge still finds a spare flop here.
     set clocks {}
     foreach flop $flops {
       lassign $flop x y clock
-      if {hypot($x - $island_x, $y - $island_y) <= $reach} {
+      if {hypot($x - $island_x, $y - $island_y) <= 1.5 * $reach} {
         dict incr clocks $clock
       }
     }
