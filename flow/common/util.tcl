@@ -87,3 +87,18 @@ proc check_thresholds {stage} {
     error "$stage: SLVT cells are over 28% of $total"
   }
 }
+
+# Place a signal pin as one shape on a layer, in database units
+proc place_pin_shape {name layer x0 y0 x1 y1} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "pins: no port $name"
+  }
+  foreach pin [$bterm getBPins] {
+    odb::dbBPin_destroy $pin
+  }
+  set pin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $pin [[ord::get_db_tech] findLayer $layer] $x0 $y0 $x1 $y1
+  $pin setPlacementStatus PLACED
+}
