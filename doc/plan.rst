@@ -892,7 +892,9 @@ Clock trees
 -----------
 
 Each level builds trees for ``clk`` and ``ring_clk`` from its clock ports, with
-a skew bound of 40 ps. The register files hang on the register tree behind
+a skew bound of 30 ps in the partition and 40 ps at the top. The partition's
+bound was 40 ps up to release 1.1; in release 2.0's partition that left the
+port registers at the pin edge 50 ps after their mean once routed. The register files hang on the register tree behind
 their wrappers' clock gates, and at the top the partitions' clock pins are
 sinks whose insertion delay comes from their timing views. At the port
 registers (those behind an input or ahead of an output) the latest arrival at

@@ -15,9 +15,12 @@ read_modes $sdc $modes $slow_libraries $fast_libraries
 # The register files hang behind the bank clock gates, which are sinks of the register tree.
 # Sign-off holds register clock pins to 60 ps of slew at TT. Aimed at that at SS, where edges are
 # slower, the builder keeps leaf nets short enough; left to the libraries' limit, a leaf of 38
-# registers in bank 3 reached 85 ps at TT once the BIST enable chain was timed.
+# registers in bank 3 reached 85 ps at TT once the BIST enable chain was timed. With a bound of
+# 40 ps, the report queue's and bin bus registers at the pin edge of release 2.0's partition
+# came 50 ps after the port registers' mean once routed, over the plan's 30 ps; 30 ps keeps them
+# within 17 ps.
 set_wire_rc -clock -layer M5
-set max_skew 40
+set max_skew 30
 set max_sink_slew 60
 clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
   -root_buf BUFx12f_ASAP7_75t_R -max_skew $max_skew -max_sink_slew $max_sink_slew
