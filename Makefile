@@ -54,7 +54,7 @@ TOP_KEEP_MODULES ?=
 ACCUM_SDC := constraints/acq_accum.sdc
 TOP_SDC := constraints/acq_top.sdc
 SDC_FILES := constraints/registers.tcl /opt/signoff/sdc.tcl
-FLOW_COMMON := $(wildcard flow/common/*.tcl)
+FLOW_COMMON := $(wildcard flow/common/*.tcl flow/common/*.py)
 
 # Content stamps
 # A stamp holds the hashes of a step's inputs and settings, and is rewritten only when they change,

@@ -36,8 +36,18 @@ def spare_components(islands, extra=()):
     return lines
 
 
+def strip_spares(text):
+    # Drop the layout's own spare cells, so that the copies hold only the islands of this test
+    header = re.search(r"^COMPONENTS (\d+) ;\n", text, re.M)
+    end = text.index("END COMPONENTS")
+    lines = text[header.end():end].splitlines(keepends=True)
+    kept = [line for line in lines if not re.match(r"^\s*- spare_\S+ ", line)]
+    count = int(header.group(1)) - (len(lines) - len(kept))
+    return text[:header.start()] + f"COMPONENTS {count} ;\n" + "".join(kept) + text[end:]
+
+
 def write_copy(source, folder, components):
-    text = source.read_text()
+    text = strip_spares(source.read_text())
     header = re.search(r"^COMPONENTS (\d+) ;\n", text, re.M)
     end = text.index("END COMPONENTS")
     text = (text[:header.start()] + f"COMPONENTS {int(header.group(1)) + len(components)} ;\n"
@@ -79,12 +89,8 @@ def main():
     work = args.work
     passed = True
 
-    # Link the plain layout, and copy it with three islands
-    plain = work / "plain"
-    (plain / LEVEL).mkdir(parents=True, exist_ok=True)
-    link = plain / LEVEL / f"{LEVEL}.def"
-    link.unlink(missing_ok=True)
-    link.symlink_to(args.layout.resolve())
+    # Copy the layout without its spares, and with three islands of this test
+    plain = write_copy(args.layout, work / "plain", [])
     spares = write_copy(args.layout, work / "spares", spare_components(ISLANDS))
     say(f"copied {args.layout} with {len(ISLANDS)} islands of {len(GATES) + len(TIES)} cells into {spares}")
 

@@ -169,7 +169,7 @@ def main():
     free = free_points(core, macros)
     islands = centre_islands(macros, cells, free, islands, args.reach, args.halo)
     islands = prune_islands(cells, free, islands, args.reach)
-    islands.sort(key=lambda point: (round(point[0] / 10.0), point[1]))
+    islands.sort()
     worst = max(farthest(cells, islands), farthest(free, islands))
     with open(args.output, "w") as file:
         for x, y in islands:
