@@ -590,7 +590,7 @@ hand-off carries, and ``make handoff`` fails when a report is missing, was run
 on another layout or differs from the table. The BIST rows come from partial
 sign-off runs (``--only power,ir``, ``make signoff-bist``) with configurations
 of their own, ``signoff/acq_accum_bist.toml`` and ``signoff/acq_top_bist.toml``.
-The top's BIST run counts each partition at 61.0 mW, the partition's own BIST
+The top's BIST run counts each partition at 61.9 mW, the partition's own BIST
 figure rounded up.
 
 .. include:: integration_tables.rst
