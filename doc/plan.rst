@@ -856,7 +856,11 @@ they are. Each spare flop takes the clock of its island: the first that of
 most flops near it, the second the other clock where registers of both
 clocks lie near (``ring_clk`` near the ring segments, ``clk`` elsewhere).
 Near means within 1.5 times the reach, since the registers move after the
-first placement. ASAP7's scan flop has no reset pin, and the design's registers
+first placement. At the top every island takes one flop of each clock, since
+the spine's ring registers stand at the west pins, along its ring segment and
+in the repeaters, and the first placement does not put them where they end:
+with the partition's rule a ring register at the west pins was 54 um from the
+nearest ``ring_clk`` spare flop. ASAP7's scan flop has no reset pin, and the design's registers
 take their reset through logic, so a spare flop has no reset pin to tie.
 
 The spare flops are stitched into the scan chains of their clock like every

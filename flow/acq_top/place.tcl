@@ -23,7 +23,10 @@ flow_log "first placement done"
 # 1.48% of them to come to about 1% at the end.
 set spare_reach 21
 set spare_share 0.0148
-sow_spares scan_en clk $spare_reach $spare_share
+# The spine's ring registers stand at the west pins, along the ring segment and in the repeaters,
+# and the first placement, which times nothing, does not put them where they end, so every island
+# takes a flop of each clock.
+sow_spares scan_en clk $spare_reach $spare_share {clk ring_clk}
 
 # Stitch the spine's scan chains by place, west to east
 stitch_scan_chains scan_in scan_out $scan_chains $scan_max_length BUFx2_ASAP7_75t_R across

@@ -113,8 +113,9 @@ proc spare_pack {insts centre_x centre_y} {
 
 # Sow the spare islands: place them from the placed cells, fill each with its share of the level's
 # spare count, tie every input low, and keep the gates and ties from the repair steps. An island
-# with no flop within reach clocks its flops from the default clock.
-proc sow_spares {enable_port default_clock reach share} {
+# with no flop within reach clocks its flops from the default clock. Where every_clock lists
+# clocks, each island's flops take them in turn, wherever the registers stand.
+proc sow_spares {enable_port default_clock reach share {every_clock {}}} {
   set db [ord::get_db]
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -191,6 +192,9 @@ proc sow_spares {enable_port default_clock reach share} {
     set clocks [lmap pair [lsort -integer -decreasing -index 1 [lmap {clock n} $clocks {list $clock $n}]] {lindex $pair 0}]
     if {$clocks eq {}} {
       set clocks [list $default_clock]
+    }
+    if {[llength $every_clock]} {
+      set clocks $every_clock
     }
 
     # Make the island's cells in a block of four columns around its centre
