@@ -2,19 +2,19 @@ name,figure,value
 acq_accum,bench_bist_end_ns,4576
 acq_accum,bench_bist_start_ns,3294
 acq_accum,bench_cycles,30940
-acq_accum,cell_area_um2,6428.57
+acq_accum,cell_area_um2,6553.02
 acq_accum,core_area_um2,12628.6
 acq_accum,die_area_um2,13299.5
-acq_accum,excepted_endpoints,2297
+acq_accum,excepted_endpoints,2321
 acq_accum,exceptions,6
-acq_accum,hold_slack_ns,0.00884
+acq_accum,hold_slack_ns,0.007882
 acq_accum,max_delays_ns,16.5
 acq_accum,period_ns,1
-acq_accum,power_mw,47.7992
-acq_accum,setup_slack_ns,0.002802
-acq_accum,synth_cells,28647
-acq_accum,timed_endpoints,75615
-acq_accum,wire_length_um,275588
+acq_accum,power_mw,48.6572
+acq_accum,setup_slack_ns,0.010372
+acq_accum,synth_cells,28856
+acq_accum,timed_endpoints,75774
+acq_accum,wire_length_um,276507
 acq_accum_eco,bench_bist_end_ns,4576
 acq_accum_eco,bench_bist_start_ns,3294
 acq_accum_eco,bench_cycles,30940
