@@ -359,6 +359,13 @@ check-spares-accum:
 check-spares-top:
 	python3 tests/check_spares.py --level acq_top --def $(SPARES_TOP_DEF) --lef $(SPARE_LEFS) $(P)/acq_accum.lef
 
+# Map of each level's spare islands over its cells, with the plan's reach around each island
+.PHONY: spare-maps
+spare-maps: $(A)/final.odb $(T)/final.odb
+	@$(PYTHON) flow/handoff/spare_map.py --def $(A)/final.def --lef $(SPARE_LEFS) --output $(A)/spares.svg
+	@$(PYTHON) flow/handoff/spare_map.py --def $(T)/final.def --lef $(SPARE_LEFS) $(P)/acq_accum.lef --output $(T)/spares.svg
+	@for level in $(A) $(T); do convert -density 48 $$level/spares.svg -resize 1000x $$level/spares.png && echo "picture: $$level/spares.png"; done
+
 # Remove the easternmost island from a copy of the partition's layout, and float one spare input in
 # another, and see the check refuse each copy
 test-check-spares:
