@@ -8,13 +8,13 @@ edge, take threshold reports from its east edge, and program it through a
 serial register ring on a separate clock. What each port and register does is
 described in ``doc/interface.rst``.
 
-The layout figures below are those of run 10 (``runs/15_report_budget.rst``),
-whose layouts the hand-off of release 1.0.1 carries (``runs/17_release_1_0_1.rst``).
-Their tables are written from the hand-off files by
-``flow/handoff/integration_tables.py`` into ``doc/integration_tables.rst``, and
-``make handoff`` fails when that file differs from what the hand-off gives, so
-the tables and the files you receive agree. Run 10's partition is the same
-layout as run 9's.
+The layout figures below are those of release 2.0, run 12
+(``runs/21_release_2_0.rst``). Their tables are written from the hand-off
+files by ``flow/handoff/integration_tables.py`` into
+``doc/integration_tables.rst``, and ``make handoff`` fails when that file
+differs from what the hand-off gives, so the tables and the files you receive
+agree. Release 2.0 keeps release 1.0's outlines and pin places, so a chip
+floorplan made for release 1.0 takes it unchanged.
 
 Outline
 -------
@@ -552,7 +552,9 @@ its cells in the level's own frame, and its cells by type, with the tie cells
 apart. A threshold other than R follows the type in parentheses. The tables are
 written from the hand-off DEFs by ``flow/handoff/spare_cells.py`` into
 ``doc/spare_cells.rst``, and ``make handoff`` fails when that file differs from
-what the DEFs give. Release 1.0's layouts hold no spare cells.
+what the DEFs give. Release 1.0's and 1.1's layouts hold no spare cells. How the
+islands are placed and used is described in ``doc/plan.rst``, section Spare
+cells.
 
 .. include:: spare_cells.rst
    :start-after: .. spares-acq_top-table-start
@@ -584,7 +586,7 @@ delay line (``u_fft.u_delay_3``). The limits split the specification's 3% into
 
 The table gives the power and IR drop of each level under the testbench's
 workload and over one march of memory BIST, as its sign-off run reported them
-on release 1.0's layouts (run 10). ``flow/handoff/integration_tables.py``
+on release 2.0's layouts (run 12). ``flow/handoff/integration_tables.py``
 writes it into ``doc/integration_tables.rst`` from the reports that the
 hand-off carries, and ``make handoff`` fails when a report is missing, was run
 on another layout or differs from the table. The BIST rows come from partial
