@@ -31,24 +31,22 @@ acq_accum_eco,setup_slack_ns,0.003121
 acq_accum_eco,synth_cells,28856
 acq_accum_eco,timed_endpoints,75618
 acq_accum_eco,wire_length_um,277028
-acq_top,bench_bist_end_ns,8883
-acq_top,bench_bist_start_ns,7603
 acq_top,bench_block_cycles,256
 acq_top,bench_workload_end_ns,14772
 acq_top,bench_workload_start_ns,7603
-acq_top,cell_area_um2,6280.85
+acq_top,cell_area_um2,6353.45
 acq_top,core_area_um2,69755.9
 acq_top,die_area_um2,71188.7
-acq_top,excepted_endpoints,1690
+acq_top,excepted_endpoints,1752
 acq_top,exceptions,9
-acq_top,hold_slack_ns,0.010059
+acq_top,hold_slack_ns,0.006305
 acq_top,max_delays_ns,16.5
 acq_top,period_ns,1
-acq_top,power_mw,231.171
-acq_top,setup_slack_ns,0.049506
-acq_top,synth_cells,30407
-acq_top,timed_endpoints,45734
-acq_top,wire_length_um,278999
+acq_top,power_mw,234.158
+acq_top,setup_slack_ns,0.067987
+acq_top,synth_cells,31094
+acq_top,timed_endpoints,45982
+acq_top,wire_length_um,285877
 acq_top_eco,bench_block_cycles,256
 acq_top_eco,bench_workload_end_ns,14772
 acq_top_eco,bench_workload_start_ns,7603
