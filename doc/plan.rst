@@ -920,9 +920,10 @@ Scan
 
 Muxed-D scan flops are swapped in after the floorplan and stitched by location
 after a first global placement, each chain of one clock domain and at most 400
-flops. A partition's 10,412 flops form 28 chains (27 on ``clk``, one on
-``ring_clk``, longest 375), which begin and end on its spine edge. The spine's
-6,274 flops form 18 chains (225 of them on ``ring_clk``). The top's 130
+flops. A partition's 10,451 flops, 38 spares among them, form 28 chains (27
+on ``clk``, one on ``ring_clk``, longest 376), which begin and end on its
+spine edge. The spine's 6,336 flops, 62 spares among them, form 18 chains
+(256 of them on ``ring_clk``, longest 358). The top's 130
 ``scan_in`` pins on the west edge and ``scan_out`` pins on the east edge reach
 the 18 spine chains and the 112 partition chains. Clock gates take ``scan_en``
 on their test enable.

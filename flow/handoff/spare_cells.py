@@ -62,6 +62,9 @@ def counts(cells):
     return ", ".join(f"{count} {name}" for name, count in sorted(tally.items(), key=lambda item: (-item[1], item[0])))
 
 
+WEST_TOLERANCE_UM = 2.0
+
+
 def island_rows(level, spares, sizes):
     islands = {}
     for cell in spares:
@@ -79,7 +82,9 @@ def island_rows(level, spares, sizes):
         cells = islands[number]
         x = sum(cell["centre"][0] for cell in cells) / len(cells)
         y = sum(cell["centre"][1] for cell in cells) / len(cells)
-        if previous and x <= previous[1]:
+        # Islands are numbered by the centres that the sowing planned, and an island packed on its
+        # rows may stand up to a few sites west of the next one where both were planned in one column
+        if previous and x < previous[1] - WEST_TOLERANCE_UM:
             raise ValueError(f"{level}: island {number} (x = {x:.1f} um) lies west of island {previous[0]} "
                              f"(x = {previous[1]:.1f} um), but islands are numbered from west to east")
         previous = (number, x)
