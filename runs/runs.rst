@@ -180,6 +180,26 @@ empty where the stage does not reach them.
      - none
      - 0
      - DEF, netlist and SPEF equal to run 10's; every port group within its budget, report outputs 37.7%
+   * - 12
+     - decf9f4
+     - ``acq_accum``
+     - release 2.0: release 1.1's RTL laid out again in release 1.0's outline and pins, 19 spare islands, clock skew bound 30 ps; sign-off PASS
+     - +8.0 / +8.0 / +1008.0 (sign-off +10.4)
+     - 0
+     - +8.7 (FF; sign-off +7.9)
+     - none
+     - 0
+     - 28,856 cells synthesized; 361 spares and 76 tie cells
+   * - 12
+     - decf9f4
+     - ``acq_top``
+     - release 2.0: the top laid out again with run 12's partition and 31 spare islands; sign-off PASS
+     - +54.7 (sign-off +68.0); flat +19.1 / +19.1 / +345.9
+     - 0
+     - +6.3 (FF; sign-off +6.3); flat +6.3 in every mode
+     - none
+     - 0
+     - 31,094 cells synthesized; 465 spares and 93 tie cells; every port group within its budget, report outputs 38.8%
 
 Records
 -------
@@ -224,12 +244,18 @@ Records
   partition test with an accept in mid-readout, their mutants, the ECO
   sign-offs on them, the sign-off's corrected notes on
   timing views read against the flow, and the ``tool:`` rows tried again.
+* ``21_release_2_0.rst``: release 2.0 and run 12, release 1.1's change in the
+  RTL, release 1.0's outline and pins kept, the spare islands, both sign-offs,
+  flat timing, the BIST runs, the hand-off and the fresh-clone release run.
 
 Pictures: ``acq_accum_place.png``, ``acq_top_place.png``,
 ``acq_accum_route.png`` and ``acq_top_route.png``, made by the Makefile's
 picture rule (``flow/common/picture.tcl``, and ``flow/acq_top/picture.tcl``
 for the top, which leaves out the M8 and M9 straps) and scaled to 1,000
-pixels wide. The pictures show the layouts of run 10 (the partition's is run 9's);
+pixels wide. The place pictures show the layouts of run 10 (the partition's is run 9's);
 ``acq_accum_eco_final.png`` and ``acq_top_eco_final.png`` show run 11's final
-layouts, release 1.1.
+layouts, release 1.1. Since release 2.0, ``acq_accum_route.png`` and
+``acq_top_route.png`` show run 12's final layouts, and
+``acq_accum_spares.png`` and ``acq_top_spares.png`` its spare islands with
+their 25 um reach (``make spare-maps``).
 ``excerpts/`` keeps short excerpts of the stage logs and sign-off reports.

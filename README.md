@@ -50,7 +50,7 @@ something, and `runs/runs.rst` the table of them.
 | scan chains of at most 400 flops | longest 376; 28 a partition, 130 at the top, spare flops on them; all flushed | longest 375 | `make scan-shift-accum scan-shift-top` |
 | clock skew and insertion at the port registers (own targets: 30 ps; 400 ps partition, 700 ps top) | partition 17.6 ps, 343.6 ps; top 8.0 ps, 632.4 ps | 21.2, 327.1; 6.2, 584.9 ps | `make check-clocks-accum check-clocks-top` |
 | budgets in every placed context | every routed port delay within its budget; report outputs 38.8% of 60% | 37.7% | `make top-budgets-final` |
-| memory BIST over all 36 macros on the final netlists | stuck-bit runs pass at SS and FF; the pass runs in runs/21 | pass at SS and FF | `make bist-netlist` |
+| memory BIST over all 36 macros on the final netlists | pass and stuck-bit runs pass at SS and FF with the layouts' delays, over all 36 register files | pass at SS and FF | `make bist-netlist` |
 | spare cells, about 1% of each level, every cell within 25 um of an island | partition 361 in 19 islands (0.97%), 19.9 um; top 465 in 31 islands (1.03%), 21.3 um | none | `make check-spares-accum check-spares-top` |
 | cells (limits 48,000 partition, 40,000 top) | 28,856 and 31,094 synthesized (sign-off count) | 28,647 and 30,407 | sign-off size |
 | coverage at least 90% of lines and branches | 100% at both levels | 100% | sign-off coverage |
@@ -88,7 +88,7 @@ the same `THREADS` (4 by default), since synthesis counts it among its inputs.
 | `make signoff-bist` | power and IR drop of both levels under memory BIST |
 | `make bench-rest`, `make mutants-threshold` | the bench runs that the sign-off bench leaves out, and the threshold mutants, each of which must fail |
 | `make functional-eco` | a functional ECO of the partition on a routed start layout (doc/functional_eco.rst) |
-| `bash .ci/run` | what CI runs on every landing: the short checks, then the function sign-offs and the placed partition's checks side by side, 4 threads each |
+| `bash .ci/run` | what CI runs on every landing: the short checks, then the function sign-offs and the placed partition's checks side by side, 4 threads each (539 s at decf9f4, runs/21) |
 
 ## Known weaknesses
 
