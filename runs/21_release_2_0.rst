@@ -214,7 +214,45 @@ and 130 chains, the reset X checks and bin latency with its two bad inputs.
 CI (``bash .ci/run`` in a fresh clone of decf9f4 with an empty ``HOME``)
 passed 19 of 19 steps in 539 s.
 
-@FRESH@
+Release run
+-----------
+
+Release 2.0 is commit decf9f4. A fresh clone of it under ``/work``, with
+``build/`` a link to an empty folder, ran once, from 09:58 UTC::
+
+    make signoff THREADS=8 SIGNOFF_FLAGS=--release
+
+It ended with exit 0 at 11:34 UTC, after 1 h 36 min on 15 cores, while the
+BIST netlist runs of the working build shared the machine for the first 16
+minutes. Both final DEFs are equal (``cmp``) to run 12's, and the hand-off's
+``files.txt`` names commit decf9f4 with a clean working tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+   * - ``signoff run signoff/acq_accum.toml --release``
+     - SIGNOFF PASS, 29 passed, record compared (18 of 18); setup +10.4 ps,
+       hold +7.9 ps, 48.7 mW, IR 0.53%
+   * - ``signoff run signoff/acq_top.toml --release``
+     - SIGNOFF PASS, 30 passed, levels and record (18 of 18) included; setup
+       +68.0 ps, hold +6.3 ps, 234.2 mW, IR 1.85%
+   * - own checks
+     - every check passes, the bad-input runs failing as they must
+   * - ``make bist-netlist``
+     - stuck-slow PASS (1,700 s), stuck-fast PASS (1,852 s), pass-slow PASS
+       (3,245 s), pass-fast PASS (3,476 s), 36 of 36 register files
+   * - ``make signoff-bist``
+     - power and IR pass: partition 61.9 mW, 0.70%; top 286.1 mW, 1.27%
+   * - ``make handoff``
+     - every view of every mode reads back; ``doc/integration_tables.rst``
+       and ``doc/spare_cells.rst`` equal what the hand-off gives
+
+What was compared: the release bars compare every recorded figure with
+``runs/signoff.csv`` (written by the ``--record`` runs on run 12), and the
+final DEFs were compared byte for byte with run 12's. What was not run: a
+metal-only ECO on the spares, and the functional ECO stage.
 
 Against release 1.0
 -------------------

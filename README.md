@@ -17,14 +17,14 @@ changes.
 
 ## Status
 
-The current release is **2.0** (runs/21_release_2_0.rst); its commit is named in the releases table once its fresh-clone run has passed.
+The current release is **2.0**, commit decf9f4 (runs/21_release_2_0.rst).
 It brings release 1.1's change into the RTL and lays both levels out again
 with spare cells, keeping release 1.0's outlines, pins and floorplan.
 
 | level | sign-off | verdict |
 |---|---|---|
-| `acq_accum` | `signoff run signoff/acq_accum.toml --record` | SIGNOFF PASS, 28 checks (run 12) |
-| `acq_top` | `signoff run signoff/acq_top.toml --record` | SIGNOFF PASS, 29 checks (run 12) |
+| `acq_accum` | `--record` on run 12, then `--release` from a fresh clone | SIGNOFF PASS (28 checks), then SIGNOFF PASS (29, record compared) |
+| `acq_top` | `--record` on run 12, then `--release` from a fresh clone | SIGNOFF PASS (29 checks), then SIGNOFF PASS (30, levels and record included) |
 
 `signoff/pending` is empty. The specification is `doc/plan.rst` with
 `doc/interface.rst`; the review of the plan is `doc/design_review.rst`; the
@@ -66,7 +66,7 @@ is rebuilt from a fresh clone of its commit with an empty `build/`.
 | 1.0 | 4a56b96 | first release: both levels signed off on run 10's layouts (runs/16_release.rst) | `make signoff THREADS=8 SIGNOFF_FLAGS=--release` |
 | 1.0.1 | 8d801e6 | integration notes from the hand-off; no design, constraint or layout change (runs/17) | `make handoff THREADS=8` |
 | 1.1 | 01d83b9 | threshold 0 keeps a partition quiet, as a functional ECO on release 1.0's databases; partition signed off, top open on its `[frozen]` tool row (runs/19, runs/20) | `make signoff THREADS=8 SIGNOFF_FLAGS=--record`, which builds release 1.0 and then the ECO |
-| 2.0 | (runs/21) | release 1.1's change in the RTL, spare cells at both levels, both levels laid out again and signed off with the release bars; timing views of every mode and the power and IR table from the sign-off reports in the hand-off (runs/21) | `make signoff THREADS=8 SIGNOFF_FLAGS=--release` |
+| 2.0 | decf9f4 | release 1.1's change in the RTL, spare cells at both levels, both levels laid out again and signed off with the release bars; timing views of every mode and the power and IR table from the sign-off reports in the hand-off (runs/21) | `make signoff THREADS=8 SIGNOFF_FLAGS=--release` |
 
 ## Building and testing
 
@@ -79,7 +79,7 @@ the same `THREADS` (4 by default), since synthesis counts it among its inputs.
 
 | command | what it does |
 |---|---|
-| `make signoff` | both levels from a clean checkout to GDS, the two sign-offs (partition first), the own checks, the BIST netlist runs, the power and IR runs under memory BIST and the hand-off; `SIGNOFF_FLAGS=--release` applies the release bars (runs/21 gives its time) |
+| `make signoff` | both levels from a clean checkout to GDS, the two sign-offs (partition first), the own checks, the BIST netlist runs, the power and IR runs under memory BIST and the hand-off; `SIGNOFF_FLAGS=--release` applies the release bars (1 h 36 min from a fresh clone on 15 cores, runs/21) |
 | `make accum-final`, then `make top-final` | a level from synthesis to GDS, views, flat timing and budgets |
 | `make handoff` | GDS, DEF, LEF, Liberty of every mode at SS, TT and FF, SPEF, netlist and the constraints of each mode of both levels in `build/handoff/`, read back, with the tables of doc/integration.rst and doc/spare_cells.rst checked against them |
 | `make own-checks` | floorplan and scan targets, clock targets, spare cells, scan flush, reset X checks and bin latency on the final layouts |
