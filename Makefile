@@ -600,3 +600,5 @@ own-checks:
 top-power-sources: $(T)/final.odb
 	python3 flow/acq_top/power_sources.py $(T)/power_sources.toml signoff/acq_top.toml
 include flow/functional_eco.mk
+include eco/eco.mk
+include eco/layout.mk
