@@ -2,6 +2,7 @@
 # Spare cell check of a layout
 
 import argparse
+import itertools
 import math
 import re
 import sys
@@ -24,6 +25,24 @@ TIE_LOADS = 12
 SCAN_PINS = {"CLK", "SE", "SI"}
 SPARE = re.compile(r"^spare_i(\d+)_(.+)$")
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+# Logic of the spare kinds, for the inputs that a used spare keeps tied; a flop's QN follows D
+FUNCTIONS = {
+    "INVx1": lambda p: not p["A"],
+    "BUFx2": lambda p: p["A"],
+    "NAND2x1": lambda p: not (p["A"] and p["B"]),
+    "NOR2x1": lambda p: not (p["A"] or p["B"]),
+    "AND2x2": lambda p: p["A"] and p["B"],
+    "OR2x2": lambda p: p["A"] or p["B"],
+    "XNOR2x1": lambda p: p["A"] == p["B"],
+    "NAND3x1": lambda p: not (p["A"] and p["B"] and p["C"]),
+    "NOR3x1": lambda p: not (p["A"] or p["B"] or p["C"]),
+    "AO22x1": lambda p: (p["A1"] and p["A2"]) or (p["B1"] and p["B2"]),
+    "AOI22x1": lambda p: not ((p["A1"] and p["A2"]) or (p["B1"] and p["B2"])),
+    "AOI21x1": lambda p: not ((p["A1"] and p["A2"]) or p["B"]),
+    "OAI21x1": lambda p: not ((p["A1"] or p["A2"]) and p["B"]),
+    "OAI22x1": lambda p: not ((p["A1"] or p["A2"]) and (p["B1"] or p["B2"])),
+    "SDFHx1": lambda p: not p["D"],
+}
 
 
 def read_lefs(paths):
@@ -135,6 +154,83 @@ def centre(component, masters):
     return x + width / 2, y + height / 2
 
 
+def read_facts(path):
+    spares = {}
+    ties = {}
+    ended = None
+    for number, line in enumerate(open(path), 1):
+        fields = line.split()
+        if not fields or fields[0].startswith("#") or fields[0] == "facts":
+            continue
+        kind = fields[0]
+        if kind == "spare" and len(fields) == 8:
+            name, master, status, x, y, orient, dont_touch = fields[1:]
+            spares[name] = {"master": master, "status": status, "place": (float(x), float(y), orient),
+                            "dont_touch": dont_touch == "1", "inputs": {}, "outputs": {}}
+        elif kind == "input" and len(fields) == 6 and fields[1] in spares:
+            name, pin, net, tie, dont_touch = fields[1:]
+            spares[name]["inputs"][pin] = {"net": None if net == "-" else net, "tie": tie, "dont_touch": dont_touch == "1"}
+        elif kind == "output" and len(fields) >= 5 and fields[1] in spares:
+            name, pin, net, dont_touch = fields[1:5]
+            loads = [tuple(load.split("/", 1)) if load.startswith("PIN/") else tuple(load.rsplit("/", 1)) for load in fields[5:]]
+            spares[name]["outputs"][pin] = {"net": None if net == "-" else net, "dont_touch": dont_touch == "1", "loads": loads}
+        elif kind == "tie" and len(fields) == 11:
+            name, master, status, x, y, orient, dont_touch, net, net_dont_touch, loads = fields[1:]
+            ties[name] = {"master": master, "status": status, "place": (float(x), float(y), orient), "dont_touch": dont_touch == "1",
+                          "net": None if net == "-" else net, "net_dont_touch": net_dont_touch == "1", "loads": int(loads)}
+        elif kind == "end" and len(fields) == 3:
+            ended = (int(fields[1]), int(fields[2]))
+        else:
+            raise ValueError(f"{path}:{number}: unparsed line: {line.strip()[:80]}")
+    if ended is None:
+        raise ValueError(f"{path}: no end line, the facts are cut short")
+    if ended != (len(spares), len(ties)):
+        raise ValueError(f"{path}: {len(spares)} spares and {len(ties)} ties read, {ended[0]} and {ended[1]} declared")
+    return spares, ties
+
+
+def facts_disagree(facts, fact_ties, components, nets, pins_of, spares, tie_cells):
+    # Compare the database's spares and ties with the DEF, so that both come from one layout
+    faults = []
+    for label, known, listed in (("spares", facts, spares), ("tie cells", fact_ties, tie_cells)):
+        missing = sorted(set(listed) - set(known))
+        extra = sorted(set(known) - set(listed))
+        if missing:
+            faults.append(f"{len(missing)} {label} of the DEF not in the database, such as {missing[0]}")
+        if extra:
+            faults.append(f"{len(extra)} {label} of the database not in the DEF, such as {extra[0]}")
+    for name, fact in itertools.chain(facts.items(), fact_ties.items()):
+        if name not in components:
+            continue
+        master, x, y, orient = components[name]
+        fx, fy, forient = fact["place"]
+        if master != fact["master"] or abs(x - fx) > 0.001 or abs(y - fy) > 0.001 or orient != forient:
+            faults.append(f"{name} is {fact['master']} at ({fx}, {fy}) {forient} in the database, {master} at ({x}, {y}) {orient} in the DEF")
+        connected = pins_of.get(name, {})
+        if "inputs" not in fact and set(connected.values()) != ({fact["net"]} if fact["net"] else set()):
+            faults.append(f"tie cell {name} drives {fact['net']} in the database, {', '.join(sorted(connected.values()))} in the DEF")
+        pins = dict(fact.get("inputs", {}), **fact.get("outputs", {}))
+        for pin, pin_fact in pins.items():
+            if connected.get(pin) != pin_fact["net"]:
+                faults.append(f"{name}/{pin} on {pin_fact['net']} in the database, on {connected.get(pin)} in the DEF")
+            elif "loads" in pin_fact and pin_fact["net"] is not None:
+                loads = sorted(load for load in nets[pin_fact["net"]] if load != (name, pin))
+                if loads != sorted(pin_fact["loads"]):
+                    faults.append(f"{name}/{pin} drives {len(pin_fact['loads'])} pins in the database, {len(loads)} in the DEF")
+    return faults
+
+
+def follows(function, fixed, free, floating=()):
+    # Return the first free input that the output does not follow while the fixed ones hold their levels
+    for pin in free:
+        others = [other for other in list(free) + list(floating) if other != pin]
+        if not any(function(dict(fixed, **dict(zip(others, values)), **{pin: False}))
+                   != function(dict(fixed, **dict(zip(others, values)), **{pin: True}))
+                   for values in itertools.product((False, True), repeat=len(others))):
+            return pin
+    return None
+
+
 class Result:
     def __init__(self):
         self.failed = 0
@@ -150,12 +246,14 @@ def main():
     parser.add_argument("--level", required=True)
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--facts", help="spare facts of the layout's database (tests/spare_facts.tcl), to check dont_touch and used spares")
     args = parser.parse_args()
 
-    print(f"spares: reading {args.def_path}")
+    print(f"spares: reading {args.def_path}" + (f" and {args.facts}" if args.facts else ""))
     try:
         masters = read_lefs(args.lef)
         components, nets, pins_of = read_def(args.def_path)
+        facts, fact_ties = read_facts(args.facts) if args.facts else (None, None)
     except (OSError, ValueError, AttributeError) as error:
         print(f"spares: FAIL, {error}")
         return 1
@@ -187,9 +285,44 @@ def main():
         result.report("count", "no spare cells", False)
         return 1
 
+    tie_cells = [name for cells in ties.values() for name in cells]
+
+    # Output loads of a spare beyond the scan chain
+    def functional_loads(name, pin):
+        net = pins_of.get(name, {}).get(pin)
+        if net is None:
+            return []
+        loads = [(instance, other) for instance, other in nets[net] if (instance, other) != (name, pin)]
+        if re.match(MIX["flop"], components[name][0]):
+            loads = [load for load in chain_loads(loads, components, masters, pins_of, nets)
+                     if not (load[1] == "SI" or (load[0] == "PIN" and load[1].startswith("scan_out"))
+                             or (load[0] != "PIN" and load[0].endswith("_driver")))]
+        return loads
+
+    # Sort the spares into used and free by the database's facts
+    used = []
+    if facts is not None:
+        disagree = facts_disagree(facts, fact_ties, components, nets, pins_of, spares, tie_cells)
+        result.report("facts", f"the database's {len(facts)} spares and {len(fact_ties)} tie cells agree with the DEF" if not disagree
+                      else f"{len(disagree)} differences from the DEF, such as {disagree[0]}", not disagree)
+        if disagree:
+            print(f"spares: {args.level} FAIL, the database and the DEF are not of one layout")
+            return 1
+        for name in spares:
+            inputs = {pin: fact for pin, fact in facts[name]["inputs"].items()
+                      if not (re.match(MIX["flop"], components[name][0]) and pin in SCAN_PINS)}
+            on_design = [pin for pin, fact in inputs.items() if fact["net"] is not None and fact["tie"] == "no"]
+            if on_design or any(functional_loads(name, pin) for pin in facts[name]["outputs"]):
+                used.append(name)
+    free = [name for name in spares if name not in used]
+    free_islands = defaultdict(list)
+    for island, cells in islands.items():
+        free_islands[island] = [name for name in cells if name not in used]
+
     # Count against the level's cells
     share = 100.0 * len(spares) / len(design)
-    result.report("count", f"{len(spares)} spares, {share:.2f}% of {len(design)} cells (target {SHARE_RANGE[0]} to {SHARE_RANGE[1]}%)",
+    result.report("count", f"{len(spares)} spares, {share:.2f}% of {len(design)} cells (target {SHARE_RANGE[0]} to {SHARE_RANGE[1]}%)"
+                  + (f", {len(free)} free and {len(used)} used" if facts is not None else ""),
                   SHARE_RANGE[0] <= share <= SHARE_RANGE[1])
 
     # Mix of every island
@@ -212,7 +345,7 @@ def main():
     print("spares: mix " + ", ".join(f"{count} {kind}" for kind, count in sorted(mix.items())))
 
     # Thresholds
-    slvt = [name for name in spares + [name for cells in ties.values() for name in cells] if components[name][0].endswith("_SL")]
+    slvt = [name for name in spares + tie_cells if components[name][0].endswith("_SL")]
     result.report("threshold", f"{len(slvt)} spares in SLVT" + (f", such as {slvt[0]}" if slvt else ""), not slvt)
 
     # Inputs tied, outputs unloaded
@@ -229,6 +362,7 @@ def main():
     for name in spares:
         master = masters[components[name][0]]
         connected = pins_of.get(name, {})
+        is_used = name in used
         is_flop = re.match(MIX["flop"], components[name][0])
         for pin, (direction, use) in master["pins"].items():
             if use in ("POWER", "GROUND"):
@@ -241,19 +375,15 @@ def main():
                     drivers = [(instance, other) for instance, other in nets[net] if (instance, other) != (name, pin)]
                     if not drivers:
                         flop_faults.append(f"{name}/{pin} on net {net} with nothing else")
-                elif net not in tie_nets:
+                elif net not in tie_nets and not is_used:
                     untied.append(f"{name}/{pin} on {net}")
-            elif direction == "OUTPUT" and net is not None:
-                loads = [(instance, other) for instance, other in nets[net] if (instance, other) != (name, pin)]
-                if is_flop:
-                    loads = [load for load in chain_loads(loads, components, masters, pins_of, nets)
-                             if not (load[1] == "SI" or (load[0] == "PIN" and load[1].startswith("scan_out"))
-                                     or (load[0] != "PIN" and load[0].endswith("_driver")))]
+            elif direction == "OUTPUT" and net is not None and not is_used:
+                loads = functional_loads(name, pin)
                 if loads:
                     loaded.append(f"{name}/{pin} drives {loads[0][0]}/{loads[0][1]}")
     result.report("inputs", f"{len(floating)} spare inputs floating" + (f", such as {floating[0]}" if floating else ""), not floating)
-    result.report("ties", f"{len(untied)} spare inputs not on a tie cell" + (f", such as {untied[0]}" if untied else ""), not untied)
-    result.report("outputs", f"{len(loaded)} spare outputs loaded beyond the scan chain" + (f", such as {loaded[0]}" if loaded else ""), not loaded)
+    result.report("ties", f"{len(untied)} {'free ' if facts is not None else ''}spare inputs not on a tie cell" + (f", such as {untied[0]}" if untied else ""), not untied)
+    result.report("outputs", f"{len(loaded)} {'free ' if facts is not None else ''}spare outputs loaded beyond the scan chain" + (f", such as {loaded[0]}" if loaded else ""), not loaded)
     result.report("flops", f"{len(flop_faults)} spare flops with a clock, scan enable or scan input unconnected"
                   + (f", such as {flop_faults[0]}" if flop_faults else ""), not flop_faults)
     tie_loads = [instance for net in tie_nets for instance, _ in nets[net] if instance != "PIN" and not SPARE.match(instance)]
@@ -261,6 +391,50 @@ def main():
     crowded = [net for net in tie_nets if len(nets[net]) - 1 > TIE_LOADS]
     result.report("tie fanout", f"{len(crowded)} tie nets with more than {TIE_LOADS} inputs" + (f", such as {crowded[0]}" if crowded else ""),
                   not crowded)
+
+    # dont_touch of free spares and ties, and the state of used spares
+    if facts is not None:
+        unkept = []
+        for name in free:
+            is_flop = re.match(MIX["flop"], components[name][0])
+            if facts[name]["dont_touch"] == bool(is_flop):
+                unkept.append(f"{name} {'carries' if is_flop else 'lost its'} dont_touch")
+            for pin, fact in sorted(facts[name]["inputs"].items()):
+                if fact["tie"] != "no" and not fact["dont_touch"]:
+                    unkept.append(f"{name}/{pin} on tie net {fact['net']} without dont_touch")
+        result.report("dont_touch", f"{len(unkept)} faults, such as {unkept[0]}" if unkept
+                      else f"{len(free)} free spares, gates with dont_touch, flops without, every tie net with dont_touch", not unkept)
+        loose = [f"{name} {'without dont_touch' if not fact['dont_touch'] else 'on net ' + str(fact['net']) + ' without dont_touch'}"
+                 for name, fact in sorted(fact_ties.items()) if not (fact["dont_touch"] and fact["net_dont_touch"])]
+        over = [f"{name} drives {fact['loads']}" for name, fact in sorted(fact_ties.items()) if fact["loads"] > TIE_LOADS]
+        result.report("tie dont_touch", f"{len(loose)} tie cells or their nets without dont_touch, {len(over)} over {TIE_LOADS} loads"
+                      + (f", such as {(loose + over)[0]}" if loose + over else ""), not loose and not over)
+
+        half = []
+        for name in used:
+            kind = components[name][0].split("_ASAP7")[0]
+            is_flop = re.match(MIX["flop"], components[name][0])
+            inputs = {pin: fact for pin, fact in facts[name]["inputs"].items() if not (is_flop and pin in SCAN_PINS)}
+            tied = {pin: fact["tie"] == "high" for pin, fact in inputs.items() if fact["tie"] != "no"}
+            on_design = sorted(pin for pin, fact in inputs.items() if fact["net"] is not None and fact["tie"] == "no")
+            outputs = {pin: len(functional_loads(name, pin)) for pin in facts[name]["outputs"]}
+            print(f"spares: used {name} {kind}, " + ", ".join(
+                f"{pin} on {fact['net']}" if pin in on_design else f"{pin} tied {fact['tie']}" for pin, fact in sorted(inputs.items()))
+                + ", " + ", ".join(f"{pin} drives {count} pins" for pin, count in sorted(outputs.items())))
+            if facts[name]["dont_touch"]:
+                half.append(f"{name} keeps its dont_touch")
+            if kind not in FUNCTIONS:
+                half.append(f"{name} is a {kind}, whose logic the check does not know")
+                continue
+            if on_design:
+                floating = [pin for pin, fact in inputs.items() if fact["net"] is None]
+                dead = follows(FUNCTIONS[kind], tied, on_design, floating)
+                if dead:
+                    half.append(f"{name}/{dead} is on a design net, but the tied inputs "
+                                + ", ".join(f"{pin} {'high' if level else 'low'}" for pin, level in sorted(tied.items()))
+                                + " leave the output without it")
+        result.report("used", f"{len(used)} used, {len(free)} free" + (f", {len(half)} faults, such as {half[0]}" if half
+                      else ", every used spare without dont_touch and following each of its design inputs"), not half)
 
     # Spare flops within reach of the registers of their clock
     sources = {}
@@ -274,6 +448,8 @@ def main():
         if clock is None:
             untraced.append(name)
             continue
+        if SPARE.match(name) and name in used:
+            continue
         (spare_flops if SPARE.match(name) else registers)[clock].append((centre(component, masters), name))
     farthest_flop = {}
     for clock, points in registers.items():
@@ -285,28 +461,35 @@ def main():
     result.report("flop clocks", f"{len(untraced)} flops whose clock reaches no port" + (f", such as {untraced[0]}" if untraced else "")
                   + "; spare flops " + ", ".join(f"{len(spare_flops.get(clock, []))} on {clock}" for clock in sorted(registers)),
                   not untraced and bool(registers))
-    result.report("flop reach", "greatest distance from a register to the nearest spare flop of its clock: "
+    result.report("flop reach", f"greatest distance from a register to the nearest {'free ' if facts is not None else ''}spare flop of its clock: "
                   + ", ".join(f"{clock} {distance:.1f} um ({name})" for clock, (distance, name) in sorted(farthest_flop.items()))
                   + f" (at most {REACH_UM:.0f} um)", bool(farthest_flop) and max(farthest_flop.values())[0] <= REACH_UM)
 
     # Reach from every design cell to the nearest island centre
     centres = {}
-    for island, cells in islands.items():
+    for island, cells in free_islands.items():
+        if not cells:
+            continue
         points = [centre(components[name], masters) for name in cells]
         centres[island] = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
     worst = (0.0, "", "")
+    if not centres:
+        result.report("reach", "no island keeps a free spare", False)
+        print(f"spares: {args.level} FAIL, {result.failed} checks failed")
+        return 1
     for name in design:
         x, y = centre(components[name], masters)
         island, distance = min(((island, math.hypot(x - ix, y - iy)) for island, (ix, iy) in centres.items()), key=lambda pair: pair[1])
         if distance > worst[0]:
             worst = (distance, name, island)
     spread = max(math.hypot(px - centres[island][0], py - centres[island][1])
-                 for island, cells in islands.items() for px, py in (centre(components[name], masters) for name in cells))
-    result.report("reach", f"greatest distance from a cell to its nearest island {worst[0]:.1f} um ({worst[1]} to spare_i{worst[2]}), "
+                 for island, cells in free_islands.items() if cells for px, py in (centre(components[name], masters) for name in cells))
+    result.report("reach", f"greatest distance from a cell to its nearest island{' of free spares' if facts is not None else ''} {worst[0]:.1f} um ({worst[1]} to spare_i{worst[2]}), "
                   f"at most {REACH_UM:.0f} um; islands spread up to {spread:.1f} um from their centres", worst[0] <= REACH_UM)
     for island in sorted(centres):
         x, y = centres[island]
-        print(f"spares: island spare_i{island} at ({x:.1f}, {y:.1f}) um, {len(islands[island])} cells, {len(ties[island])} ties")
+        print(f"spares: island spare_i{island} at ({x:.1f}, {y:.1f}) um, {len(islands[island])} cells, {len(ties[island])} ties"
+              + (f", {len(free_islands[island])} free" if facts is not None else ""))
 
     print(f"spares: {args.level} {'FAIL' if result.failed else 'pass'}, {result.failed} checks failed")
     return 1 if result.failed else 0
