@@ -234,3 +234,27 @@ bist-netlist-$(1)-$(2): checks-models $(if $(filter zero,$(2)),,$(BIST_DIR)/acq_
 	$$(call bist_sim,$(1),$(2))
 endef
 $(foreach corner,zero slow fast,$(foreach test,pass stuck,$(eval $(call bist_rule,$(test),$(corner)))))
+
+# Spare facts of a layout database: $(call spare_facts,ODB,FACTS)
+# Only laypnr reads its own database, so a script of odb calls writes the spares' dont_touch,
+# tie nets and loads to a text file for tests/check_spares.py.
+SPARES_THREADS ?= 2
+
+define spare_facts
+	@mkdir -p $(dir $(2))
+	@test -f $(1) || { echo "spare facts: no database $(1)"; exit 1; }
+	@SPARES_ODB=$(1) SPARES_FACTS=$(2) $(LAYPNR) -threads $(SPARES_THREADS) -exit tests/spare_facts.tcl > $(2).log 2>&1 \
+	  || { tail -20 $(2).log; rm -f $(2); exit 1; }
+	@grep "^spare facts:" $(2).log
+endef
+
+# Copy of a layout database with one spare changed, as COPY.odb and COPY.def:
+# $(call spare_edit,ODB,COPY,EDIT,CELL,PIN), EDIT being lift or use (tests/spare_edit.tcl)
+define spare_edit
+	@mkdir -p $(dir $(2))
+	@test -f $(1) || { echo "spare edit: no database $(1)"; exit 1; }
+	@SPARES_ODB=$(1) SPARES_COPY=$(2) SPARES_EDIT=$(3) SPARES_CELL=$(4) SPARES_PIN=$(5) \
+	  $(LAYPNR) -threads $(SPARES_THREADS) -exit tests/spare_edit.tcl > $(2).log 2>&1 \
+	  || { tail -20 $(2).log; rm -f $(2).odb $(2).def; exit 1; }
+	@grep "^spare edit:" $(2).log
+endef
