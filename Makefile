@@ -357,7 +357,27 @@ check-spares-accum:
 	python3 tests/check_spares.py --level acq_accum --def $(SPARES_ACCUM_DEF) --lef $(SPARE_LEFS)
 
 check-spares-top:
-	python3 tests/check_spares.py --level acq_top --def $(SPARES_TOP_DEF) --lef $(SPARE_LEFS) $(P)/acq_accum.lef
+	python3 tests/check_spares.py --level acq_top --def $(SPARES_TOP_DEF) --lef $(SPARE_LEFS) $(SPARES_PARTITION_LEF)
+
+# Spare cells of each level from its database and the DEF written with it, for dont_touch and used
+# spares; the top's after the release 2.0.1 ECO where it exists
+SPARES_ACCUM_ODB ?= $(firstword $(wildcard $(A)/final.odb) $(A)/place.odb)
+SPARES_TOP_ODB ?= $(firstword $(wildcard $(BUILD)/eco/acq_top/final.odb $(T)/final.odb) $(T)/place.odb)
+SPARES_ACCUM_ODB_DEF ?= $(SPARES_ACCUM_ODB:.odb=.def)
+SPARES_TOP_ODB_DEF ?= $(SPARES_TOP_ODB:.odb=.def)
+SPARES_PARTITION_LEF ?= $(P)/acq_accum.lef
+SPARES_DB := $(BUILD)/spares_db
+SPARES_TOP_CHECK = python3 tests/check_spares.py --level acq_top --lef $(SPARE_LEFS) $(SPARES_PARTITION_LEF)
+.PHONY: check-spares-db-accum check-spares-db-top test-check-spares-db
+
+check-spares-db-accum:
+	$(call spare_facts,$(SPARES_ACCUM_ODB),$(SPARES_DB)/acq_accum.facts)
+	python3 tests/check_spares.py --level acq_accum --def $(SPARES_ACCUM_ODB_DEF) --lef $(SPARE_LEFS) \
+	  --facts $(SPARES_DB)/acq_accum.facts
+
+check-spares-db-top:
+	$(call spare_facts,$(SPARES_TOP_ODB),$(SPARES_DB)/acq_top.facts)
+	$(SPARES_TOP_CHECK) --def $(SPARES_TOP_ODB_DEF) --facts $(SPARES_DB)/acq_top.facts
 
 # Map of each level's spare islands over its cells, with the plan's reach around each island
 .PHONY: spare-maps
@@ -377,6 +397,47 @@ test-check-spares:
 	  grep -q "^spares: FAIL $$item:" $(SPARES_TEST)/$$name.log || { echo "test-check-spares: $$name failed, but not on $$item"; cat $(SPARES_TEST)/$$name.log; exit 1; }; \
 	  echo "test-check-spares: $$name refused, $$(grep "^spares: FAIL $$item:" $(SPARES_TEST)/$$name.log)"; \
 	done
+
+# Copies of the top's database with one spare changed, and the check's verdict on each: a free
+# gate without dont_touch fails, a NOR2 used with one input and the other tied low passes as used,
+# a NAND2 used so fails, since its tied input holds the output high, and the original facts beside
+# a changed DEF fail
+SPARES_TEST_ODB ?= $(SPARES_TOP_ODB)
+SPARES_TEST_LIFT ?= spare_i00_g05
+SPARES_TEST_USE ?= spare_i00_g01
+SPARES_TEST_HALF ?= spare_i00_g00
+SPARES_TEST_ODB_DEF ?= $(SPARES_TEST_ODB:.odb=.def)
+SPARES_DB_TEST := $(BUILD)/spares_db_test
+# Cases as NAME:DEF:FACTS:ITEM, ITEM being the item that must fail, or pass
+SPARES_DB_CASES = original:$(SPARES_TEST_ODB_DEF):original:pass used:$(SPARES_DB_TEST)/used.def:used:pass \
+  lifted:$(SPARES_DB_TEST)/lifted.def:lifted:dont_touch half_used:$(SPARES_DB_TEST)/half_used.def:half_used:used \
+  mismatch:$(SPARES_DB_TEST)/used.def:original:facts
+
+test-check-spares-db:
+	$(call spare_facts,$(SPARES_TEST_ODB),$(SPARES_DB_TEST)/original.facts)
+	$(call spare_edit,$(SPARES_TEST_ODB),$(SPARES_DB_TEST)/lifted,lift,$(SPARES_TEST_LIFT),)
+	$(call spare_facts,$(SPARES_DB_TEST)/lifted.odb,$(SPARES_DB_TEST)/lifted.facts)
+	$(call spare_edit,$(SPARES_TEST_ODB),$(SPARES_DB_TEST)/used,use,$(SPARES_TEST_USE),A)
+	$(call spare_facts,$(SPARES_DB_TEST)/used.odb,$(SPARES_DB_TEST)/used.facts)
+	$(call spare_edit,$(SPARES_TEST_ODB),$(SPARES_DB_TEST)/half_used,use,$(SPARES_TEST_HALF),A)
+	$(call spare_facts,$(SPARES_DB_TEST)/half_used.odb,$(SPARES_DB_TEST)/half_used.facts)
+	@set -e; for case in $(SPARES_DB_CASES); do \
+	  name=$$(echo $$case | cut -d: -f1); def=$$(echo $$case | cut -d: -f2); facts=$$(echo $$case | cut -d: -f3); item=$${case##*:}; \
+	  if $(SPARES_TOP_CHECK) --def $$def --facts $(SPARES_DB_TEST)/$$facts.facts \
+	    > $(SPARES_DB_TEST)/$$name.check.log; then status=0; else status=1; fi; \
+	  if [ $$item = pass ]; then \
+	    test $$status = 0 || { echo "test-check-spares-db: $$name failed the check"; grep "FAIL" $(SPARES_DB_TEST)/$$name.check.log; exit 1; }; \
+	    echo "test-check-spares-db: $$name passed, $$(grep "^spares: pass used:" $(SPARES_DB_TEST)/$$name.check.log)"; \
+	  else \
+	    test $$status = 1 || { echo "test-check-spares-db: $$name passed the check"; exit 1; }; \
+	    grep -q "^spares: FAIL $$item:" $(SPARES_DB_TEST)/$$name.check.log \
+	      || { echo "test-check-spares-db: $$name failed, but not on $$item"; cat $(SPARES_DB_TEST)/$$name.check.log; exit 1; }; \
+	    echo "test-check-spares-db: $$name refused, $$(grep "^spares: FAIL $$item:" $(SPARES_DB_TEST)/$$name.check.log)"; \
+	  fi; \
+	done
+	@grep -q "^spares: pass used: 1 used" $(SPARES_DB_TEST)/used.check.log \
+	  || { echo "test-check-spares-db: the used copy does not count one used spare"; exit 1; }
+	@echo "test-check-spares-db: pass"
 
 # Hand-off of both levels
 # Each level gives its GDS, DEF, database, LEF, netlist, the constraints of each mode, and a

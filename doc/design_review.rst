@@ -370,10 +370,14 @@ Both changes fit their island's cells and their paths' slack. The findings:
        clocks, tie fanout or dont_touch.
      - medium
      - The check now holds each island to the order, tie cells to 12 inputs
-       and spare flops to a traced clock. dont_touch is not in the DEF and
-       stays unchecked; the bad-input test covers the reach and the inputs
-       only.
-     - ``make check-spares-accum check-spares-top test-check-spares``.
+       and spare flops to a traced clock. dont_touch is not in the DEF, so a
+       second check reads it from the layout's database, and counts the
+       spares that an ECO took into use apart from the free ones. The DEF
+       cases test the reach and the inputs, the database cases dont_touch,
+       a half-used spare and a database beside another layout's DEF.
+     - ``make check-spares-accum check-spares-top test-check-spares``;
+       ``make check-spares-db-accum check-spares-db-top
+       test-check-spares-db`` for dont_touch and used spares.
    * - SP13
      - The plan's island counts disagreed with the trial layout, and the top
        was checked at placement only.

@@ -871,7 +871,8 @@ The chains stay within 400 flops (see Scan).
 
 A metal-only ECO takes the spare nearest to the logic it changes, lifts the
 dont_touch of that spare and of its tie net, connects its pins and routes
-the touched nets again, the tie net included. Since the partition is
+the touched nets again, the tie net included. It then sets dont_touch on the
+tie net again, since the tie net still holds the island's free spares. Since the partition is
 hardened once, a partition ECO changes all four instances, and the top must
 take the partition's new views, be timed flat again and be checked against
 the port budgets. An RVT spare gate and its wires add about 45 ps to 60 ps at
@@ -889,8 +890,77 @@ register to the nearest spare flop of its clock, and the greatest distance
 from a standard cell to its nearest island centre, both against 25 um.
 ``make test-check-spares`` shows the check failing on a copy of the
 partition's layout with its easternmost island removed and on one with a
-spare input floating. The check does not see dont_touch, which the DEF does
-not hold, nor free routing tracks near the islands.
+spare input floating. The DEF holds no dont_touch, so this check does not see
+it, and it takes every spare as free, so that on a layout with used spares
+only the database check below applies.
+
+``make check-spares-db-accum`` and ``make check-spares-db-top`` also read the
+layout's database, through ``tests/spare_facts.tcl``, which writes each
+spare's and tie cell's place, dont_touch, nets and loads to a text file. The
+check first compares these facts with the DEF written with the database, so
+that both come from one layout. At the top it takes the layout of the
+release 2.0.1 ECO where there is one. You can point either target at another
+layout with ``SPARES_ACCUM_ODB`` or ``SPARES_TOP_ODB`` (the DEF beside it is
+taken) and ``SPARES_PARTITION_LEF``.
+
+A spare counts as used when one of its inputs is on a net that no tie cell
+drives (for a flop, its data input), or when its output drives a load
+beyond the scan chain. Every other spare is free. The counts and the mix
+take used and free spares together, while both reach figures take the free
+spares alone, so that the islands that an ECO emptied count no more.
+
+.. list-table::
+   :header-rows: 1
+
+   * - spares
+     - what the database check asks
+   * - free gates
+     - dont_touch kept, every input on a tie net that has dont_touch, the
+       output open
+   * - free flops
+     - no dont_touch, the data input on a tie net that has dont_touch, the
+       output on the scan chain alone
+   * - tie cells
+     - dont_touch kept on the cell and its net, at most 12 loads
+   * - used spares
+     - no dont_touch, and the output follows every input that is on a
+       design net while the tied inputs hold their level
+
+A used spare may thus keep an input tied only where the tie's level leaves
+the cell a function of its other inputs, such as the third input of a NOR3
+used as a NOR2. A NAND2 with one input still tied low gives a constant and
+fails as half used. ``make test-check-spares-db`` makes copies of the top's
+database with one spare changed and checks each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - copy
+     - change
+     - result on release 2.0's top
+   * - original
+     - none
+     - pass, 0 used and 465 free
+   * - used
+     - ``spare_i00_g01`` (NOR2) without dont_touch, input A on the nearest
+       design net, output on a new net
+     - pass, 1 used and 464 free
+   * - lifted
+     - ``spare_i00_g05`` (AND2) without dont_touch, nothing else
+     - fails the dont_touch item
+   * - half used
+     - ``spare_i00_g00`` (NAND2) changed as the NOR2 above, input B still
+       tied low
+     - fails the used item
+   * - mismatch
+     - the original facts beside the used copy's DEF
+     - fails the facts item
+
+On release 2.0's final layouts both database checks pass with no used spare.
+The greatest distance from a cell to the nearest island of free spares is
+19.9 um in the partition and 21.3 um at the top. The check does not see
+free routing tracks near the islands, nor whether the nets of a used spare
+are routed.
 
 Clock trees
 -----------

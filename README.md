@@ -84,6 +84,7 @@ the same `THREADS` (4 by default), since synthesis counts it among its inputs.
 | `make handoff` | GDS, DEF, LEF, Liberty of every mode at SS, TT and FF, SPEF, netlist and the constraints of each mode of both levels in `build/handoff/`, read back, with the tables of doc/integration.rst and doc/spare_cells.rst checked against them |
 | `make own-checks` | floorplan and scan targets, clock targets, spare cells, scan flush, reset X checks and bin latency on the final layouts |
 | `make check-spares-accum check-spares-top`, `make test-check-spares` | the spare cells of each level, and the check refusing two damaged copies |
+| `make check-spares-db-accum check-spares-db-top`, `make test-check-spares-db` | the spare cells of each level with dont_touch and used spares read from the database, and the check on copies with one spare changed |
 | `make bist-netlist` | memory BIST over the ring on both final netlists with the layouts' delays at SS and FF |
 | `make signoff-bist` | power and IR drop of both levels under memory BIST |
 | `make bench-rest`, `make mutants-threshold` | the bench runs that the sign-off bench leaves out, and the threshold mutants, each of which must fail |
@@ -109,7 +110,8 @@ the same `THREADS` (4 by default), since synthesis counts it among its inputs.
   cells rather than taking spares (doc/design_review.rst, SP2; runs/21).
 - No spare port or ring bit exists, so a change that software controls needs
   new base layers (doc/design_review.rst, SP3).
-- The spare check does not see dont_touch or free routing tracks near the
-  islands (doc/design_review.rst, SP12 and SP16).
+- The spare check sees dont_touch only in its database form
+  (`make check-spares-db-top`), and neither form sees free routing tracks
+  near the islands (doc/design_review.rst, SP12 and SP16).
 - Flat setup is 10.1 ps below release 1.0's, on a bank's accumulate path
   inside the partition (runs/21_release_2_0.rst).
