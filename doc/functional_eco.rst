@@ -73,7 +73,7 @@ Steps
    build, because synthesis counts it among its inputs.
 
 3. Find the changed cones with ``make functional-eco-patch``.
-   ``flow/common/eco_cones.py`` simulates both netlists on 4,096 random
+   ``flow/eco/eco_cones.py`` simulates both netlists on 4,096 random
    patterns, with ``scan_en`` held at 0, and compares each register's next
    state, each clock gate's enable, each macro input and each output port. It
    lists the changed points by group in ``cones.log``. It stops when the start

@@ -791,7 +791,7 @@ The registers of this design are scan flops without enable or reset pins, so
 synthesis folds an enable and a reset into the gates in front of the data
 pin, often in both polarities. A gating term is therefore put where the term
 enters those gates, at every net that carries it, and not at the data pin.
-``flow/common/eco_cones.py`` finds these nets by comparing the changed RTL's
+``flow/eco/eco_cones.py`` finds these nets by comparing the changed RTL's
 synthesis with the layout's netlist (``doc/functional_eco.rst``). Release
 1.1's change was of this kind: gating a bank's hit candidate took eight OR
 gates in the partition, and its enable register with the gates of its input

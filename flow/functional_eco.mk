@@ -10,7 +10,7 @@ FE := $(BUILD)/functional_eco/acq_accum
 # A new register whose bit gates start nets, in place of copying the target's gates (eco_cones.py)
 FUNCTIONAL_ECO_TERM ?=
 FUNCTIONAL_ECO_START_FILES := $(addprefix $(FUNCTIONAL_ECO_START)/,final.odb final.def final.v final.spef scan_chains.txt floorplan.def)
-ECO_CONES = $(PYTHON) flow/common/eco_cones.py --liberty $(SLOW_LIBS) $(MACRO_LIBS)
+ECO_CONES = $(PYTHON) flow/eco/eco_cones.py --liberty $(SLOW_LIBS) $(MACRO_LIBS)
 
 .PHONY: functional-eco-start functional-eco-synth functional-eco-patch functional-eco-layout functional-eco \
   functional-eco-hit-paths
@@ -32,7 +32,7 @@ $(FE)/synth/acq_accum.v: $(FE)/synth.stamp
 
 # Find the changed cones against the start's netlist
 $(FE)/patch.stamp: $(FE)/synth/acq_accum.v functional-eco-start FORCE
-	$(call stamp,$(FE)/synth/acq_accum.v $(FUNCTIONAL_ECO_START)/final.v flow/common/eco_cones.py,$(SLOW_LIBS) $(MACRO_LIBS) $(FUNCTIONAL_ECO_TERM))
+	$(call stamp,$(FE)/synth/acq_accum.v $(FUNCTIONAL_ECO_START)/final.v flow/eco/eco_cones.py,$(SLOW_LIBS) $(MACRO_LIBS) $(FUNCTIONAL_ECO_TERM))
 
 $(FE)/patch.txt: $(FE)/patch.stamp
 	@echo "functional eco: cones of $(FE)/synth/acq_accum.v against $(FUNCTIONAL_ECO_START)/final.v"

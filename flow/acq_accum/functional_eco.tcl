@@ -1,6 +1,6 @@
 # Partition functional ECO (release 1.1) on release 1.0's final database
 #
-# The patch (from flow/common/eco_cones.py) names the new cells and nets, the pins of the new
+# The patch (from flow/eco/eco_cones.py) names the new cells and nets, the pins of the new
 # cells, and the pins of the changed registers that move to new nets. This stage applies it,
 # removes the gates that no longer drive anything, places the new cells with every start cell
 # locked where it stands, repairs timing with new buffers and sizes alone, routes the touched

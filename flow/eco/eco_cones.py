@@ -22,6 +22,7 @@ With --patch it writes the edit as lines that the layout stage reads:
     net NAME                  a new net
     pin CELL PIN NET          a pin of a new cell on a new or start net
     point INSTANCE PIN NET    a changed point's pin moved to a new net
+    late NET                  a start net whose path runs on through the patch into a point
 
 With --expect-equal it checks that no point differs (the patched layout against the target)
 and exits 1 otherwise. Names are given without Verilog's escapes.
@@ -30,6 +31,7 @@ and exits 1 otherwise. Names are given without Verilog's escapes.
 import argparse
 import gzip
 import hashlib
+import itertools
 import json
 import re
 import sys
@@ -323,9 +325,12 @@ def generator_of(text):
     return np.random.default_rng(int.from_bytes(digest[:8], "little"))
 
 
-def free_value(key, seed):
+def free_value(key, seed, uniform=False):
     group = re.sub(r"\[\d+\]|\$.*$", "", key)
-    densities = generator_of(f"{seed}:group:{group}").choice(DENSITIES, size=WORDS)
+    if uniform:
+        densities = np.full(WORDS, 0.5)
+    else:
+        densities = generator_of(f"{seed}:group:{group}").choice(DENSITIES, size=WORDS)
     ones = generator_of(f"{seed}:{key}").random((WORDS, 64)) < densities[:, None]
     return (ones.astype(np.uint64) * BIT_WEIGHTS).sum(axis=1, dtype=np.uint64)
 
@@ -417,17 +422,17 @@ class Design:
             if net in self.held:
                 return ~np.zeros(WORDS, np.uint64) if self.held[net] else np.zeros(WORDS, np.uint64)
             if self.netlist.ports.get(net) == "input":
-                return free_value(f"port:{net}", self.seed)
-            return free_value(f"undriven:{net}", self.seed)
+                return free_value(f"port:{net}", self.seed, self.uniform)
+            return free_value(f"undriven:{net}", self.seed, self.uniform)
         instance, pin = self.driver[net]
         master, pins = self.netlist.instances[instance]
         cell = self.cells[master]
         if cell.macro:
-            return free_value(f"macro:{instance}/{pin}", self.seed)
+            return free_value(f"macro:{instance}/{pin}", self.seed, self.uniform)
         if cell.gate:
-            return free_value(f"gate:{instance}", self.seed)
+            return free_value(f"gate:{instance}", self.seed, self.uniform)
         if cell.state:
-            state = free_value(f"state:{instance}", self.seed)
+            state = free_value(f"state:{instance}", self.seed, self.uniform)
             variables = {cell.state[0]: state, cell.state[1]: ~state}
             return self.function(cell.outputs[pin])(variables)
         variables = {name: self.values[self.resolve(pins[name])] for name in cell.inputs if name in pins}
@@ -438,7 +443,7 @@ class Design:
         points = {}
         for name, (master, pins) in self.netlist.instances.items():
             cell = self.cells.get(master)
-            if cell is None:
+            if cell is None or (self.excluded and self.excluded.match(name)):
                 continue
             if cell.state:
                 variables = {}
@@ -466,6 +471,8 @@ class Design:
         return points
 
     held_pins = {"SE": 0}
+    excluded = None
+    uniform = False
 
     def cone(self, nets):
         """Nets of the combinational fan-in of the given nets."""
@@ -498,7 +505,9 @@ class Copier:
         self.target = target
         # every driven net of the start, by its patterns
         self.index = defaultdict(list)
-        for net in start.driver:
+        for net, (instance, _) in start.driver.items():
+            if start.excluded and start.excluded.match(instance):
+                continue
             self.index[signature(start.value(net))].append(net)
         for port, direction in start.netlist.ports.items():
             if direction == "input" and port not in start.held:
@@ -506,6 +515,7 @@ class Copier:
         for constant in ("1'b0", "1'b1"):
             self.index[signature(start.value(constant))].insert(0, constant)
         self.cells, self.nets, self.pins, self.moves = [], [], [], []
+        self.late = []  # start nets that run on into a point through the patch
         self.mapped = {}
         self.counter = 0
 
@@ -838,6 +848,116 @@ def rectify(copier, changed, start_points, target_points, term_register):
     return chosen
 
 
+def holds(start, target, literals, old_net, target_net, mode):
+    """Whether the start net joined with the product of the literals equals the target net on the
+    patterns of another pair of designs."""
+    term = ~np.zeros(WORDS, np.uint64)
+    for _, inverted, positive, _ in literals:
+        value = start.value(inverted)
+        term &= ~value if positive else value
+    old = start.value(old_net)
+    result = old | term if mode == "or" else old & ~term
+    return signature(result) == signature(target.value(target_net))
+
+
+def or_terms(copier, changed, most, checks):
+    """Write each changed register as its start function OR (or AND NOT) a product of at most
+    `most` register bits of the target's cone, where the patterns allow it.
+
+    A change that widens or narrows a register's next state by a term then keeps the start's
+    gates whole: the register's input pin moves to one gate that joins the start net it was on
+    with the term. Returns the changed points that this leaves, for copy_points.
+    """
+    start, target = copier.start, copier.target
+    left = []
+    for entry in changed:
+        name, (start_patterns, start_instance, start_pins), (target_patterns, _, target_pins) = entry
+        common = sorted(set(start_pins) & set(target_pins))
+        if not name.startswith("register ") or len(common) != 1 or len(target_pins) != 1:
+            left.append(entry)
+            continue
+        # compare the input pin's nets, since a flop's state may be the complement of its input
+        pin = common[0]
+        old_net = start_pins[pin]
+        start_patterns = start.value(old_net)
+        target_patterns = target.value(target_pins[pin])
+        if not np.any(start_patterns & ~target_patterns):
+            mode = "or"
+        elif not np.any(target_patterns & ~start_patterns):
+            mode = "and"
+        else:
+            left.append(entry)
+            continue
+
+        # literals: the stored bits of the registers in the target's cone, by their start QN nets
+        literals = []
+        for net in sorted(target.cone(target_pins.values())):
+            driver = target.driver.get(net)
+            if not driver:
+                continue
+            register, _ = driver
+            if not target.cells[target.netlist.instances[register][0]].state or register not in start.netlist.instances:
+                continue
+            start_master, pins = start.netlist.instances[register]
+            if "QN" not in pins:
+                continue
+            inverted = start.resolve(pins["QN"])
+            literals.append((register, inverted, True, ~start.value(inverted)))
+            literals.append((register, inverted, False, start.value(inverted)))
+        literals = sorted({(item[0], item[2]): item for item in literals}.values(), key=lambda item: (item[0], not item[2]))
+        # each literal of the product must hold wherever the point's patterns move
+        moved = target_patterns & ~start_patterns if mode == "or" else start_patterns & ~target_patterns
+        literals = [item for item in literals if not np.any(moved & ~item[3])]
+        print(f"eco_cones: {name}: {len(literals)} register bits hold wherever its input moves")
+
+        found = None
+        for size in range(1, most + 1):
+            for chosen in itertools.combinations(range(len(literals)), size):
+                if len({literals[index][0] for index in chosen}) < size:
+                    continue
+                term = literals[chosen[0]][3].copy()
+                for index in chosen[1:]:
+                    term &= literals[index][3]
+                result = start_patterns | term if mode == "or" else start_patterns & ~term
+                if signature(result) != signature(target_patterns):
+                    continue
+                # the group densities may leave a bit's combinations unseen, so a term must also
+                # hold on patterns of other seeds in which each bit is one half of the time
+                candidate = [literals[index] for index in chosen]
+                if all(holds(check_start, check_target, candidate, old_net, target_pins[pin], mode)
+                       for check_start, check_target in checks):
+                    found = candidate
+                    break
+                print(f"eco_cones: {name}: a term of {size} bits failed on the check patterns")
+            if found:
+                break
+        if not found:
+            left.append(entry)
+            continue
+        described = " AND ".join(("" if positive else "NOT ") + register for register, _, positive, _ in found)
+        print(f"eco_cones: {name} is its start function {mode.upper()} {'NOT ' if mode == 'and' else ''}({described})")
+
+        # the term's gates, in the target's library; the spare mapping maps them again
+        inputs = []
+        for register, inverted, positive, _ in found:
+            if positive:
+                inputs.append(copier.add_cell("eco_bit", "INVx1_ASAP7_75t_R", {"A": inverted}, ["Y"], register)["Y"])
+            else:
+                inputs.append(inverted)
+        if len(inputs) == 1:
+            term_net = inputs[0]
+        else:
+            master = {2: "AND2x2_ASAP7_75t_R", 3: "AND3x1_ASAP7_75t_R", 4: "AND4x1_ASAP7_75t_R"}[len(inputs)]
+            term_net = copier.add_cell("eco_term", master, dict(zip(["A", "B", "C", "D"], inputs)), ["Y"], name)["Y"]
+        if mode == "and":
+            term_net = copier.add_cell("eco_not", "INVx1_ASAP7_75t_R", {"A": term_net}, ["Y"], name)["Y"]
+        joined = copier.add_cell("eco_join", "OR2x2_ASAP7_75t_R" if mode == "or" else "AND2x2_ASAP7_75t_R",
+                                 {"A": old_net, "B": term_net}, ["Y"], name)["Y"]
+        copier.moves.append((start_instance, pin, joined))
+        copier.late.append(old_net)
+    return left
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.split("\n")[0])
     parser.add_argument("--start", required=True, help="netlist of the start layout")
@@ -848,6 +968,10 @@ def main():
     parser.add_argument("--patch", help="write the edit here")
     parser.add_argument("--summary", help="write a JSON summary here")
     parser.add_argument("--expect-equal", action="store_true")
+    parser.add_argument("--or-term", type=int, default=0, help="try each changed register as its start function "
+                        "OR (or AND NOT) a product of up to this many register bits before copying gates")
+    parser.add_argument("--exclude", help="start instances (a regular expression) that are no points and "
+                        "give no cut nets, such as spare cells")
     parser.add_argument("--term-register", help="gate start nets with this target register's bit, in place of "
                         "copying the target's gates behind each changed point")
     args = parser.parse_args()
@@ -856,6 +980,9 @@ def main():
     held = {port: int(level) for port, level in (item.split("=") for item in args.hold)}
     start = Design(read_netlist(args.start), cells, held, args.seed)
     target = Design(read_netlist(args.target), cells, held, args.seed)
+    if args.exclude:
+        start.excluded = re.compile(args.exclude)
+        target.excluded = re.compile(args.exclude)
     start_points = start.points()
     target_points = target.points()
 
@@ -897,6 +1024,16 @@ def main():
     if args.term_register:
         chosen = rectify(copier, changed, start_points, target_points, args.term_register)
     else:
+        if args.or_term:
+            checks = []
+            for index in range(4):
+                pair = [Design(start.netlist, cells, held, f"{args.seed}:check{index}"),
+                        Design(target.netlist, cells, held, f"{args.seed}:check{index}")]
+                for design in pair:
+                    design.uniform = True
+                    design.excluded = start.excluded
+                checks.append(pair)
+            changed = or_terms(copier, changed, args.or_term, checks)
         copier.copy_points(changed)
     new_cells, new_nets, new_pins, moves = copier.cells, copier.nets, copier.pins, copier.moves
     masters = defaultdict(int)
@@ -911,7 +1048,7 @@ def main():
                     "copied_from": {name: source for name, _, source in new_cells}})
     if args.patch:
         with open(args.patch, "w") as handle:
-            handle.write(f"# generated by flow/common/eco_cones.py from {args.start} and {args.target}\n")
+            handle.write(f"# generated by flow/eco/eco_cones.py from {args.start} and {args.target}\n")
             for name, master, _ in new_cells:
                 handle.write(f"cell {name} {master}\n")
             for name in new_nets:
@@ -920,6 +1057,8 @@ def main():
                 handle.write(f"pin {cell} {pin} {net}\n")
             for instance, pin, net in moves:
                 handle.write(f"point {instance} {pin} {net}\n")
+            for net in copier.late:
+                handle.write(f"late {net}\n")
     if args.summary:
         with open(args.summary, "w") as handle:
             json.dump(summary, handle, indent=1, sort_keys=True)
