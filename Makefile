@@ -339,8 +339,8 @@ check-clocks-accum: $(A)/final.odb
 	python3 tests/check_clock_tree.py --arrivals $(A)/final.port_clocks.txt --clocks clk ring_clk \
 	  --max-skew $(PORT_SKEW_PS) --max-insertion $(ACCUM_INSERTION_PS)
 
-check-clocks-top: $(T)/final.odb
-	python3 tests/check_clock_tree.py --arrivals $(T)/final.port_clocks.txt --clocks clk ring_clk \
+check-clocks-top:
+	python3 tests/check_clock_tree.py --arrivals $(CHECK_TOP_DIR)/final.port_clocks.txt --clocks clk ring_clk \
 	  --max-skew $(PORT_SKEW_PS) --max-insertion $(TOP_INSERTION_PS)
 
 test-check-clock-tree:
@@ -402,7 +402,7 @@ test-check-spares:
 # gate without dont_touch fails, a NOR2 used with one input and the other tied low passes as used,
 # a NAND2 used so fails, since its tied input holds the output high, and the original facts beside
 # a changed DEF fail
-SPARES_TEST_ODB ?= $(SPARES_TOP_ODB)
+SPARES_TEST_ODB ?= $(firstword $(wildcard $(T)/final.odb) $(T)/place.odb)
 SPARES_TEST_LIFT ?= spare_i00_g05
 SPARES_TEST_USE ?= spare_i00_g01
 SPARES_TEST_HALF ?= spare_i00_g00
@@ -451,34 +451,37 @@ HANDOFF_LIBERTY_MODES = func scan bist
 # The sign-off runs whose power and IR figures the hand-off carries, each checked to have read the
 # hand-off's DEF. make signoff-bist runs the two under memory BIST.
 HANDOFF_SIGNOFF ?= $(BUILD)/signoff
-HANDOFF_SIGNOFF_RUNS = acq_accum acq_top acq_accum_bist acq_top_bist
+HANDOFF_SIGNOFF_RUNS = acq_accum acq_top_eco acq_accum_bist acq_top_eco_bist
 handoff_views = $(1).lef $(1).v $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib $(1)_$(corner).spef) \
   $(foreach mode,$(filter-out func,$(HANDOFF_LIBERTY_MODES)),$(HANDOFF_CORNERS:%=$(1)_$(mode)_%.lib)) \
   $(foreach mode,$(HANDOFF_MODES),$(1)_$(mode).sdc)
 .PHONY: handoff-readback test-handoff-readback
 
-# HANDOFF_FROM names the folder that holds both levels' builds.
-HANDOFF_FROM ?= $(BUILD)
-HANDOFF_BUILD ?= accum-final top-final
+# HANDOFF_ACCUM and HANDOFF_TOP name the folders of the two levels' layouts: release 2.0's partition
+# and the metal-only ECO's top.
+HANDOFF_ACCUM ?= $(A)
+HANDOFF_TOP ?= $(ET)
+HANDOFF_BUILD ?= accum-final eco-top-final
+handoff_from = $$(if [ $(1) = acq_top ]; then echo $(HANDOFF_TOP); else echo $(HANDOFF_ACCUM); fi)
 handoff: $(HANDOFF_BUILD)
 	@rm -rf $(HANDOFF) $(HANDOFF).readback && mkdir -p $(addprefix $(HANDOFF)/,$(HANDOFF_LEVELS))
 	@set -e; for level in $(HANDOFF_LEVELS); do \
-	  echo "handoff: $$level from $(HANDOFF_FROM)/$$level"; \
-	  for kind in gds def odb; do cp $(HANDOFF_FROM)/$$level/final.$$kind $(HANDOFF)/$$level/$$level.$$kind; done; \
-	  for file in $(call handoff_views,$${level}); do cp $(HANDOFF_FROM)/$$level/views/$$file $(HANDOFF)/$$level/; done; \
+	  from=$(call handoff_from,$$level); echo "handoff: $$level from $$from"; \
+	  for kind in gds def odb; do cp $$from/final.$$kind $(HANDOFF)/$$level/$$level.$$kind; done; \
+	  for file in $(call handoff_views,$${level}); do cp $$from/views/$$file $(HANDOFF)/$$level/; done; \
 	done
 	@cp doc/handoff.rst $(HANDOFF)/README.rst
-	@cp $(HANDOFF_FROM)/acq_top/power_sources.toml $(HANDOFF)/acq_top/acq_top_feed_points.toml
+	@cp $(HANDOFF_TOP)/power_sources.toml $(HANDOFF)/acq_top/acq_top_feed_points.toml
 	$(if $(HANDOFF_SIGNOFF_RUNS),@$(PYTHON) flow/handoff/signoff_reports.py --signoff $(HANDOFF_SIGNOFF) --handoff $(HANDOFF) \
 	  --runs $(HANDOFF_SIGNOFF_RUNS))
-	@for level in $(HANDOFF_LEVELS); do cp $(HANDOFF_FROM)/$$level/final.port_clocks.txt $(HANDOFF)/$$level/$${level}_port_clocks.txt; done
+	@for level in $(HANDOFF_LEVELS); do cp $(call handoff_from,$$level)/final.port_clocks.txt $(HANDOFF)/$$level/$${level}_port_clocks.txt; done
 	@$(MAKE) --no-print-directory handoff-readback HANDOFF_READ=$(HANDOFF)
 	@$(MAKE) --no-print-directory -j6 handoff-clock-means
 	@$(MAKE) --no-print-directory check-integration-tables
 	@$(MAKE) --no-print-directory check-spare-cells
 	@{ echo "commit $$(git rev-parse HEAD)"; \
 	  if [ -n "$$(git status --porcelain)" ]; then echo "working tree dirty:"; git status --porcelain; else echo "working tree clean"; fi; \
-	  echo "layouts: $(HANDOFF_FROM), run $(HANDOFF_RUN)"; \
+	  echo "layouts: $(HANDOFF_ACCUM) and $(HANDOFF_TOP), run $(HANDOFF_RUN)"; \
 	  echo "partition budgets: acq_accum/acq_accum_MODE.sdc (from constraints/acq_accum.sdc) and doc/plan.rst, Partition budgets"; \
 	  echo; echo "bytes file"; \
 	  cd $(HANDOFF) && find . -type f ! -name files.txt -printf '%s %P\n' | sort -k 2; } > $(HANDOFF)/files.txt
@@ -581,7 +584,7 @@ test-spare-cells:
 .PHONY: signoff-bist
 signoff-bist:
 	signoff run signoff/acq_accum_bist.toml --only power,ir -j $(THREADS)
-	signoff run signoff/acq_top_bist.toml --only power,ir -j $(THREADS)
+	signoff run signoff/acq_top_eco_bist.toml --only power,ir -j $(THREADS)
 
 # Read every LEF and Liberty view of a hand-off folder back, one layout session a mode
 # A session maps the timing views of its corners onto one another, and warns where one lacks an arc
@@ -625,22 +628,23 @@ test-handoff-readback:
 	  echo "test-handoff-readback: $$damage refused, $$(cat $(HANDOFF_TEST)/$$damage.readback/*/readback.log | grep -m1 'readback fault')"; \
 	done
 
-# Both levels from a clean checkout to GDS, the sign-off of each, partition first, and the
-# project's own checks on the final layouts. The partition's sign-off runs beside the top's build,
-# and the own checks beside the top's sign-off, which needs the partition's report. Only one
-# sign-off runs at a time. The power and IR runs under memory BIST follow, and the hand-off last,
-# since it carries the figures of all four. SIGNOFF_FLAGS passes options such as --release to the
-# two sign-offs.
+# Release 2.0's layouts rebuilt from a clean checkout, the metal-only ECO of the top on them, the
+# sign-off of the partition and of the ECO's top, and the project's own checks on the final layouts.
+# The partition's sign-off runs beside the top's build, and the own checks beside the top's
+# sign-off, which needs the partition's report. Only one sign-off runs at a time. The power and IR
+# runs under memory BIST follow, and the hand-off last, since it carries the figures of all four.
+# SIGNOFF_FLAGS passes options such as --release to the two sign-offs.
 SIGNOFF_FLAGS ?=
 # The four BIST netlist runs take about an hour each and run side by side, one thread each.
-OWN_CHECKS := check-floorplan-accum check-floorplan-top check-clocks-accum check-clocks-top \
-  check-spares-accum check-spares-top test-check-spares \
+OWN_CHECKS := check-release-2-0 test-check-release-2-0 check-eco-signoff-configs \
+  check-floorplan-accum check-floorplan-top check-clocks-accum check-clocks-top \
+  check-spares-accum check-spares-db-accum check-spares-db-top test-check-spares test-check-spares-db \
   scan-shift-accum scan-shift-top xcheck-accum xcheck-top bin-latency bin-latency-bad-inputs
 .PHONY: signoff-accum signoff-top signoff-top-inputs own-checks
 signoff: accum-final
 	$(MAKE) -j2 --no-print-directory signoff-accum signoff-top-inputs
 	$(MAKE) --no-print-directory checks-models
-	$(MAKE) -j6 --no-print-directory signoff-top own-checks bist-netlist CHECKS_THREADS=1
+	$(MAKE) -j6 --no-print-directory signoff-top own-checks bist-netlist CHECKS_THREADS=1 CHECK_TOP_DIR=$(ET)
 	$(MAKE) --no-print-directory signoff-bist
 	$(MAKE) --no-print-directory handoff
 
@@ -648,13 +652,15 @@ signoff-accum:
 	signoff run signoff/acq_accum.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 signoff-top-inputs:
-	$(MAKE) -j1 --no-print-directory top-final top-power-sources
+	$(MAKE) -j1 --no-print-directory eco-top-final eco-top-power-sources
 
 signoff-top:
-	signoff run signoff/acq_top.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+	signoff run signoff/acq_top_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
+# The top's checks read the ECO's layout and its patched RTL
 own-checks:
-	$(MAKE) -j1 --no-print-directory $(OWN_CHECKS)
+	$(MAKE) -j1 --no-print-directory $(OWN_CHECKS) CHECK_TOP_DIR=$(ET) \
+	  CHECK_RTL="$(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(CHECK_RTL))"
 
 # Copy the bump feed points of the final top into its sign-off configuration
 .PHONY: top-power-sources

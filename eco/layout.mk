@@ -50,14 +50,13 @@ $(ET)/spare_lib/done: $(ET)/spare_lib.stamp
 	@grep "free spare masters" $(ET)/spare_lib.log
 	@touch $@
 
-$(ET)/mapped.v: $(ET)/patch.v $(ET)/spare_lib/done
-	$(call map_patch,$(ET)/patch.v,$(ET)/patch.sdc,$(ET)/spare_lib,$@)
+ECO_ASSIGN = $(ECO_SPARES) assign --ports $(ET)/patch_ports.json --patch $(ET)/patch.txt --def $(T)/final.def \
+  --lef $(ECO_LEFS) --edit $(ET)/edit.txt --plan $(ET)/plan.json
 
-$(ET)/edit.txt: $(ET)/mapped.v $(T)/final.odb
-	@$(ECO_SPARES) assign --mapped $(ET)/mapped.v --ports $(ET)/patch_ports.json --patch $(ET)/patch.txt \
-	  --def $(T)/final.def --lef $(ECO_LEFS) --edit $@.new --plan $(ET)/plan.json > $(ET)/assign.log || { cat $(ET)/assign.log; exit 1; }
-	@mv $@.new $@
-	@cat $(ET)/assign.log
+$(ET)/edit.txt: $(ET)/patch.v $(ET)/spare_lib/done $(T)/final.odb
+	@rm -f $@
+	$(call map_patch_to_island,$(ET)/patch.v,$(ET)/patch.sdc,$(ET)/spare_lib,$(ET)/mapped.v,$(ECO_ASSIGN))
+	@test -f $@
 
 # Rewire and route on release 2.0's final database; the netlist must then give every point the
 # patterns of the new synthesis
@@ -147,3 +146,43 @@ eco-top-final: $(ET)/final.gds $(ET)/eco_layers.txt $(ECO_TOP_VIEWS) eco-top-fla
 .PHONY: eco-top-power-sources
 eco-top-power-sources: $(ET)/final.odb
 	python3 flow/acq_top/power_sources.py $(ET)/power_sources.toml signoff/acq_top_eco.toml
+
+# Release 2.0's layouts as rebuilt: both final DEFs and the partition's views must equal release
+# 2.0's byte for byte (eco/release_2_0.sha256)
+BASE_BUILD ?= $(BUILD)
+.PHONY: check-release-2-0 test-check-release-2-0
+check-release-2-0:
+	@mkdir -p $(ECO_DIR)
+	@grep -v '^#' eco/release_2_0.sha256 | sed 's|  build/|  $(BASE_BUILD)/|' > $(ECO_DIR)/release_2_0.sums
+	@if sha256sum -c $(ECO_DIR)/release_2_0.sums > $(ECO_DIR)/release_2_0.log 2>&1; then \
+	  echo "check-release-2-0: pass, $$(grep -c ': OK$$' $(ECO_DIR)/release_2_0.log) files of $(BASE_BUILD) equal release 2.0's"; \
+	else \
+	  grep -v ': OK$$' $(ECO_DIR)/release_2_0.log | sed 's/^/check-release-2-0: /'; \
+	  echo "check-release-2-0: FAIL, the base differs from release 2.0"; exit 1; \
+	fi
+
+# Move one cell of a copy of the base top's DEF by one site, and see the check refuse it
+RELEASE_TEST := $(ECO_DIR)/release_2_0_test
+test-check-release-2-0:
+	@rm -rf $(RELEASE_TEST) && mkdir -p $(RELEASE_TEST)/acq_top $(RELEASE_TEST)/acq_accum
+	@ln -s $(abspath $(A)/final.def) $(RELEASE_TEST)/acq_accum/final.def
+	@ln -s $(abspath $(A)/views) $(RELEASE_TEST)/acq_accum/views
+	@$(PYTHON) -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	  text, count = re.subn(r"(\+ PLACED \( )(\d+)( \d+ \) N ;)", lambda m: m.group(1) + str(int(m.group(2)) + 54) + m.group(3), text, count=1); \
+	  open(sys.argv[2], "w").write(text); sys.exit(0 if count == 1 else "test-check-release-2-0: no placed cell to move")' \
+	  $(T)/final.def $(RELEASE_TEST)/acq_top/final.def
+	@if $(MAKE) --no-print-directory check-release-2-0 BASE_BUILD=$(RELEASE_TEST) ECO_DIR=$(RELEASE_TEST) > $(RELEASE_TEST).log 2>&1; then \
+	  echo "test-check-release-2-0: the moved cell passed the check"; exit 1; fi
+	@grep FAIL $(RELEASE_TEST).log
+	@echo "test-check-release-2-0: pass, the check refused the moved cell"
+
+# The ECO's sign-off configurations and design description, from release 2.0's and the layers
+# that the ECO changed: make eco-signoff-configs writes them, and check-eco-signoff-configs fails
+# when the committed ones differ
+ECO_CONFIG_FLAGS = --layers $(ET)/eco_layers.txt --tech-lef $(KIT_LEF)/asap7_tech_1x_201209.lef
+.PHONY: eco-signoff-configs check-eco-signoff-configs
+eco-signoff-configs: $(ET)/eco_layers.txt
+	$(PYTHON) eco/signoff_configs.py $(ECO_CONFIG_FLAGS)
+
+check-eco-signoff-configs: $(ET)/eco_layers.txt
+	$(PYTHON) eco/signoff_configs.py $(ECO_CONFIG_FLAGS) --check

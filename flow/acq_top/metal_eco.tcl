@@ -19,11 +19,28 @@ foreach line [split [read $file] "\n"] {
 }
 close $file
 set points {}
+set new_nets {}
+set start_nets {}
 foreach line $edit {
-  if {[lindex $line 0] eq "point"} {
-    lappend points "[lindex $line 1]/[lindex $line 2]"
+  switch [lindex $line 0] {
+    point {
+      lappend points "[lindex $line 1]/[lindex $line 2]"
+    }
+    net {
+      lappend new_nets [lindex $line 1]
+    }
+    connect - tie {
+      lappend start_nets [lindex $line 3]
+    }
   }
 }
+set joined {}
+foreach net [lsort -unique $start_nets] {
+  if {$net ni $new_nets} {
+    lappend joined $net
+  }
+}
+set start_nets $joined
 
 # Report the slack at each changed point in every mode, setup at the slow corner and hold at the
 # fast one
@@ -44,12 +61,34 @@ proc report_points {stage points} {
   close $file
 }
 
+# Report the worst slack through each start net that the change joins, since its new loads and
+# wire slow every path that it carries
+proc report_nets {stage nets} {
+  set file [open $::results/metal_eco.$stage.nets_slack.txt w]
+  foreach name $nets {
+    set net [get_nets -quiet [string map {[ \\[ ] \\]} $name]]
+    if {$net eq ""} {
+      continue
+    }
+    foreach scene {func_slow func_fast} {
+      set kind [expr {$scene eq "func_slow" ? "max" : "min"}]
+      set path [lindex [find_timing_paths -through $net -scenes $scene -path_delay $kind] 0]
+      set slack [expr {$path eq "" ? "none" : [format %.1f [get_property $path slack]]}]
+      set line [format "%-32s %-10s %s %8s ps" $name $scene [expr {$kind eq "max" ? "setup" : "hold"}] $slack]
+      puts $file $line
+      flow_log "eco $stage: through $line"
+    }
+  }
+  close $file
+}
+
 # Time the points on the start's extraction
 set ::clock_tree_built 1
 read_modes $sdc $modes $slow_libraries $fast_libraries
 read_spef $start/final.spef
 reread_modes $sdc $modes
 report_points before $points
+report_nets before $start_nets
 
 # Make the new nets
 set changed {}
@@ -163,9 +202,10 @@ foreach net [$block getNets] {
       odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
     }
   }
+  set length [$wire getLength]
   $wire detach
   $net setSpecial
-  lappend held [list $net $wire $swire]
+  lappend held [list $net $wire $swire $length]
 }
 flow_log "eco: [llength $held] nets held"
 
@@ -179,12 +219,20 @@ detailed_route -output_drc $results/metal_eco.drc.rpt -bottom_routing_layer M2 -
 set violations [count_route_violations $results/metal_eco.drc.rpt]
 flow_log "eco detailed route: $violations violations"
 
-# Put the held wires back
+# Put the held wires back, and see that each net has its own wire again
+set differing 0
 foreach item $held {
-  lassign $item net wire swire
+  lassign $item net wire swire length
   odb::dbSWire_destroy $swire
   $net clearSpecial
   $wire attach $net
+  if {[$net getWire] eq "NULL" || [[$net getWire] getLength] != $length || [llength [$net getSWires]]} {
+    incr differing
+  }
+}
+flow_log "eco: [llength $held] held nets have their wires back, $differing differ"
+if {$differing} {
+  error "eco: $differing held nets did not get their own wires back"
 }
 
 # Set dont_touch again on the tie nets, which still tie free spares
@@ -231,6 +279,7 @@ read_spef $results/final.spef
 reread_modes $sdc $modes
 report_modes final $modes
 report_points after $points
+report_nets after $start_nets
 write_port_clocks final
 foreach mode $modes {
   write_sdc -mode $mode $results/final_$mode.sdc

@@ -23,6 +23,7 @@ With --patch it writes the edit as lines that the layout stage reads:
     pin CELL PIN NET          a pin of a new cell on a new or start net
     point INSTANCE PIN NET    a changed point's pin moved to a new net
     late NET                  a start net whose path runs on through the patch into a point
+    copies NET NET...         nets that carry a start net through buffers alone
 
 With --expect-equal it checks that no point differs (the patched layout against the target)
 and exits 1 otherwise. Names are given without Verilog's escapes.
@@ -848,6 +849,27 @@ def rectify(copier, changed, start_points, target_points, term_register):
     return chosen
 
 
+def buffer_copies(design, net):
+    """Nets that carry a net through buffers alone."""
+    copies, stack = [], [net]
+    while stack:
+        current = stack.pop()
+        for instance, _ in design.loads.get(current, []):
+            if instance == "<port>":
+                continue
+            master, pins = design.netlist.instances[instance]
+            cell = design.cells[master]
+            if not Copier.buffers.match(master) or master.startswith("INV") or len(cell.inputs) != 1:
+                continue
+            for pin in cell.outputs:
+                if pin in pins:
+                    output = design.resolve(pins[pin])
+                    if output not in copies and output != net:
+                        copies.append(output)
+                        stack.append(output)
+    return sorted(copies)
+
+
 def holds(start, target, literals, old_net, target_net, mode):
     """Whether the start net joined with the product of the literals equals the target net on the
     patterns of another pair of designs."""
@@ -1026,7 +1048,7 @@ def main():
     else:
         if args.or_term:
             checks = []
-            for index in range(4):
+            for index in range(16):
                 pair = [Design(start.netlist, cells, held, f"{args.seed}:check{index}"),
                         Design(target.netlist, cells, held, f"{args.seed}:check{index}")]
                 for design in pair:
@@ -1059,6 +1081,12 @@ def main():
                 handle.write(f"point {instance} {pin} {net}\n")
             for net in copier.late:
                 handle.write(f"late {net}\n")
+            # buffered copies of the start nets that the patch reads, so that spares can take the nearest
+            patch_nets = set(new_nets)
+            for net in sorted({net for _, _, net in new_pins if net not in patch_nets}):
+                copies = buffer_copies(start, net)
+                if copies:
+                    handle.write(f"copies {net} {' '.join(copies)}\n")
     if args.summary:
         with open(args.summary, "w") as handle:
             json.dump(summary, handle, indent=1, sort_keys=True)

@@ -5,6 +5,7 @@ import argparse
 import gzip
 import json
 import math
+import os
 import re
 import sys
 from collections import defaultdict
@@ -92,7 +93,7 @@ def liberty_functions(paths, masters):
 
 
 def read_patch(path):
-    patch = {"cells": [], "nets": [], "pins": [], "points": [], "late": []}
+    patch = {"cells": [], "nets": [], "pins": [], "points": [], "late": [], "copies": {}}
     for line in open(path):
         fields = line.split()
         if not fields or fields[0].startswith("#"):
@@ -108,6 +109,8 @@ def read_patch(path):
             patch["points"].append(tuple(fields[1:]))
         elif kind == "late" and len(fields) == 2:
             patch["late"].append(fields[1])
+        elif kind == "copies" and len(fields) > 2:
+            patch["copies"][fields[1]] = fields[2:]
         else:
             raise ValueError(f"{path}: unread line: {line.strip()}")
     return patch
@@ -331,14 +334,23 @@ def assign(args):
         width, height = lef[master][1]
         return x + width / 2, y + height / 2
 
-    # the cone's pins: the drivers of the patch's start nets and the moved points
-    places = []
+    def nearest_copy(net, place):
+        """The net or the buffered copy of it whose driver is nearest a place."""
+        choices = [candidate for candidate in [net] + patch["copies"].get(net, []) if driver_of(candidate)]
+        if not choices:
+            return net
+        return min(choices, key=lambda candidate: (round(math.dist(centre(driver_of(candidate)[0]), place), 1),
+                                                   len(pins_of_net[candidate]), candidate))
+
+    # the cone's pins: the drivers of the patch's start nets, each by its copy nearest the moved
+    # points, and the moved points
+    point_places = [centre(instance) for instance, _, _ in patch["points"]]
+    point_centre = (sum(x for x, _ in point_places) / len(point_places), sum(y for _, y in point_places) / len(point_places))
+    places = list(point_places)
     for net in inputs.values():
-        driver = driver_of(net)
+        driver = driver_of(nearest_copy(net, point_centre))
         if driver:
             places.append(centre(driver[0]))
-    for instance, _, _ in patch["points"]:
-        places.append(centre(instance))
     cone_x = sum(x for x, _ in places) / len(places)
     cone_y = sum(y for _, y in places) / len(places)
     log(f"cone centre ({cone_x:.1f}, {cone_y:.1f}) um from {len(places)} pins")
@@ -367,6 +379,21 @@ def assign(args):
         if all(held[master] >= count for master, count in needed.items()):
             chosen = island
             break
+    # Where the nearest island lacks a type in the numbers that the mapping needs, name the type
+    # for the mapper to leave out, so that the next mapping may fit that island
+    if not chosen and args.forbid is not None:
+        forbidden = set(open(args.forbid).read().split()) if os.path.exists(args.forbid) else set()
+        nearest = order[0]
+        held = defaultdict(int)
+        for master in islands[nearest].values():
+            held[master] += 1
+        short = sorted(master for master, count in needed.items() if count > held[master] and master not in forbidden)
+        if short:
+            with open(args.forbid, "a") as handle:
+                handle.write(short[0] + "\n")
+            log(f"island {nearest}, the nearest, lacks {short[0]}: map again without it")
+            sys.exit(3)
+
     # A cell on a late path takes its spare nearest the middle of that path (the late net's driver
     # and the point), the others nearest the cone's centre, where no island holds the whole patch.
     late_ports = {port for port, net in inputs.items() if net in patch["late"]}
@@ -415,6 +442,8 @@ def assign(args):
                     target = output_net[drivers[resolve(net, alias)]]
                 if target.startswith("eco_"):
                     new_nets.add(target)
+                elif target in patch["copies"]:
+                    target = nearest_copy(target, (x, y))
             plan["spares"][-1]["pins"][pin] = target
             edit.append(f"connect {spare} {pin} {target}")
     for net in sorted(new_nets):
@@ -473,6 +502,9 @@ def assign(args):
             if not room:
                 raise ValueError("no tie cell has room for the dead gates' inputs")
             tie = min(room, key=lambda name: (math.dist(centre(name), here), name))
+            if math.dist(centre(tie), here) > args.tie_reach:
+                raise ValueError(f"the nearest tie cell with room for {instance}/{pin} is "
+                                 f"{math.dist(centre(tie), here):.1f} um away, over {args.tie_reach} um")
             net, count = tie_loads[tie]
             tie_loads[tie] = (net, count + 1)
             edit.append(f"tie {instance} {pin} {net}")
@@ -528,6 +560,8 @@ def main():
     command.add_argument("--lef", nargs="+", required=True)
     command.add_argument("--edit", required=True)
     command.add_argument("--plan", required=True)
+    command.add_argument("--tie-reach", type=float, default=25.0, help="um from a tied gate to its tie cell")
+    command.add_argument("--forbid", help="where no island holds the mapping, add a type to this list and exit 3")
     args = parser.parse_args()
     {"liberty": write_liberty, "module": write_module, "assign": assign}[args.command](args)
 

@@ -10,6 +10,9 @@ LEVELS = ("acq_top", "acq_accum")
 SPARE = re.compile(r"spare_i(\d\d)_")
 TIE = re.compile(r"spare_i\d\d_tie")
 ROTATED = {"E", "W", "FE", "FW"}
+TIE_NET = re.compile(r"spare_i\d\d_low\d+$")
+SCAN_PINS = {"SI", "SE", "CLK"}
+OUTPUTS = {"Y", "QN", "Q", "CON", "SN"}
 
 
 def read_sizes(paths):
@@ -43,7 +46,21 @@ def read_spares(path):
         if not place:
             raise ValueError(f"{path}: spare cell {name} is not placed")
         spares.append({"name": name, "master": master, "x": int(place.group(1)) / units,
-                       "y": int(place.group(2)) / units, "orientation": place.group(3)})
+                       "y": int(place.group(2)) / units, "orientation": place.group(3), "used": False})
+
+    # A spare is in use once one of its logic inputs is on a net other than its island's tie nets
+    section = re.search(r"^NETS \d+ ;\n(.*?)^END NETS", text, re.M | re.S)
+    if not section:
+        raise ValueError(f"{path}: no NETS section")
+    by_name = {cell["name"]: cell for cell in spares}
+    for match in re.finditer(r"^\s*- (\S+)((?:\s*\( [^)]*\))*)", section.group(1), re.M):
+        net = match.group(1)
+        if TIE_NET.match(net):
+            continue
+        for cell_name, pin in re.findall(r"\( (\S+) (\S+) \)", match.group(2)):
+            cell = by_name.get(cell_name)
+            if cell and not TIE.match(cell_name) and pin not in SCAN_PINS and pin not in OUTPUTS:
+                cell["used"] = True
     return spares
 
 
@@ -90,10 +107,13 @@ def island_rows(level, spares, sizes):
         previous = (number, x)
         ties = [cell for cell in cells if TIE.match(cell["name"])]
         logic = [cell for cell in cells if not TIE.match(cell["name"])]
-        rows.append([number, f"({x:.1f}, {y:.1f})", counts(logic), counts(ties)])
+        used = [cell for cell in logic if cell["used"]]
+        rows.append([number, f"({x:.1f}, {y:.1f})", counts(logic), counts(ties),
+                     ", ".join(f"{cell['name']} ({cell_type(cell['master'])})" for cell in used) if used else "none"])
     logic = [cell for cell in spares if not TIE.match(cell["name"])]
     ties = [cell for cell in spares if TIE.match(cell["name"])]
-    rows.append(["total", f"{len(islands)} islands", counts(logic), counts(ties)])
+    used = [cell for cell in logic if cell["used"]]
+    rows.append(["total", f"{len(islands)} islands", counts(logic), counts(ties), f"{len(used)} in use"])
     return rows
 
 
@@ -124,7 +144,7 @@ def main():
                                      f"name the level in --without-spares if it has none")
                 rows = island_rows(level, spares, sizes)
                 lines += [".. list-table::", "   :header-rows: 1", ""]
-                for row in [["island", "place (um)", "cells", "tie cells"]] + rows:
+                for row in [["island", "place (um)", "cells", "tie cells", "in use"]] + rows:
                     lines.append(f"   * - {row[0]}")
                     lines.extend(f"     - {cell}" for cell in row[1:])
                 lines.append("")
