@@ -403,11 +403,13 @@ test-check-spares:
 # a NAND2 used so fails, since its tied input holds the output high, and the original facts beside
 # a changed DEF fail
 SPARES_TEST_ODB ?= $(firstword $(wildcard $(T)/final.odb) $(T)/place.odb)
+# spares in use in the copy that takes one more into use
+SPARES_TEST_USED ?= 1
 SPARES_TEST_LIFT ?= spare_i00_g05
 SPARES_TEST_USE ?= spare_i00_g01
 SPARES_TEST_HALF ?= spare_i00_g00
 SPARES_TEST_ODB_DEF ?= $(SPARES_TEST_ODB:.odb=.def)
-SPARES_DB_TEST := $(BUILD)/spares_db_test
+SPARES_DB_TEST ?= $(BUILD)/spares_db_test
 # Cases as NAME:DEF:FACTS:ITEM, ITEM being the item that must fail, or pass
 SPARES_DB_CASES = original:$(SPARES_TEST_ODB_DEF):original:pass used:$(SPARES_DB_TEST)/used.def:used:pass \
   lifted:$(SPARES_DB_TEST)/lifted.def:lifted:dont_touch half_used:$(SPARES_DB_TEST)/half_used.def:half_used:used \
@@ -435,8 +437,8 @@ test-check-spares-db:
 	    echo "test-check-spares-db: $$name refused, $$(grep "^spares: FAIL $$item:" $(SPARES_DB_TEST)/$$name.check.log)"; \
 	  fi; \
 	done
-	@grep -q "^spares: pass used: 1 used" $(SPARES_DB_TEST)/used.check.log \
-	  || { echo "test-check-spares-db: the used copy does not count one used spare"; exit 1; }
+	@grep -q "^spares: pass used: $(SPARES_TEST_USED) used" $(SPARES_DB_TEST)/used.check.log \
+	  || { echo "test-check-spares-db: the used copy does not count $(SPARES_TEST_USED) used spares"; exit 1; }
 	@echo "test-check-spares-db: pass"
 
 # Hand-off of both levels
@@ -636,7 +638,7 @@ test-handoff-readback:
 # SIGNOFF_FLAGS passes options such as --release to the two sign-offs.
 SIGNOFF_FLAGS ?=
 # The four BIST netlist runs take about an hour each and run side by side, one thread each.
-OWN_CHECKS := check-release-2-0 test-check-release-2-0 check-eco-signoff-configs \
+OWN_CHECKS := check-release-2-0 test-check-release-2-0 check-eco-signoff-configs test-eco-checks \
   check-floorplan-accum check-floorplan-top check-clocks-accum check-clocks-top \
   check-spares-accum check-spares-db-accum check-spares-db-top test-check-spares test-check-spares-db \
   scan-shift-accum scan-shift-top xcheck-accum xcheck-top bin-latency bin-latency-bad-inputs
@@ -661,6 +663,8 @@ signoff-top:
 own-checks:
 	$(MAKE) -j1 --no-print-directory $(OWN_CHECKS) CHECK_TOP_DIR=$(ET) \
 	  CHECK_RTL="$(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(CHECK_RTL))"
+	$(MAKE) -j1 --no-print-directory test-check-spares-db SPARES_TEST_ODB=$(ET)/final.odb SPARES_DB_TEST=$(BUILD)/spares_db_test_eco \
+	  SPARES_TEST_USED=$$(($$($(PYTHON) -c 'import json, sys; print(len(json.load(open(sys.argv[1]))["spares"]))' $(ET)/plan.json) + 1))
 
 # Copy the bump feed points of the final top into its sign-off configuration
 .PHONY: top-power-sources

@@ -186,3 +186,16 @@ eco-signoff-configs: $(ET)/eco_layers.txt
 
 check-eco-signoff-configs: $(ET)/eco_layers.txt
 	$(PYTHON) eco/signoff_configs.py $(ECO_CONFIG_FLAGS) --check
+
+# Tests of the ECO's own checks: the cone check must refuse release 2.0's netlist against the new
+# synthesis, and the configuration check a layer list that the ECO did not give
+.PHONY: test-eco-checks
+test-eco-checks: $(ET)/final.odb $(ET)/eco_layers.txt
+	@if $(ECO_CONES) --start $(T)/final.v --target $(ET)/synth/acq_top.v --exclude '^spare_' --expect-equal \
+	  > $(ET)/test_cones.log 2>&1; then echo "test-eco-checks: release 2.0's netlist passed the cone check"; exit 1; fi
+	@echo "test-eco-checks: cone check refused release 2.0's netlist, $$(grep -m1 'changed ' $(ET)/test_cones.log)"
+	@sed 's/^changed layers: .*/changed layers: M9/' $(ET)/eco_layers.txt > $(ET)/test_layers.txt
+	@if $(PYTHON) eco/signoff_configs.py --layers $(ET)/test_layers.txt --tech-lef $(KIT_LEF)/asap7_tech_1x_201209.lef \
+	  --check > $(ET)/test_configs.log 2>&1; then echo "test-eco-checks: a wrong layer list passed the check"; exit 1; fi
+	@echo "test-eco-checks: configuration check refused a wrong layer list, $$(grep -m1 FAIL $(ET)/test_configs.log)"
+	@echo "test-eco-checks: pass"

@@ -13,6 +13,7 @@ from collections import defaultdict
 SPARE = re.compile(r"^spare_i(\d+)_(.+)$")
 TIE = re.compile(r"^TIE(LO|HI)")
 TIE_LOADS = 12
+TOP_METAL = {}  # highest metal of each net's wires in the start layout
 
 
 def log(text):
@@ -207,9 +208,13 @@ def read_def(path):
         raise ValueError(f"{path}: {len(components)} components read, {section.group(1)} declared")
     section = re.search(r"^NETS (\d+) ;\n(.*?)^END NETS", text, re.M | re.S)
     nets = {}
-    for match in re.finditer(r"^\s*- (\S+)((?:\s*\( [^)]*\))*)", section.group(2), re.M):
+    starts = [(match.start(), match) for match in re.finditer(r"^\s*- (\S+)((?:\s*\( [^)]*\))*)", section.group(2), re.M)]
+    for index, (start, match) in enumerate(starts):
         name = match.group(1).replace("\\", "")
         nets[name] = [tuple(item.replace("\\", "").split()) for item in re.findall(r"\( ([^)]*) \)", match.group(2))]
+        end = starts[index + 1][0] if index + 1 < len(starts) else len(section.group(2))
+        metals = [int(number) for number in re.findall(r"(?:ROUTED|NEW) M(\d+)", section.group(2)[match.end():end])]
+        TOP_METAL[name] = max(metals, default=0)
     if len(nets) != int(section.group(1)):
         raise ValueError(f"{path}: {len(nets)} nets read, {section.group(1)} declared")
     return components, nets
@@ -335,11 +340,14 @@ def assign(args):
         return x + width / 2, y + height / 2
 
     def nearest_copy(net, place):
-        """The net or the buffered copy of it whose driver is nearest a place."""
+        """The net or the buffered copy of it whose wires stay on the ECO's layers and whose driver is
+        nearest a place. A net that is routed again loses its wires on every layer, so a copy routed
+        higher would add masks."""
         choices = [candidate for candidate in [net] + patch["copies"].get(net, []) if driver_of(candidate)]
         if not choices:
             return net
-        return min(choices, key=lambda candidate: (round(math.dist(centre(driver_of(candidate)[0]), place), 1),
+        return min(choices, key=lambda candidate: (TOP_METAL.get(candidate, 0) > args.top_metal,
+                                                   round(math.dist(centre(driver_of(candidate)[0]), place), 1),
                                                    len(pins_of_net[candidate]), candidate))
 
     # the cone's pins: the drivers of the patch's start nets, each by its copy nearest the moved
@@ -560,6 +568,7 @@ def main():
     command.add_argument("--lef", nargs="+", required=True)
     command.add_argument("--edit", required=True)
     command.add_argument("--plan", required=True)
+    command.add_argument("--top-metal", type=int, default=4, help="highest metal that the ECO routes on")
     command.add_argument("--tie-reach", type=float, default=25.0, help="um from a tied gate to its tie cell")
     command.add_argument("--forbid", help="where no island holds the mapping, add a type to this list and exit 3")
     args = parser.parse_args()
