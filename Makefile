@@ -602,3 +602,4 @@ top-power-sources: $(T)/final.odb
 include flow/functional_eco.mk
 include eco/eco.mk
 include eco/layout.mk
+include eco/tests.mk
