@@ -242,6 +242,33 @@ and sign-off steps of the Makefile.
        change, so that ``u_accum_ne``'s hit registers are full at its first
        quiet readout, and checks every partition's drop count; a drop count
        left ungated fails it.
+   * - E2
+     - An update with ``bist_start`` set that arrives while memory BIST runs
+       meets the running BIST at the BIST controller, and the interface gave
+       no outcome for the two requests. Release 2.0's spine drops the second
+       request without a trace: its ``bist_start`` strobe is gated by
+       ``engine_stop`` and ``update_refused`` is set only for equal bases, so
+       software cannot tell that its request was lost. A controller that
+       took the second start would cut the running BIST and lose its
+       results.
+     - medium
+     - Release 2.0.1, a change to the RTL after the freeze: such an update is
+       refused. It sets ``update_refused``, which the capture that reads it
+       clears, and changes nothing else. The running BIST goes on to its own
+       end with its own results. The spine refuses it when ``bist_running``
+       is high in the cycle in which it checks the update, so one checked in
+       the last cycle of BIST is refused and one checked in the next cycle
+       starts a new run (``doc/interface.rst``, Memory BIST).
+     - Top bench ``bist_refused`` (the BIST update raised again 170 ns into
+       BIST, the capture just after BIST's end reading ``update_refused``
+       beside ``bist_done``, and the read after the restarted traffic
+       reading every status bit with the flag cleared) and the spine unit
+       bench's ``bist_refused`` run (the update in mid-run, in the last
+       cycle of BIST and in the first cycle after, each run's length and
+       results, and an update without ``bist_start`` during BIST). Both fail
+       on ``eco/mutant_refuse.patch``, which gives release 2.0's RTL, and on
+       ``eco/mutant_restart.patch``, where the second request starts BIST
+       again (``make eco-tests-mutants``).
 
 Spare cells
 -----------

@@ -384,7 +384,8 @@ update over shift.
      - wait before the next command
    * - ``ring_update``
      - every segment copies its configuration bits into its shadow; the spine
-       checks its bases and, if they differ, accepts the update
+       checks its bases and, if they differ, accepts the update, or with
+       ``bist_start`` set starts BIST unless BIST runs
      - 16 ``ring_clk`` cycles
    * - ``ring_capture``
      - every segment loads its status snapshot and its shadow configuration
@@ -401,7 +402,8 @@ dwell that the meeting started without a report. The spine applies its own pendi
 next block start, or at once when no block is in flight, and raises
 ``bin_load`` with that block's first bin. A refused update changes nothing but
 the ``update_refused`` flag. An update with ``bist_start`` set starts BIST
-and loads no configuration.
+and loads no configuration. While BIST runs, such an update is refused (see
+Memory BIST).
 
 Spine segment (108 bits):
 
@@ -430,7 +432,8 @@ Spine segment (108 bits):
      - ``busy``: an accepted update is not yet applied, or BIST runs
      - status
    * - 98
-     - ``update_refused``, cleared by the capture that reads it
+     - ``update_refused``: an update had equal bases, or asked for BIST while
+       BIST ran; cleared by the capture that reads it
      - status
    * - 99
      - ``overrun``, cleared by the capture that reads it
@@ -493,6 +496,76 @@ read and its write clock only for a BIST write. The 32 x 46 macro skips rows
 the engine restarts with its working configuration kept (or stays idle if it
 had none). The partitions keep their report queues and working
 configuration, and suppress the next readout.
+
+BIST runs while ``bist_running`` is high, from the second cycle after the
+spine checks the update that starts it to the cycle at whose end
+``bist_done`` is set, about 1,340 ``clk`` cycles. The spine checks an update
+four or five ``clk`` cycles after the update acts in the spine segment. From
+release 2.0.1 on, an update with ``bist_start`` set that the spine checks
+while ``bist_running`` is high is refused. Release 2.0 dropped such an update
+and set no flag, so the first, fourth and last rows of the table below are
+new in release 2.0.1, and the others are as in release 2.0. The table gives
+what each ring command and each reset of one domain does while BIST runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 45 30
+
+   * - case
+     - outcome
+     - running BIST
+   * - ``ring_update`` with ``bist_start`` set
+     - Refused. The spine sets ``update_refused``, which stays set until a
+       capture reads it. It loads no configuration, strobes neither
+       ``config_accept`` nor the controller's start, and changes nothing
+       else. The segments' shadows take the ring's configuration bits, as in
+       every update.
+     - Goes on to its own end, with its own length, ``bist_done``,
+       ``bist_fail`` and fail bits.
+   * - ``ring_update`` without ``bist_start``
+     - Checked as at any time. With equal bases it is refused. Otherwise it is
+       accepted, and since no block is in flight it applies at once. The
+       engine restarts after BIST with this configuration, and its first
+       block carries ``bin_load``.
+     - Goes on unchanged.
+   * - ``ring_capture``
+     - Loads the status of that moment: ``busy`` and ``bist_running`` set,
+       ``bist_done`` and ``bist_fail`` clear, the fail bits that the march
+       has set so far, and the flags, which this capture clears.
+     - Goes on unchanged.
+   * - ``ring_update`` with ``bist_start`` set, checked in the cycle in which
+       BIST ends
+     - Refused as in the first row. ``bist_running`` is still high in that
+       cycle, and ``update_refused`` is set with ``bist_done``.
+     - Ends in that cycle with its own results, and no new run starts.
+   * - ``ring_update`` with ``bist_start`` set, checked in the first cycle
+       after BIST
+     - Accepted. A new run starts two cycles later, and the engine, restarted
+       for those two cycles, stops again. ``update_refused`` stays clear.
+     - Has ended. The new run clears ``bist_done`` and ``bist_fail`` and,
+       once its march starts, the fail bits.
+   * - ``rst_n`` alone while a refused request is in flight
+     - Clears every ``clk`` register, as in Resets of one domain.
+       ``update_refused`` is clear afterwards, whether the spine checked the
+       request before the reset or the reset took it up unchecked. The engine
+       is idle until the next accepted update.
+     - Stops when the reset reaches the ``clk`` registers. ``bist_done``,
+       ``bist_fail`` and the fail bits clear.
+   * - ``ring_rst_n`` alone while a refused request is in flight
+     - Clears the ring shift and shadow registers. If the request left the
+       spine segment before the reset reached it, which holds when the
+       ``ring_clk`` edge that first sees ``ring_rst_n`` low is the one that
+       first sees ``ring_update`` high or a later one, the spine refuses it and
+       keeps ``update_refused`` over the reset. If ``ring_rst_n`` is seen two
+       or more edges earlier, the request is dropped and the flag stays clear.
+       One edge earlier, the request and the reset cross to ``clk`` through
+       separate synchronizers on the same edge, and either outcome may occur.
+     - Goes on unchanged.
+
+The spine unit bench's ``bist_refused`` run checks the first five rows, the
+end of BIST to the exact cycle, and the top bench's ``bist_refused`` run the
+first row and the clearing capture over the ring. No bench run covers the two
+reset rows, which follow from the RTL.
 
 Resets of one domain
 --------------------
