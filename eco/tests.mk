@@ -87,6 +87,11 @@ eco-regression-list:
 	  sys.exit(1 if missing else 0)' \
 	  "$(foreach test,$(ECO_TOP_PLAIN),+test=$(test)|)$(ECO_TOP_STUCK_sw)|$(ECO_TOP_STUCK_all)" "$(BENCH_REST_TOP)"
 
+# Self-test of the patched model
+.PHONY: eco-model
+eco-model: eco-sources
+	@cd $(ECO_SRC) && $(PYTHON) model/test_acq_model.py
+
 .PHONY: eco-tests-new eco-tests-mutants eco-tests-regression eco-tests
 eco-tests-new: $(ECO_NEW_RUNS)
 	@echo "eco-tests-new: pass, $(words $(ECO_NEW_RUNS)) runs passed on release 2.0.1"
@@ -101,5 +106,5 @@ eco-tests-mutants: $(ECO_MUTANT_RUNS)
 eco-tests-regression: eco-regression-list $(ECO_REGRESSION_RUNS)
 	@echo "eco-tests-regression: pass, $(words $(ECO_REGRESSION_RUNS)) runs passed on release 2.0.1"
 
-eco-tests: eco-tests-new eco-tests-mutants eco-tests-regression
+eco-tests: eco-model eco-tests-new eco-tests-mutants eco-tests-regression
 	@echo "eco-tests: all runs as expected"
