@@ -562,10 +562,11 @@ what each ring command and each reset of one domain does while BIST runs.
        separate synchronizers on the same edge, and either outcome may occur.
      - Goes on unchanged.
 
-The spine unit bench's ``bist_refused`` run checks the first five rows, the
-end of BIST to the exact cycle, and the top bench's ``bist_refused`` run the
-first row and the clearing capture over the ring. No bench run covers the two
-reset rows, which follow from the RTL.
+The spine unit bench's ``bist_refused`` run checks the first five rows (the
+second with distinct bases only), the end of BIST to the exact cycle, and the
+top bench's ``bist_refused`` run checks the first row and the clearing capture
+over the ring. No bench run covers the two reset rows, which follow from the
+RTL.
 
 Resets of one domain
 --------------------
