@@ -434,3 +434,132 @@ Both changes fit their island's cells and their paths' slack. The findings:
        netlist holds them. Free tracks and antennas of an ECO's wires are not
        measured.
      - Sign-off power; the rest open.
+
+Metal-only ECO of release 2.0.1
+-------------------------------
+
+The procedure of ``doc/metal_eco.rst`` and the first plan that it gave were
+reviewed by an engineer who had no part in the ECO, after two trial routings
+of the stage in a scratch folder and before the ECO run that release 2.0.1
+records (run 13). The review worked the plan by hand against the RTL patch,
+release 2.0's top layout and the ASAP7 Liberty, and ran no tool of the flow.
+
+The term is exact. ``incoming[95]`` is ``BIST_BIT``, ``u_bist_controller.active``
+is ``engine_stop``, and ``u_reset_sync.g_pipeline.pipeline[1]`` is the
+synchronous reset that synthesis folds into the data pin, so the new input of
+``update_refused`` is the old one OR the AND of the four bits. The nets used
+are the registers' QN nets, and the scan flops store their D, so an inverted
+QN is the bit itself. A truth table of the planned edit over the seven
+variables of the RTL expression gave no mismatch in 128 rows, and each term
+with one bit dropped was wrong in 3 to 8 rows. The first plan took two OR2,
+an INV and an OAI21 from islands 10 and 9, 12 to 18 um from the cone's
+centre, put two gates and about 90 um of wire on the old data path, and routed
+the reset synchronizer's QN net again, which lost its M6 trunk. The new
+term's paths were estimated at 210 to 265 ps at SS and 105 to 120 ps at FF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - ME1
+     - The QN nets of ``checking``, ``incoming[95]`` and ``active`` grow from
+       2 to 5 um of wire to about 47, 47 and 19 um, which slows every path
+       from these registers by 28 to 60 ps at SS.
+     - high
+     - The patch lists the buffered copies of each net that it reads
+       (``copies`` lines of ``patch.txt``), and each spare input takes the
+       copy whose wires stay on M2 to M4 and whose driver lies nearest. The
+       stage reports the worst slack through every start net that the
+       change joins, before and after.
+     - Run 13: ``metal_eco.before.nets_slack.txt`` and
+       ``metal_eco.after.nets_slack.txt``; sign-off slack.
+   * - ME2
+     - The old data net passed an INV and an OAI21, with about 90 um of new
+       wire, for about 120 ps more at SS.
+     - medium
+     - The gate that joins the old net with the term is kept whole through
+       the mapping, so the old path passes one OR2x2, and the mapping is
+       timed with the old net arriving late.
+     - Run 13: ``metal_eco.after.points.txt``.
+   * - ME3
+     - The mapping ignored how many cells of each type an island holds, so
+       the patch spread over two islands.
+     - medium
+     - The mapping runs again without each type that the nearest island
+       lacks in the numbers needed, until it fits one island or synthesis
+       can map no further.
+     - Run 13: ``assign.log`` (one island).
+   * - ME4
+     - A net routed again loses its wires on every layer, so the reset
+       synchronizer's net changed M5, M6 and their vias, beyond M2 to M4.
+     - medium
+     - Copies whose wires stay on the ECO's layers come first (ME1), and
+       the sign-off configuration lists as unchanged exactly the layers that
+       the GDS comparison finds unchanged.
+     - Run 13: ``eco_layers.txt``; sign-off frozen.
+   * - ME5
+     - The term found on random patterns was checked on 16,384 patterns, of
+       which about 8 could expose the wrong three-bit term.
+     - medium
+     - The check now takes 65,536 patterns (16 seeds). The term is not
+       proved before mapping; the ECO's netlist is proved against the new
+       synthesis afterwards.
+     - Sign-off equivalence of the ECO (``equiv``); open before mapping.
+   * - ME6
+     - Holding every other net as special wires and putting the wires back
+       was untried, and a held wire that changed would hide among the
+       expected changes.
+     - medium
+     - The stage compares each held net's wire length after the route with
+       its length before and stops on any difference or leftover special
+       wire.
+     - Run 13: ``metal_eco.log`` (held nets with their wires back);
+       sign-off frozen on the unchanged layers.
+   * - ME7
+     - The ECO folder held stale files of earlier trials.
+     - medium
+     - The recorded run started from a folder that held only the synthesis.
+     - Run 13.
+   * - ME8
+     - Spares within an island were taken by name, not by distance.
+     - low
+     - Spares are taken nearest first.
+     - Run 13: ``plan.json``.
+   * - ME9
+     - An update checked in the cycle after a BIST start strobe, with
+       ``active`` still low, is neither started nor refused. Two updates
+       cannot come one cycle apart through the ring's handshake.
+     - low
+     - The interface's case table states the start and end cycles.
+     - ``doc/interface.rst``; the spine bench's ``bist_refused`` run.
+   * - ME10
+     - Hold on the new paths is safe unless the skew between their clock
+       leaves exceeds about 80 ps.
+     - low
+     - None.
+     - Run 13: ``metal_eco.after.points.txt`` (fast scenes); sign-off.
+   * - ME11
+     - BUFx2 is offered to the mapper though no top island holds one.
+     - low
+     - Kept, since the mapper needs a buffer. A mapping that used it
+       would be refused by the spare assignment, which then stops the
+       stage.
+     - Open.
+   * - ME12
+     - A dead start gate has its inputs tied to the nearest tie cell with
+       room, which could stand far away. This change ties nothing, so the
+       rule is untried.
+     - low
+     - The distance is bounded at 25 um.
+     - Open (no gate was tied in run 13).
+   * - ME13
+     - After the ECO the island that it used has fewer free cells of the
+       types taken.
+     - low
+     - None.
+     - ``make check-spares-db-top`` on the ECO's layout.

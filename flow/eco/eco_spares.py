@@ -208,12 +208,13 @@ def read_def(path):
         raise ValueError(f"{path}: {len(components)} components read, {section.group(1)} declared")
     section = re.search(r"^NETS (\d+) ;\n(.*?)^END NETS", text, re.M | re.S)
     nets = {}
-    starts = [(match.start(), match) for match in re.finditer(r"^\s*- (\S+)((?:\s*\( [^)]*\))*)", section.group(2), re.M)]
+    body = section.group(2)
+    starts = [(match.start(), match) for match in re.finditer(r"^\s*- (\S+)((?:\s*\( [^)]*\))*)", body, re.M)]
     for index, (start, match) in enumerate(starts):
         name = match.group(1).replace("\\", "")
         nets[name] = [tuple(item.replace("\\", "").split()) for item in re.findall(r"\( ([^)]*) \)", match.group(2))]
-        end = starts[index + 1][0] if index + 1 < len(starts) else len(section.group(2))
-        metals = [int(number) for number in re.findall(r"(?:ROUTED|NEW) M(\d+)", section.group(2)[match.end():end])]
+        end = starts[index + 1][0] if index + 1 < len(starts) else len(body)
+        metals = [int(number) for number in re.findall(r"(?:ROUTED|NEW) M(\d+)", body[match.end():end])]
         TOP_METAL[name] = max(metals, default=0)
     if len(nets) != int(section.group(1)):
         raise ValueError(f"{path}: {len(nets)} nets read, {section.group(1)} declared")
