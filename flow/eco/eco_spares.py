@@ -376,6 +376,15 @@ def assign(args):
     def distance(point):
         return math.hypot(point[0] - cone_x, point[1] - cone_y)
 
+    # A patch with a late path takes its island nearest the middle of that path (the late nets'
+    # drivers and the points), since the path's slack is what the wires spend; else nearest the
+    # cone's centre.
+    late_drivers = [centre(driver_of(net)[0]) for net in patch["late"] if driver_of(net)]
+    if late_drivers:
+        places = late_drivers + point_places
+        cone_x = sum(x for x, _ in places) / len(places)
+        cone_y = sum(y for _, y in places) / len(places)
+        log(f"late path centre ({cone_x:.1f}, {cone_y:.1f}) um, which the islands are taken by")
     order = sorted(islands, key=lambda island: distance(island_centre(island)))
     needed = defaultdict(int)
     for _, master, _ in cells:
