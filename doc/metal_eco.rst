@@ -38,22 +38,31 @@ Procedure
    function changed (``flow/eco/eco_cones.py``, ``cones.log``). Spare
    cells are no compared points. A changed register is first written as its
    base input OR (or AND NOT) a product of at most four register bits. A
-   product is kept only if it also holds on four further sets of patterns in
+   product is kept only if it also holds on 16 further sets of patterns in
    which every bit is one half of the time. Where no product serves, the new
    netlist's gates behind the register are copied, cut at base nets with the
-   same patterns. The result is ``patch.txt``.
+   same patterns. The result is ``patch.txt``, which also names the base net
+   that runs on through the patch into the register (the late net) and the
+   buffered copies of every base net that the patch reads.
 3. Write the patch as a module (``patch.v``) and map it by synthesis onto
    the cell types of the free spares of the base layout, at the slow corner
-   (``mapped.v``). The mapper also needs a buffer, so BUFx2 is offered; no
-   island of the top holds one, and a mapping that used it would be refused
-   in the next step.
-4. Take spares by query (``flow/eco/eco_spares.py assign``). The island
-   nearest the centre of the cone's pins (the drivers of the patch's inputs
-   and the changed registers) is taken if it holds every type that the
-   mapping needs, and otherwise each cell takes the nearest free spare of its
-   type. A start gate that the change leaves without loads stays in place
-   with its inputs moved to the nearest tie cell that drives fewer than 12
-   inputs, and its output net is removed. The step writes ``edit.txt`` and
+   (``mapped.v``). The gate that joins the late net stays as it is, and the
+   mapping is timed with the late net arriving 940 ps into a 1,000 ps
+   period, so that the late path keeps one gate. The mapper also needs a
+   buffer, so BUFx2 is offered; no island of the top holds one, and a
+   mapping that used it would be refused in the next step.
+4. Take spares by query (``flow/eco/eco_spares.py assign``). Islands are
+   ranked by their distance from the middle of the late path (the late net's
+   driver and the register), or from the centre of the cone's pins where the
+   patch has no late net. If the nearest island lacks a type in the numbers
+   that the mapping needs, the mapping runs again without that type, until
+   the patch fits that island or synthesis can map no further; each cell
+   then takes the nearest free spare of its type. Each spare input takes the
+   copy of its net whose wires stay on M2 to M4, nearest first, since a net
+   that is routed again loses its wires on every layer. A start gate that
+   the change leaves without loads stays in place with its inputs moved to
+   the nearest tie cell that drives fewer than 12 inputs, no more than 25 um
+   away, and its output net is removed. The step writes ``edit.txt`` and
    ``plan.json``.
 5. Rewire and route (``flow/acq_top/metal_eco.tcl``). The dont_touch of each
    spare that is taken, and of each tie net that gains or loses a pin, is
@@ -61,7 +70,7 @@ Procedure
    changed loses its wires. Every other routed net is held as a special net
    with its shapes as special wires while the router runs, since the router
    otherwise moves neighbouring wires, and gets its own wires back
-   afterwards. The changed nets are routed on M2 to M4 (``FLOW_ECO_TOP_LAYER``
+   afterwards; the stage stops if any held net's wire length differs. The changed nets are routed on M2 to M4 (``FLOW_ECO_TOP_LAYER``
    raises the limit); M8 and M9 carry only the power grid and are never
    touched. The stage runs no placement, repair or filler step, and a buffer
    that timing needs would have to come from a spare.
@@ -85,6 +94,9 @@ Results
    * - ``metal_eco.before.points.txt``, ``metal_eco.after.points.txt``
      - setup and hold slack at each changed register in every mode, on the
        base's extraction and on the ECO's
+   * - ``metal_eco.before.nets_slack.txt``, ``metal_eco.after.nets_slack.txt``
+     - the worst setup and hold slack through each base net that the change
+       joins
    * - ``eco_layers.txt``
      - the GDS layers that differ from the base's, which are the masks that
        a spin must buy
