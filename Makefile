@@ -493,7 +493,7 @@ handoff: $(HANDOFF_BUILD)
 # The layout tables of doc/integration.rst, and its power and IR table, come from the hand-off
 # through doc/integration_tables.rst, and the hand-off fails when the committed include differs from
 # what its files give. make integration-tables writes the include again after a new layout.
-HANDOFF_RUN ?= 12
+HANDOFF_RUN ?= 13
 INTEGRATION_TABLES ?= doc/integration_tables.rst
 INTEGRATION_TABLES_FLAGS = --handoff $(HANDOFF) --run $(HANDOFF_RUN) $(if $(HANDOFF_SIGNOFF_RUNS),--signoff-runs $(HANDOFF_SIGNOFF_RUNS))
 CLOCK_MEAN_RUNS := $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(level)_$(corner)))

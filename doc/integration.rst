@@ -483,7 +483,7 @@ longest chain holds 375 flops against a limit of 400, and a full load or
 unload takes 375 shift cycles. Each flop's QN output feeds the next flop's
 scan input, so a chain with an odd number of flops delivers its data inverted
 at ``scan_out`` (``make scan-shift-top``, which flushes all 130 chains).
-``build/acq_top/scan_chains.txt`` lists each chain with its ports, length and
+``build/eco/acq_top/scan_chains.txt`` lists each chain with its ports, length and
 clock, and ``build/acq_accum/scan_chains.txt`` the partition's.
 
 Hold between ``clk`` and ``ring_clk`` is not timed in any mode, ``scan``

@@ -200,6 +200,26 @@ empty where the stage does not reach them.
      - none
      - 0
      - 31,094 cells synthesized; 465 spares and 93 tie cells; every port group within its budget, report outputs 38.8%
+   * - 13
+     - 9c88ec4
+     - ``acq_accum``
+     - release 2.0.1: release 2.0's partition rebuilt, DEF and views equal to run 12's; sign-off PASS
+     - +8.0 / +8.0 / +1008.0 (sign-off +10.4)
+     - 0
+     - +8.7 (FF; sign-off +7.9)
+     - none
+     - 0
+     - as run 12
+   * - 13
+     - 9c88ec4
+     - ``acq_top``
+     - release 2.0.1: metal-only ECO on run 12's top rebuilt, four spares of island 11, 12 nets routed on M2 to M4; sign-off PASS with ``[frozen]``
+     - +54.0 (sign-off +68.0); flat +19.1 / +19.1 / +345.9
+     - 0
+     - +6.3 (FF; sign-off +6.3); flat +6.3 in every mode
+     - none
+     - 0
+     - no cell added, removed, resized or moved; 4 spares in use, 461 free; +147.8 um of wire; masks M2, V1, V2, M3, V3, M4
 
 Records
 -------
@@ -247,6 +267,10 @@ Records
 * ``21_release_2_0.rst``: release 2.0 and run 12, release 1.1's change in the
   RTL, release 1.0's outline and pins kept, the spare islands, both sign-offs,
   flat timing, the BIST runs, the hand-off and the fresh-clone release run.
+* ``22_release_2_0_1.rst``: release 2.0.1 and run 13, a BIST update during
+  BIST refused as a metal-only ECO on release 2.0's rebuilt layouts, the
+  spares taken, the masks, the sign-offs with ``[frozen]``, the BIST runs and
+  the fresh-clone release run.
 
 Pictures: ``acq_accum_place.png``, ``acq_top_place.png``,
 ``acq_accum_route.png`` and ``acq_top_route.png``, made by the Makefile's
@@ -257,5 +281,6 @@ pixels wide. The place pictures show the layouts of run 10 (the partition's is r
 layouts, release 1.1. Since release 2.0, ``acq_accum_route.png`` and
 ``acq_top_route.png`` show run 12's final layouts, and
 ``acq_accum_spares.png`` and ``acq_top_spares.png`` its spare islands with
-their 25 um reach (``make spare-maps``).
+their 25 um reach (``make spare-maps``). ``acq_top_eco_route.png`` shows run 13's top,
+release 2.0.1.
 ``excerpts/`` keeps short excerpts of the stage logs and sign-off reports.

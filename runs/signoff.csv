@@ -50,16 +50,16 @@ acq_top,wire_length_um,285877
 acq_top_eco,bench_block_cycles,256
 acq_top_eco,bench_workload_end_ns,14772
 acq_top_eco,bench_workload_start_ns,7603
-acq_top_eco,cell_area_um2,6280.85
+acq_top_eco,cell_area_um2,6353.45
 acq_top_eco,core_area_um2,69755.9
 acq_top_eco,die_area_um2,71188.7
-acq_top_eco,excepted_endpoints,1690
+acq_top_eco,excepted_endpoints,1752
 acq_top_eco,exceptions,9
-acq_top_eco,hold_slack_ns,0.010059
+acq_top_eco,hold_slack_ns,0.006305
 acq_top_eco,max_delays_ns,16.5
 acq_top_eco,period_ns,1
-acq_top_eco,power_mw,231.229
-acq_top_eco,setup_slack_ns,0.049506
-acq_top_eco,synth_cells,30407
-acq_top_eco,timed_endpoints,45734
-acq_top_eco,wire_length_um,278999
+acq_top_eco,power_mw,234.159
+acq_top_eco,setup_slack_ns,0.067966
+acq_top_eco,synth_cells,30416
+acq_top_eco,timed_endpoints,45982
+acq_top_eco,wire_length_um,286025

@@ -172,7 +172,7 @@ def power_row(path):
 
     # activity of the power run
     totals = [item["text"] for item in checks["power"]["items"] if item["name"] == "total"]
-    run = re.search(r"on the run \+?test=(\S+), mode (\w+), corner (\w+)", totals[0] if totals else "")
+    run = re.search(r"on the run \+?test=([^,\s]+)\S*, mode (\w+), corner (\w+)", totals[0] if totals else "")
     if not run:
         raise ValueError(f"{path}: no test, mode and corner in the power check")
     activity = f"test ``{run.group(1)}`` in ``{run.group(2)}`` at {run.group(3)}"

@@ -4,6 +4,7 @@ import argparse
 import hashlib
 import json
 import shutil
+import tomllib
 import sys
 from pathlib import Path
 
@@ -14,6 +15,18 @@ def digest(path):
         for block in iter(lambda: file.read(1 << 20), b""):
             hasher.update(block)
     return hasher.hexdigest()
+
+
+def config_def(path):
+    """The layout DEF that a sign-off configuration names, through its includes."""
+    config = tomllib.loads(path.read_text())
+    if "def" in config.get("files", {}):
+        return config["files"]["def"]
+    for included in ([config["include"]] if isinstance(config.get("include"), str) else config.get("include", [])):
+        found = config_def(Path(included))
+        if found:
+            return found
+    return None
 
 
 def gather(signoff, handoff, run):
@@ -28,10 +41,12 @@ def gather(signoff, handoff, run):
     if not layout.is_file():
         raise ValueError(f"{run} signs off {level}, which the hand-off lacks ({layout})")
 
-    # check that the run read the hand-off's layout
-    signed = [value for path, value in report["inputs"].items() if path.endswith(f"/{level}/final.def")]
+    # check that the run read the hand-off's layout, which is the DEF of its configuration's files;
+    # an ECO's run also reads the start layout of its frozen table
+    signed_path = config_def(Path("signoff") / f"{run}.toml")
+    signed = [value for path, value in report["inputs"].items() if path == signed_path]
     if len(signed) != 1:
-        raise ValueError(f"{source} names {len(signed)} final DEFs of {level}, where one was expected")
+        raise ValueError(f"{source} names {len(signed)} inputs {signed_path}, where one was expected")
     if signed[0] != digest(layout):
         raise ValueError(f"{run} signed off another layout of {level} than {layout}")
 
