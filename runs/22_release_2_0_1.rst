@@ -235,13 +235,23 @@ Own checks
   removed, a half-used spare and facts that disagree with the DEF, and
   counted 5 used spares on the copy with one more taken.
 
-``make eco-tests CHECKS_THREADS=2`` (1 min 48 s, in a build of its own on the same patches): the patched model's 20
+``make eco-tests CHECKS_THREADS=2`` (1 min 48 s in a build of its own on the same patches, and 195 s in CI): the patched model's 20
 checks, the new spine and top runs, the refuse and restart mutants (each of
 the four runs failed), and the 20 other runs on the patched sources.
 
 The BIST netlist runs on run 13's final netlists (``make bist-netlist``,
-one thread each, side by side): the stuck-bit runs passed at SS (2,113 s)
-and FF (2,290 s) over 36 of 36 register files.
+one thread each, side by side) all passed over 36 of 36 register files: the
+stuck-bit runs at SS (2,113 s) and FF (2,290 s), and the pass runs at SS
+(4,035 s) and FF (4,233 s).
+
+CI
+--
+
+``.ci/run`` on a clone of commit 8e38a8a with an empty ``HOME`` passed 20 of
+20 steps in 754 s, beside the release run below: the short checks,
+``make eco-tests`` (195 s), the ECO top's function sign-off
+(``lock,design,bench,coverage,mutants``, 539 s), the partition's, and the
+placed partition's checks with the top's early sign-off on its synthesis.
 
 What was not done
 -----------------

@@ -53,7 +53,7 @@ something, and `runs/runs.rst` the table of them.
 | scan chains of at most 400 flops | longest 376, all flushed | the same | `make scan-shift-accum scan-shift-top` |
 | clock skew and insertion at the port registers (own targets: 30 ps; 400 ps partition, 700 ps top) | partition 17.6 ps, 343.6 ps; top 8.0 ps, 632.4 ps | the same | `make check-clocks-accum check-clocks-top` |
 | budgets in every placed context | report outputs 38.8% of 60% | the same | `make eco-top-final` (budgets) |
-| memory BIST over all 36 macros on the final netlists | stuck-bit runs pass at SS and FF over all 36 register files; the pass runs in runs/22 | pass at SS and FF | `make bist-netlist` |
+| memory BIST over all 36 macros on the final netlists | pass and stuck-bit runs pass at SS and FF with the layouts' delays, over all 36 register files | pass at SS and FF | `make bist-netlist` |
 | spare cells, about 1% of each level, every cell within 25 um of an island | top: 4 in use, 461 free, 21.3 um to free spares; partition 361 free, 19.9 um | 465 and 361 free | `make check-spares-db-top check-spares-db-accum` |
 | coverage at least 90% of lines and branches | 100% at both levels (top 1,867 lines, 762 branches) | 100% | sign-off coverage |
 | mutants | 29 of 30 at each level (survivors `slide_unit.sv:50`, `window.sv:33`); control 20 of 20 at the top | 29 of 30 at each level | sign-off mutants |
@@ -95,7 +95,7 @@ the same `THREADS` (4 by default), since synthesis counts it among its inputs.
 | `make signoff-bist` | power and IR drop of both levels under memory BIST |
 | `make bench-rest`, `make mutants-threshold` | the bench runs that the sign-off bench leaves out, and the threshold mutants, each of which must fail |
 | `make functional-eco` | a functional ECO of the partition on a routed start layout (doc/functional_eco.rst) |
-| `bash .ci/run` | what CI runs on every landing: the short checks and the release 2.0.1 tests, then the function sign-offs (the ECO top's) and the placed partition's checks side by side, 4 threads each (timed in runs/22) |
+| `bash .ci/run` | what CI runs on every landing: the short checks and the release 2.0.1 tests, then the function sign-offs (the ECO top's) and the placed partition's checks side by side, 4 threads each (754 s at 8e38a8a, runs/22) |
 
 ## Known weaknesses
 
