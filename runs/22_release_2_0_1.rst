@@ -267,3 +267,20 @@ What was not done
   spine's gate cannot be seen at the top.
 * Island 11 has no free OR2, NOR2 or AND2 left; the next change near the
   spine's control takes island 10 or 12.
+
+Release run
+-----------
+
+Release 2.0.1 is commit 8e38a8a. A fresh clone of it, with ``build/`` a
+link to an empty folder, ran ``make signoff THREADS=8 SIGNOFF_FLAGS=--release``
+from 16:33 to FRESH_END, exit FRESH_EXIT, beside the CI run above.
+
+* The rebuilt base's final DEFs equal run 13's and release 2.0's
+  (``check-release-2-0`` passed there too), and the ECO's edit, layer
+  comparison and final DEF (sha256 ad593ddc...) equal run 13's.
+* ``signoff/acq_accum.toml --release``: SIGNOFF PASS, 29 checks, the record
+  compared with run 13's. ``signoff/acq_top_eco.toml --release``: SIGNOFF
+  PASS, 31 checks, levels and record included; +68.0 ps setup, +6.3 ps hold,
+  234.2 mW.
+* Own checks, the four BIST netlist runs, the power and IR runs under BIST
+  and the hand-off: FRESH_REST

@@ -17,15 +17,15 @@ changes.
 
 ## Status
 
-The current release is **2.0.1**, commit named in runs/22_release_2_0_1.rst.
+The current release is **2.0.1**, commit 8e38a8a (runs/22_release_2_0_1.rst).
 It refuses an update with `bist_start` that arrives while memory BIST runs,
 as a metal-only ECO on release 2.0's top: four spare cells of one island and
 new wires on M2 to M4. The partition is release 2.0's.
 
 | level | sign-off | verdict |
 |---|---|---|
-| `acq_accum` | `--record` on run 13, then `--release` from a fresh clone | SIGNOFF PASS (28 checks), then the `--release` run of runs/22 |
-| `acq_top`, ECO (`signoff/acq_top_eco.toml`, with `[frozen]`) | `--record` on run 13, then `--release` from a fresh clone | SIGNOFF PASS (30 checks, frozen and goals included), then the `--release` run of runs/22 |
+| `acq_accum` | `--record` on run 13, then `--release` from a fresh clone | SIGNOFF PASS (28 checks), then SIGNOFF PASS (29, record compared) |
+| `acq_top`, ECO (`signoff/acq_top_eco.toml`, with `[frozen]`) | `--record` on run 13, then `--release` from a fresh clone | SIGNOFF PASS (30 checks, frozen and goals included), then SIGNOFF PASS (31, levels and record included) |
 
 `signoff/pending` is empty. The specification is `doc/plan.rst` with
 `doc/interface.rst`; the review of the plan and of the ECO is
@@ -69,7 +69,7 @@ is rebuilt from a fresh clone of its commit with an empty `build/`.
 | 1.0.1 | 8d801e6 | integration notes from the hand-off; no design, constraint or layout change (runs/17) | `make handoff THREADS=8` |
 | 1.1 | 01d83b9 | threshold 0 keeps a partition quiet, as a functional ECO on release 1.0's databases (runs/19, runs/20) | `make signoff THREADS=8 SIGNOFF_FLAGS=--record` |
 | 2.0 | decf9f4 | release 1.1's change in the RTL, spare cells at both levels, both levels laid out again (runs/21) | `make signoff THREADS=8 SIGNOFF_FLAGS=--release` at decf9f4 |
-| 2.0.1 | named in runs/22_release_2_0_1.rst | a BIST update during BIST is refused, as a metal-only ECO of the top on release 2.0's layouts, which `make signoff` rebuilds byte for byte first; masks M2, V1, V2, M3, V3, M4 (runs/22) | `make signoff THREADS=8 SIGNOFF_FLAGS=--release` |
+| 2.0.1 | 8e38a8a | a BIST update during BIST is refused, as a metal-only ECO of the top on release 2.0's layouts, which `make signoff` rebuilds byte for byte first; masks M2, V1, V2, M3, V3, M4 (runs/22) | `make signoff THREADS=8 SIGNOFF_FLAGS=--release` |
 
 ## Building and testing
 
