@@ -273,7 +273,8 @@ Release run
 
 Release 2.0.1 is commit 8e38a8a. A fresh clone of it, with ``build/`` a
 link to an empty folder, ran ``make signoff THREADS=8 SIGNOFF_FLAGS=--release``
-from 16:33 to FRESH_END, exit FRESH_EXIT, beside the CI run above.
+from 16:33 to 18:48 (2 h 15 min on 15 cores), exit 0, beside the CI run
+above and run 13's own BIST netlist runs, which slowed its BIST runs.
 
 * The rebuilt base's final DEFs equal run 13's and release 2.0's
   (``check-release-2-0`` passed there too), and the ECO's edit, layer
@@ -282,5 +283,9 @@ from 16:33 to FRESH_END, exit FRESH_EXIT, beside the CI run above.
   compared with run 13's. ``signoff/acq_top_eco.toml --release``: SIGNOFF
   PASS, 31 checks, levels and record included; +68.0 ps setup, +6.3 ps hold,
   234.2 mW.
-* Own checks, the four BIST netlist runs, the power and IR runs under BIST
-  and the hand-off: FRESH_REST
+* The own checks passed. The four BIST netlist runs passed over 36 of 36
+  register files: stuck SS 2,219 s, stuck FF 2,360 s, pass SS 4,794 s, pass
+  FF 5,020 s. Under BIST the partition took 61.9 mW and the top 286.1 mW,
+  with the IR drops of run 13.
+* The hand-off read back in every mode, and its integration and spare cell
+  tables equal ``doc/integration_tables.rst`` and ``doc/spare_cells.rst``.

@@ -82,7 +82,7 @@ the same `THREADS` (4 by default), since synthesis counts it among its inputs.
 
 | command | what it does |
 |---|---|
-| `make signoff` | release 2.0's layouts from a clean checkout, the metal-only ECO of the top on them, the partition's and the ECO top's sign-offs, the own checks, the BIST netlist runs, the power and IR runs under memory BIST and the hand-off; `SIGNOFF_FLAGS=--release` applies the release bars (timed from a fresh clone on 15 cores in runs/22) |
+| `make signoff` | release 2.0's layouts from a clean checkout, the metal-only ECO of the top on them, the partition's and the ECO top's sign-offs, the own checks, the BIST netlist runs, the power and IR runs under memory BIST and the hand-off; `SIGNOFF_FLAGS=--release` applies the release bars (2 h 15 min from a fresh clone on 15 cores, runs/22) |
 | `make accum-final`, then `make top-final` | a level of release 2.0 from synthesis to GDS, views, flat timing and budgets |
 | `make eco-top-final` | the metal-only ECO on release 2.0's top, its GDS and layer comparison, views, flat timing and budgets (doc/metal_eco.rst) |
 | `make eco-tests` | the release 2.0.1 runs on the patched sources, the refuse and restart mutants (each must fail) and the regression of the other runs |
