@@ -34,6 +34,7 @@ KLAYOUT ?= klayout
 include tools/tools.mk
 include tools/checks.mk
 include tests/mutants/mutants.mk
+include tb/unit/units.mk
 include tools/bench.mk
 
 # Sources of each level

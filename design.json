@@ -88,7 +88,7 @@
    "+test=bist_stuck +stuck_macro=g_bank[5] +stuck_bit=62 +stuck_value=0 +expect_fail=all.5",
    "+test=threshold_zero",
    "+test=saturated",
-   "+test=threshold_one",
+   "+test=bist_refused",
    "+test=threshold_restore"
   ],
   "timescale": "1ns/1ps"

@@ -306,6 +306,8 @@ class Partition:
 # precedes. An accepted update applies to the next block returned by feed(),
 # which carries bin_load and is block 0 of a new dwell. A restart (first
 # update after reset, underrun, end of BIST) also empties the overlap buffer.
+# While memory BIST runs the engine ignores samples, and an update with
+# bist_start set is refused (release 2.0.1).
 class Block:
     def __init__(self, number, load, spectrum, powers, bins, reports):
         self.number = number
@@ -331,6 +333,7 @@ class Engine:
         self.block_number = 0
         self.load = False
         self.samples = []
+        self.bist_running = False
         for partition in self.partitions:
             partition.reset()
 
@@ -361,14 +364,31 @@ class Engine:
             self.samples = []
             self.load = True
 
-    # memory BIST
-    def bist(self):
+    # update with bist_start set, False when refused because BIST runs
+    def start_bist(self):
+        if self.bist_running:
+            return False
+        self.bist_running = True
         for partition in self.partitions:
             partition.bist()
+        return True
+
+    # end of memory BIST
+    def end_bist(self):
+        if not self.bist_running:
+            raise ValueError("end_bist with no BIST running")
+        self.bist_running = False
         self.restart()
 
+    # one whole BIST run
+    def bist(self):
+        if not self.start_bist():
+            return False
+        self.end_bist()
+        return True
+
     def feed(self, samples):
-        if not self.running:
+        if not self.running or self.bist_running:
             return []
         self.samples.extend(samples)
         blocks = []

@@ -468,6 +468,53 @@ def test_engine_blocks():
     assert blocks[0].spectrum == model.fft256(model.window(samples[128 * 7:] + samples[:128]))
 
 
+def test_bist_refused():
+    samples = [point for seed in range(11, 15) for point in random_points(seed)]
+    bases, shift, dwell, rates, thresholds = engine_config()
+    engine = model.Engine()
+    assert engine.configure(bases, shift, dwell, rates, thresholds)
+    engine.feed(samples[:512])
+
+    # a second BIST update while BIST runs is refused and changes nothing
+    assert engine.start_bist()
+    kept = (engine.running, engine.pending, engine.bases, engine.load, list(engine.samples))
+    sums = [[list(row) for row in partition.sums] for partition in engine.partitions]
+    assert not engine.start_bist()
+    assert engine.bist_running
+    assert (engine.running, engine.pending, engine.bases, engine.load, list(engine.samples)) == kept
+    assert [[list(row) for row in partition.sums] for partition in engine.partitions] == sums
+
+    # samples are ignored until the running BIST ends
+    assert engine.feed(samples[:512]) == []
+    engine.end_bist()
+    assert not engine.bist_running
+    blocks = engine.feed(samples[:128 * 7])
+    assert [(block.number, block.load) for block in blocks] == [(0, True), (1, False), (2, False),
+                                                                (0, False), (1, False), (2, False)]
+    assert [len(block.reports) > 0 for block in blocks] == [False, False, False, True, False, False]
+    assert blocks[0].spectrum == model.fft256(model.window(samples[:256]))
+    assert engine.bases == bases
+
+    # an update without bist_start during BIST is accepted and applies after it
+    assert engine.start_bist()
+    assert engine.configure(list(range(16)), 0, 2, rates, thresholds)
+    assert engine.feed(samples[:256]) == []
+    engine.end_bist()
+    blocks = engine.feed(samples[:384])
+    assert [(block.number, block.load) for block in blocks] == [(0, True), (1, False)]
+    assert engine.bases == list(range(16))
+
+    # once BIST has ended, the next BIST update starts BIST again
+    assert engine.bist()
+    assert not engine.bist_running
+    try:
+        engine.end_bist()
+    except ValueError:
+        pass
+    else:
+        raise AssertionError("end_bist took an engine with no BIST running")
+
+
 def test_words():
     assert model.sample_word(-1, 5) == 0xFFF005
     assert model.sample_point(0x800_7FF) == (-2048, 2047)

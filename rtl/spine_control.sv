@@ -111,14 +111,16 @@ module spine_control
   assign running = configured && !engine_stop;
   assign restart = !running || underrun;
 
-  // keep the flags until a capture reads them
+  // Keep the flags until a capture reads them. An update that asks for memory BIST while BIST
+  // runs is refused like one with repeated bases, and the running BIST goes on to its own end.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       update_refused <= 1'b0;
       overrun_seen <= 1'b0;
       underrun_seen <= 1'b0;
     end else begin
-      update_refused <= (update_refused && !capture_pulse) || (checking && !incoming[BIST_BIT] && duplicate);
+      update_refused <= (update_refused && !capture_pulse) || (checking && !incoming[BIST_BIT] && duplicate)
+                        || (checking && incoming[BIST_BIT] && engine_stop);
       overrun_seen <= (overrun_seen && !capture_pulse) || overrun;
       underrun_seen <= (underrun_seen && !capture_pulse) || underrun;
     end

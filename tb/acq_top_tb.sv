@@ -25,6 +25,10 @@ module acq_top_tb;
   localparam real RING_PHASE_NS = 3.3;
   localparam real WATCHDOG_NS = 120000.0;
   localparam int DRAIN_CYCLES = 1500;
+  // Ring cycles from the refused update's return to the capture in bist_refused. The capture acts
+  // 88 ns after the BIST's end and 82 ns before the end of a run that the refused update would
+  // have started again, so that it tells the two apart.
+  localparam int REFUSED_CAPTURE_RING_CYCLES = 109;
 
   logic clk;
   logic rst_n;
@@ -586,6 +590,37 @@ module acq_top_tb;
     u_reports.finish_segment(1);
   endtask
 
+  // Release 2.0.1: the same BIST update is raised again while BIST runs. The
+  // spine refuses it and the running BIST goes on to its own end, so the
+  // capture just after that end reads update_refused beside the results.
+  // That capture clears the flag, which the read after the restarted traffic
+  // shows with every other status bit.
+  task automatic run_bist_refused();
+    ring_vector_t status;
+    ring_vector_t unused;
+
+    u_ring.write(rings[0]);
+    u_ring.exchange(rings[1], unused);
+    start_stream();
+    wait_marker(1);
+    u_ring.issue(u_ring.UPDATE);
+    $display("[%0t] BIST update issued", $time);
+    u_ring.issue(u_ring.UPDATE);
+    $display("[%0t] the same BIST update issued while BIST runs", $time);
+    u_ring.idle(REFUSED_CAPTURE_RING_CYCLES);
+    u_ring.read(rings[1], status);
+    check_ring("status at the end of BIST", status, readback(rings[1], STATUS_BIST_DONE | STATUS_UPDATE_REFUSED), '1);
+    wait_stream_end();
+    u_reports.finish_segment(0);
+
+    // restart the traffic after BIST
+    stream();
+    drain();
+    u_reports.finish_segment(1);
+    u_ring.read(rings[1], status);
+    check_ring("status after the restarted traffic", status, readback(rings[1], STATUS_BIST_DONE | STATUS_UNDERRUN), '1);
+  endtask
+
   task automatic run_bist_stuck();
     ring_vector_t status;
     ring_vector_t expected;
@@ -836,6 +871,7 @@ module acq_top_tb;
       "bist_idle": run_bist_idle();
       "bist_traffic": run_bist_traffic();
       "bist_stuck": run_bist_stuck();
+      "bist_refused": run_bist_refused();
       "underrun": run_underrun();
       "drops": run_drops();
       "threshold_zero": run_threshold_zero();

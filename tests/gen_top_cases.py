@@ -664,6 +664,43 @@ def case_bist_stuck():
     write_case("bist_stuck", Stimulus(9), [config], Expected())
 
 
+def case_bist_refused():
+    # Release 2.0.1. marker 1: BIST starts, and the same BIST update follows
+    # while it runs; samples stop soon after
+    start = 8 * NEW_SAMPLES + 64
+    first = tone_stream(start + 150, BUSY_TONES, 25.0, 101)
+    second = tone_stream(NEW_SAMPLES * 9, BUSY_TONES, 25.0, 102)
+    config = Config(CONSECUTIVE_BASES, 12, 2, MIXED_RATES)
+    config = tune_thresholds(config, [lambda c: fresh_run(c, first), lambda c: fresh_run(c, second)])
+
+    engine = model.Engine(HYPOTHESES, PARTITIONS)
+    config.apply(engine)
+    first_blocks = engine.feed(first)
+    if not engine.start_bist():
+        raise ValueError("bist_refused: the first BIST update was refused")
+    if engine.start_bist():
+        raise ValueError("bist_refused: the BIST update during BIST was taken")
+    engine.end_bist()
+    second_blocks = engine.feed(second)
+    check_bursts(config, first_blocks, "bist_refused")
+    check_bursts(config, second_blocks, "bist_refused")
+
+    stimulus = Stimulus(10)
+    stimulus.samples(first, {start: 1})
+    stimulus.end()
+    stimulus.samples(second)
+    stimulus.end()
+    expected = Expected()
+    required = (start - READOUT_SLOTS) // NEW_SAMPLES + 1
+    last = (start - model.FFT_POINTS) // NEW_SAMPLES
+    expected.add(first_blocks, 0, optional_after=required, last_block=last)
+    expected.add(second_blocks, 1)
+
+    # every other field of the BIST update differs, so a load from it shows
+    bist_update = Config(list(range(9, 25)), 10, 3, QUEUE_RATES, [t // 2 for t in config.thresholds], bist_start=True)
+    write_case("bist_refused", stimulus, [config, bist_update], expected)
+
+
 def case_underrun():
     # overruns at slots 300 and 1000, a gap in mid-block, then a restart;
     # marker 1: status read; 2: status read again
@@ -934,6 +971,7 @@ def main():
     case_bist_idle()
     case_bist_traffic()
     case_bist_stuck()
+    case_bist_refused()
     case_underrun()
     case_drops()
     case_threshold_zero()

@@ -7,6 +7,7 @@ cd "$(dirname "$0")/../.."
 build=${BUILD_DIR:-/var/cache/bhilai-acq/h3/unit}
 threads=${THREADS:-4}
 only=${1:-}
+only_run=${2:-}
 failed=0
 passed=0
 
@@ -61,8 +62,13 @@ bench() {
   local runs=("$@")
   [ ${#runs[@]} -eq 0 ] && runs=("")
   for plusargs in "${runs[@]}"; do
+    local label
+    label=$(echo "${plusargs:-default}" | tr ' +=' '_..' | sed 's/^\.//')
+    if [ -n "$only_run" ] && [ "$only_run" != "$label" ]; then
+      continue
+    fi
     # shellcheck disable=SC2086
-    run_bench "$name" "$(echo "${plusargs:-default}" | tr ' +=' '_..' | sed 's/^\.//')" $plusargs
+    run_bench "$name" "$label" $plusargs
   done
 }
 
@@ -72,11 +78,20 @@ bench overlap_buffer_tb "$models rtl/bist_collar.sv rtl/clock_gate.sv rtl/ram_64
   rtl/sample_input.sv rtl/overlap_buffer.sv tb/unit/overlap_buffer_tb.sv"
 
 bench spine_tb "$models rtl/bist_collar.sv rtl/clock_gate.sv rtl/ram_64x64.sv rtl/ram_32x46.sv
-  rtl/sample_input.sv rtl/overlap_buffer.sv $fft rtl/channel_select.sv rtl/spine_control.sv tb/unit/spine_tb.sv"
+  rtl/sample_input.sv rtl/overlap_buffer.sv $fft rtl/channel_select.sv rtl/spine_control.sv rtl/bist_controller.sv
+  tb/unit/spine_tb.sv" \
+  "" \
+  "+test=bist_refused"
 
 bench spine_top_tb "$models $every_unit tb/unit/spine_top_tb.sv" \
   "" \
   "+stuck_macro=u_overlap_buffer +stuck_bit=17 +stuck_value=1"
 
 echo "$passed passed, $failed failed"
+
+# a selection that matches no run is a failure
+if [ $((passed + failed)) -eq 0 ]; then
+  echo "FAIL: no run matches ${only:-every bench} ${only_run}"
+  exit 1
+fi
 [ "$failed" -eq 0 ]
