@@ -48,7 +48,7 @@ endef
 # Runs that the sign-off bench leaves out
 # The sign-off bench takes at most 12 runs a level, so these release 1.0 tests run here.
 BENCH_REST_ACCUM := halfword dwell_one dwell_max ring_reset
-BENCH_REST_TOP := ring_reset bist_idle bist_traffic underrun
+BENCH_REST_TOP := ring_reset bist_idle bist_traffic underrun threshold_one
 BENCH_REST := $(BENCH_REST_ACCUM:%=bench-accum-%) $(BENCH_REST_TOP:%=bench-top-%)
 
 $(foreach test,$(BENCH_REST_ACCUM),$(eval $(call bench_rule,bench-accum-$(test),,.,$(BENCH_ACCUM_FILES),acq_accum_tb,+test=$(test),pass)))
@@ -76,3 +76,14 @@ $(eval $(call bench_rule,mutant-meet-top-threshold_restore,mutant-sources-meet,$
 .PHONY: mutants-threshold
 mutants-threshold: $(MUTANT_RUNS)
 	@echo "mutants-threshold: pass, $(words $(MUTANT_RUNS)) runs failed as expected"
+
+# Fault mutants (tests/mutants)
+# Each undoes the mend of one fault, and the runs written for that fault must fail on it.
+FAULT_MUTANT_RUNS := mutant-refuse-top-bist_refused mutant-restart-top-bist_refused
+
+$(foreach mutant,refuse restart,$(eval $(call bench_rule,mutant-$(mutant)-top-bist_refused,mutant-sources-$(mutant),\
+  $(MUTANT_SOURCES_$(mutant)),$(BENCH_TOP_FILES),acq_top_tb,+test=bist_refused,fail)))
+
+.PHONY: mutants-faults
+mutants-faults: $(FAULT_MUTANT_RUNS) $(UNIT_MUTANT_RUNS)
+	@echo "mutants-faults: pass, $(words $(FAULT_MUTANT_RUNS) $(UNIT_MUTANT_RUNS)) runs failed as expected"
