@@ -361,9 +361,9 @@ check-spares-top:
 	python3 tests/check_spares.py --level acq_top --def $(SPARES_TOP_DEF) --lef $(SPARE_LEFS) $(SPARES_PARTITION_LEF)
 
 # Spare cells of each level from its database and the DEF written with it, for dont_touch and used
-# spares; the top's after the release 2.0.1 ECO where it exists
+# spares
 SPARES_ACCUM_ODB ?= $(firstword $(wildcard $(A)/final.odb) $(A)/place.odb)
-SPARES_TOP_ODB ?= $(firstword $(wildcard $(BUILD)/eco/acq_top/final.odb $(T)/final.odb) $(T)/place.odb)
+SPARES_TOP_ODB ?= $(firstword $(wildcard $(T)/final.odb) $(T)/place.odb)
 SPARES_ACCUM_ODB_DEF ?= $(SPARES_ACCUM_ODB:.odb=.def)
 SPARES_TOP_ODB_DEF ?= $(SPARES_TOP_ODB:.odb=.def)
 SPARES_PARTITION_LEF ?= $(P)/acq_accum.lef
@@ -454,17 +454,16 @@ HANDOFF_LIBERTY_MODES = func scan bist
 # The sign-off runs whose power and IR figures the hand-off carries, each checked to have read the
 # hand-off's DEF. make signoff-bist runs the two under memory BIST.
 HANDOFF_SIGNOFF ?= $(BUILD)/signoff
-HANDOFF_SIGNOFF_RUNS = acq_accum acq_top_eco acq_accum_bist acq_top_eco_bist
+HANDOFF_SIGNOFF_RUNS = acq_accum acq_top acq_accum_bist acq_top_bist
 handoff_views = $(1).lef $(1).v $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib $(1)_$(corner).spef) \
   $(foreach mode,$(filter-out func,$(HANDOFF_LIBERTY_MODES)),$(HANDOFF_CORNERS:%=$(1)_$(mode)_%.lib)) \
   $(foreach mode,$(HANDOFF_MODES),$(1)_$(mode).sdc)
 .PHONY: handoff-readback test-handoff-readback
 
-# HANDOFF_ACCUM and HANDOFF_TOP name the folders of the two levels' layouts: release 2.0's partition
-# and the metal-only ECO's top.
+# HANDOFF_ACCUM and HANDOFF_TOP name the folders of the two levels' layouts.
 HANDOFF_ACCUM ?= $(A)
-HANDOFF_TOP ?= $(ET)
-HANDOFF_BUILD ?= accum-final eco-top-final
+HANDOFF_TOP ?= $(T)
+HANDOFF_BUILD ?= accum-final top-final
 handoff_from = $$(if [ $(1) = acq_top ]; then echo $(HANDOFF_TOP); else echo $(HANDOFF_ACCUM); fi)
 handoff: $(HANDOFF_BUILD)
 	@rm -rf $(HANDOFF) $(HANDOFF).readback && mkdir -p $(addprefix $(HANDOFF)/,$(HANDOFF_LEVELS))
@@ -494,7 +493,7 @@ handoff: $(HANDOFF_BUILD)
 # The layout tables of doc/integration.rst, and its power and IR table, come from the hand-off
 # through doc/integration_tables.rst, and the hand-off fails when the committed include differs from
 # what its files give. make integration-tables writes the include again after a new layout.
-HANDOFF_RUN ?= 13
+HANDOFF_RUN ?= 14
 INTEGRATION_TABLES ?= doc/integration_tables.rst
 INTEGRATION_TABLES_FLAGS = --handoff $(HANDOFF) --run $(HANDOFF_RUN) $(if $(HANDOFF_SIGNOFF_RUNS),--signoff-runs $(HANDOFF_SIGNOFF_RUNS))
 CLOCK_MEAN_RUNS := $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(level)_$(corner)))
@@ -587,7 +586,7 @@ test-spare-cells:
 .PHONY: signoff-bist
 signoff-bist:
 	signoff run signoff/acq_accum_bist.toml --only power,ir -j $(THREADS)
-	signoff run signoff/acq_top_eco_bist.toml --only power,ir -j $(THREADS)
+	signoff run signoff/acq_top_bist.toml --only power,ir -j $(THREADS)
 
 # Read every LEF and Liberty view of a hand-off folder back, one layout session a mode
 # A session maps the timing views of its corners onto one another, and warns where one lacks an arc
@@ -631,23 +630,22 @@ test-handoff-readback:
 	  echo "test-handoff-readback: $$damage refused, $$(cat $(HANDOFF_TEST)/$$damage.readback/*/readback.log | grep -m1 'readback fault')"; \
 	done
 
-# Release 2.0's layouts rebuilt from a clean checkout, the metal-only ECO of the top on them, the
-# sign-off of the partition and of the ECO's top, and the project's own checks on the final layouts.
-# The partition's sign-off runs beside the top's build, and the own checks beside the top's
-# sign-off, which needs the partition's report. Only one sign-off runs at a time. The power and IR
-# runs under memory BIST follow, and the hand-off last, since it carries the figures of all four.
-# SIGNOFF_FLAGS passes options such as --release to the two sign-offs.
+# Both levels from a clean checkout to GDS, the sign-off of each, partition first, and the
+# project's own checks on the final layouts. The partition's sign-off runs beside the top's build,
+# and the own checks beside the top's sign-off, which needs the partition's report. Only one
+# sign-off runs at a time. The power and IR runs under memory BIST follow, and the hand-off last,
+# since it carries the figures of all four. SIGNOFF_FLAGS passes options such as --release to the
+# two sign-offs.
 SIGNOFF_FLAGS ?=
 # The four BIST netlist runs take about an hour each and run side by side, one thread each.
-OWN_CHECKS := check-release-2-0 test-check-release-2-0 check-eco-signoff-configs test-eco-checks \
-  check-floorplan-accum check-floorplan-top check-clocks-accum check-clocks-top \
-  check-spares-accum check-spares-db-accum check-spares-db-top test-check-spares test-check-spares-db \
-  scan-shift-accum scan-shift-top xcheck-accum xcheck-top bin-latency bin-latency-bad-inputs
+OWN_CHECKS := check-floorplan-accum check-floorplan-top check-clocks-accum check-clocks-top \
+  check-spares-accum check-spares-top check-spares-db-accum check-spares-db-top test-check-spares \
+  test-check-spares-db scan-shift-accum scan-shift-top xcheck-accum xcheck-top bin-latency bin-latency-bad-inputs
 .PHONY: signoff-accum signoff-top signoff-top-inputs own-checks
 signoff: accum-final
 	$(MAKE) -j2 --no-print-directory signoff-accum signoff-top-inputs
 	$(MAKE) --no-print-directory checks-models
-	$(MAKE) -j6 --no-print-directory signoff-top own-checks bist-netlist CHECKS_THREADS=1 CHECK_TOP_DIR=$(ET)
+	$(MAKE) -j6 --no-print-directory signoff-top own-checks bist-netlist CHECKS_THREADS=1
 	$(MAKE) --no-print-directory signoff-bist
 	$(MAKE) --no-print-directory handoff
 
@@ -655,23 +653,15 @@ signoff-accum:
 	signoff run signoff/acq_accum.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 signoff-top-inputs:
-	$(MAKE) -j1 --no-print-directory eco-top-final eco-top-power-sources
+	$(MAKE) -j1 --no-print-directory top-final top-power-sources
 
 signoff-top:
-	signoff run signoff/acq_top_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+	signoff run signoff/acq_top.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
-# The top's checks read the ECO's layout and its patched RTL
 own-checks:
-	$(MAKE) -j1 --no-print-directory $(OWN_CHECKS) CHECK_TOP_DIR=$(ET) \
-	  CHECK_RTL="$(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(CHECK_RTL))"
-	$(MAKE) -j1 --no-print-directory test-check-spares-db SPARES_TEST_ODB=$(ET)/final.odb SPARES_DB_TEST=$(BUILD)/spares_db_test_eco \
-	  SPARES_TEST_USED=$$(($$($(PYTHON) -c 'import json, sys; print(len(json.load(open(sys.argv[1]))["spares"]))' $(ET)/plan.json) + 1))
+	$(MAKE) -j1 --no-print-directory $(OWN_CHECKS)
 
 # Copy the bump feed points of the final top into its sign-off configuration
 .PHONY: top-power-sources
 top-power-sources: $(T)/final.odb
 	python3 flow/acq_top/power_sources.py $(T)/power_sources.toml signoff/acq_top.toml
-include flow/functional_eco.mk
-include eco/eco.mk
-include eco/layout.mk
-include eco/tests.mk
