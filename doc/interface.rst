@@ -241,7 +241,8 @@ runs. The engine runs once a configuration has been accepted after ``rst_n``,
 and stops during BIST. Samples offered while it does not run are ignored.
 
 Samples must arrive exactly every other cycle. The first sample taken after
-the engine starts sets the phase.
+the engine starts or restarts sets the phase, even in the cycle right after a
+missed one.
 
 .. list-table::
    :header-rows: 1
@@ -270,11 +271,11 @@ of a channel c; its kept index is k = 8c + j. Every block carries all 128
 kept indices. ``bin_block`` counts blocks from 0 to the dwell length less
 one, then starts again at 0.
 
-A partition takes a bin as the first of a new block when its ``bin_block``
-differs from the previous bin's, or, with the same ``bin_block`` (a dwell of
-one block), when its offset k mod 8 is 0 and the previous bin's was 7. This
-follows from the bit-reversed order, in which offset 0 leaves first and offset
-7 last. Blocks of a dwell arrive in order from block 0.
+A partition takes a bin as the first of a new block when it carries
+``bin_load``, when its ``bin_block`` differs from the previous bin's, or, with
+the same ``bin_block``, when its offset k mod 8 is 0 and the previous bin's was
+not. This follows from the bit-reversed order, in which offset 0 leaves first
+and offset 7 last. Blocks of a dwell arrive in order from block 0.
 
 Accumulation
 ------------
@@ -384,26 +385,28 @@ update over shift.
      - wait before the next command
    * - ``ring_update``
      - every segment copies its configuration bits into its shadow; the spine
-       checks its bases and, if they differ, accepts the update, or with
-       ``bist_start`` set starts BIST unless BIST runs
+       checks its bases and, if they differ, accepts the update, or, with
+       ``bist_start`` set, starts BIST whatever its bases unless BIST runs
      - 16 ``ring_clk`` cycles
    * - ``ring_capture``
      - every segment loads its status snapshot and its shadow configuration
      - 16 ``ring_clk`` cycles before shifting
 
 An accepted update reaches the partitions' pending registers through
-``config_accept``. If ``config_accept`` and ``bin_load`` reach a partition in
-the same cycle, the accept is taken as the earlier event, so the working
-registers take the new configuration. At the top they meet only when the spine
-accepts an update after a block has started and before that block's first bin
-reaches the partition. The spine then applies that update as well, so the
-next block starts with a ``bin_load`` of its own, which ends the one-block
-dwell that the meeting started without a report. The spine applies its own pending configuration at the
-next block start, or at once when no block is in flight, and raises
-``bin_load`` with that block's first bin. A refused update changes nothing but
-the ``update_refused`` flag. An update with ``bist_start`` set starts BIST
-and loads no configuration. While BIST runs, such an update is refused (see
-Memory BIST).
+``config_accept``. A block starts when its point 0 enters the FFT output
+register (bin path cycle 0). An update takes the first block that starts at or
+after the edge at which the spine raises ``config_accept``, or applies at once
+when no block is in flight, and the spine raises ``bin_load`` with that block's
+first bin. If ``config_accept`` and ``bin_load`` reach a partition in the same
+cycle, the accept is taken as the earlier event, so the working registers take
+the new configuration. At the top they meet only when the spine accepts an
+update after a block has started and before that block's first bin reaches the
+partition. The spine then applies that update as well, so the next block
+starts with a ``bin_load`` of its own, which ends the one-block dwell that the
+meeting started without a report. A refused update changes nothing on the
+``clk`` side but the ``update_refused`` flag. The shadows take its bits, as in
+every update. An update with ``bist_start`` set starts BIST and loads no
+configuration. While BIST runs, such an update is refused (see Memory BIST).
 
 Spine segment (108 bits):
 
@@ -432,8 +435,9 @@ Spine segment (108 bits):
      - ``busy``: an accepted update is not yet applied, or BIST runs
      - status
    * - 98
-     - ``update_refused``: an update had equal bases, or asked for BIST while
-       BIST ran; cleared by the capture that reads it
+     - ``update_refused``: an update without ``bist_start`` had equal bases,
+       or one with ``bist_start`` came while BIST ran; cleared by the capture
+       that reads it
      - status
    * - 99
      - ``overrun``, cleared by the capture that reads it
