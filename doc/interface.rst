@@ -335,14 +335,15 @@ or from 0 takes effect at ``bin_load`` like any other update.
      - outcome
    * - two hits from one bank in one cycle (both halves of a word)
      - each has its own hit register; both are reported
-   * - a hit finds its hit register full
+   * - a hit finds the hit register of its bank and half full
      - the hit is dropped and ``drop_count`` counts it (saturating at 65535)
    * - the 16-entry report queue is full
      - hits wait in their registers; later hits to a full register are
        dropped and counted
    * - several hit registers are full
      - a round-robin arbiter moves one hit a cycle; the order among
-       registers is free
+       registers is free, and the reports of one (h, k'[0]) leave in bin
+       order
    * - reports of several partitions wait at the top
      - round robin over the four partitions; the order among partitions is
        free, the order within one partition is kept
@@ -350,6 +351,8 @@ or from 0 takes effect at ``bin_load`` like any other update.
 No report is lost while ``report_ready`` is high if every partition's hit
 registers are empty when a bin that produces hits arrives. The hits of one
 bin in every hypothesis are such a burst. The FFT never waits for reports.
+When every queue is empty and ``report_ready`` is high, a report reaches the
+pins 12 cycles after its bin is launched on the bin bus, in bin path cycle 14.
 
 The top report port is a plain valid and ready port: a report is transferred
 in a cycle in which both ``report_valid`` and ``report_ready`` are high.

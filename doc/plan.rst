@@ -336,11 +336,11 @@ Threshold and reports
 
 Block 0 of a dwell writes the new power alone and sends the old sum to the
 threshold test. Every block-0 update is merged, so a bank can give two hits in
-one cycle; each bank has two hit registers, and a round-robin arbiter over all
-of them fills a 16-entry report queue that drains at one word a cycle when the
-spine is ready. The FFT never waits for reports. Reports are suppressed for the
-first readout after a reset, a BIST run or a configuration load, since those
-sums are not whole.
+one cycle; each bank has a hit register for each half, and a round-robin
+arbiter over all of them fills a 16-entry report queue that drains at one word
+a cycle when the spine is ready. The FFT never waits for reports. Reports are
+suppressed for the first readout after a reset, a BIST run or a configuration
+load, since those sums are not whole.
 
 Power and IR drop
 -----------------
