@@ -285,10 +285,12 @@ Resets
 
 ``rst_n`` and ``ring_rst_n`` are active low and asynchronous at the pins. Each
 passes a two-flop synchronizer on its clock and a two-register pipeline to the
-partitions (``rtl/reset_synchronizer.sv``), and reaches the registers four
-edges of its clock after the pin changes. The flops behind it have a
-synchronous reset or none. Keep both clocks running while a reset is low, and
-hold each reset low for at least 8 cycles of its clock.
+partitions (``rtl/reset_synchronizer.sv``). The synchronized reset reaches the
+registers' reset inputs at the fourth edge of its clock after the pin changes,
+and the registers take it at the fifth (``report_valid`` falls after the fifth
+edge). The flops behind it have a synchronous reset or none. Keep both clocks
+running while a reset is low, and hold each reset low for at least 8 cycles of
+its clock.
 
 The testbench brings the block up in this order (``tb/acq_top_tb.sv``, task
 ``power_on_reset``):
@@ -301,7 +303,8 @@ The testbench brings the block up in this order (``tb/acq_top_tb.sv``, task
 A ring command within 4 ``ring_clk`` cycles after ``rst_n`` rises is ignored,
 and one from 8 cycles on is acted upon, because the ``clk`` side reports
 itself in reset for 60 ``clk`` cycles after its reset ends
-(``rtl/ring_segment.sv``).
+(``rtl/ring_segment.sv``). Both counts run from the rise of ``rst_n`` to the
+``ring_clk`` edge that first sees the command's pin high.
 
 .. list-table::
    :header-rows: 1

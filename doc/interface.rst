@@ -485,11 +485,18 @@ Partition segment (12H + 57 bits, 153 for H = 8):
      - ``drop_count``, cleared by the capture that reads it
      - status
 
-While the ``clk`` domain is in reset, ``ring_update`` is ignored and
-``ring_capture`` loads the segment at once with ``clk_in_reset`` set, every
-other status bit 0, and the shadow configuration. A command within 4
-``ring_clk`` cycles after ``rst_n`` rises is always ignored in this way; from
-8 cycles on it is always acted upon.
+A capture clears ``update_refused``, ``overrun``, ``underrun`` and
+``drop_count`` when it freezes the status, so a ``ring_rst_n`` before they are
+shifted out loses them.
+
+While the ``clk`` domain is in reset, ``ring_update`` is ignored and the
+shadows keep their bits, and ``ring_capture`` loads the segment at once with
+``clk_in_reset`` set, every other status bit 0, and the shadow configuration.
+An update within 3 ``ring_clk`` cycles after ``rst_n`` falls may still reach
+the shadows. A command within 4 ``ring_clk`` cycles after ``rst_n`` rises is
+always ignored in this way, and from 8 cycles on it is always acted upon.
+These cycles run from the fall or rise of ``rst_n`` to the ``ring_clk`` edge
+that first sees the command's pin high.
 
 Memory BIST
 -----------
@@ -595,7 +602,9 @@ Resets of one domain
    * - ``ring_rst_n`` alone
      - ring shift and shadow registers
      - pending and working configuration and all processing
-     - ring commands and shifts ignored, ``ring_out`` low
+     - ring commands and shifts ignored, ``ring_out`` low. Commands and
+       shifts within 4 ``ring_clk`` cycles after ``ring_rst_n`` rises may be
+       lost, and later ones act.
 
 After ``rst_n`` alone you shift the configuration in again and issue
 ``ring_update``; with no block in flight it applies at once.
