@@ -241,7 +241,8 @@ runs. The engine runs once a configuration has been accepted after ``rst_n``,
 and stops during BIST. Samples offered while it does not run are ignored.
 
 Samples must arrive exactly every other cycle. The first sample taken after
-the engine starts sets the phase.
+the engine starts or restarts sets the phase, even in the cycle right after a
+missed one.
 
 .. list-table::
    :header-rows: 1
@@ -270,11 +271,11 @@ of a channel c; its kept index is k = 8c + j. Every block carries all 128
 kept indices. ``bin_block`` counts blocks from 0 to the dwell length less
 one, then starts again at 0.
 
-A partition takes a bin as the first of a new block when its ``bin_block``
-differs from the previous bin's, or, with the same ``bin_block`` (a dwell of
-one block), when its offset k mod 8 is 0 and the previous bin's was 7. This
-follows from the bit-reversed order, in which offset 0 leaves first and offset
-7 last. Blocks of a dwell arrive in order from block 0.
+A partition takes a bin as the first of a new block when it carries
+``bin_load``, when its ``bin_block`` differs from the previous bin's, or, with
+the same ``bin_block``, when its offset k mod 8 is 0 and the previous bin's was
+not. This follows from the bit-reversed order, in which offset 0 leaves first
+and offset 7 last. Blocks of a dwell arrive in order from block 0.
 
 Accumulation
 ------------
@@ -334,14 +335,15 @@ or from 0 takes effect at ``bin_load`` like any other update.
      - outcome
    * - two hits from one bank in one cycle (both halves of a word)
      - each has its own hit register; both are reported
-   * - a hit finds its hit register full
+   * - a hit finds the hit register of its bank and half full
      - the hit is dropped and ``drop_count`` counts it (saturating at 65535)
    * - the 16-entry report queue is full
      - hits wait in their registers; later hits to a full register are
        dropped and counted
    * - several hit registers are full
      - a round-robin arbiter moves one hit a cycle; the order among
-       registers is free
+       registers is free, and the reports of one (h, k'[0]) leave in bin
+       order
    * - reports of several partitions wait at the top
      - round robin over the four partitions; the order among partitions is
        free, the order within one partition is kept
@@ -349,6 +351,8 @@ or from 0 takes effect at ``bin_load`` like any other update.
 No report is lost while ``report_ready`` is high if every partition's hit
 registers are empty when a bin that produces hits arrives. The hits of one
 bin in every hypothesis are such a burst. The FFT never waits for reports.
+When every queue is empty and ``report_ready`` is high, a report reaches the
+pins 12 cycles after its bin is launched on the bin bus, in bin path cycle 14.
 
 The top report port is a plain valid and ready port: a report is transferred
 in a cycle in which both ``report_valid`` and ``report_ready`` are high.
@@ -384,26 +388,28 @@ update over shift.
      - wait before the next command
    * - ``ring_update``
      - every segment copies its configuration bits into its shadow; the spine
-       checks its bases and, if they differ, accepts the update, or with
-       ``bist_start`` set starts BIST unless BIST runs
+       checks its bases and, if they differ, accepts the update, or, with
+       ``bist_start`` set, starts BIST whatever its bases unless BIST runs
      - 16 ``ring_clk`` cycles
    * - ``ring_capture``
      - every segment loads its status snapshot and its shadow configuration
      - 16 ``ring_clk`` cycles before shifting
 
 An accepted update reaches the partitions' pending registers through
-``config_accept``. If ``config_accept`` and ``bin_load`` reach a partition in
-the same cycle, the accept is taken as the earlier event, so the working
-registers take the new configuration. At the top they meet only when the spine
-accepts an update after a block has started and before that block's first bin
-reaches the partition. The spine then applies that update as well, so the
-next block starts with a ``bin_load`` of its own, which ends the one-block
-dwell that the meeting started without a report. The spine applies its own pending configuration at the
-next block start, or at once when no block is in flight, and raises
-``bin_load`` with that block's first bin. A refused update changes nothing but
-the ``update_refused`` flag. An update with ``bist_start`` set starts BIST
-and loads no configuration. While BIST runs, such an update is refused (see
-Memory BIST).
+``config_accept``. A block starts when its point 0 enters the FFT output
+register (bin path cycle 0). An update takes the first block that starts at or
+after the edge at which the spine raises ``config_accept``, or applies at once
+when no block is in flight, and the spine raises ``bin_load`` with that block's
+first bin. If ``config_accept`` and ``bin_load`` reach a partition in the same
+cycle, the accept is taken as the earlier event, so the working registers take
+the new configuration. At the top they meet only when the spine accepts an
+update after a block has started and before that block's first bin reaches the
+partition. The spine then applies that update as well, so the next block
+starts with a ``bin_load`` of its own, which ends the one-block dwell that the
+meeting started without a report. A refused update changes nothing on the
+``clk`` side but the ``update_refused`` flag. The shadows take its bits, as in
+every update. An update with ``bist_start`` set starts BIST and loads no
+configuration. While BIST runs, such an update is refused (see Memory BIST).
 
 Spine segment (108 bits):
 
@@ -432,8 +438,9 @@ Spine segment (108 bits):
      - ``busy``: an accepted update is not yet applied, or BIST runs
      - status
    * - 98
-     - ``update_refused``: an update had equal bases, or asked for BIST while
-       BIST ran; cleared by the capture that reads it
+     - ``update_refused``: an update without ``bist_start`` had equal bases,
+       or one with ``bist_start`` came while BIST ran; cleared by the capture
+       that reads it
      - status
    * - 99
      - ``overrun``, cleared by the capture that reads it
@@ -478,11 +485,18 @@ Partition segment (12H + 57 bits, 153 for H = 8):
      - ``drop_count``, cleared by the capture that reads it
      - status
 
-While the ``clk`` domain is in reset, ``ring_update`` is ignored and
-``ring_capture`` loads the segment at once with ``clk_in_reset`` set, every
-other status bit 0, and the shadow configuration. A command within 4
-``ring_clk`` cycles after ``rst_n`` rises is always ignored in this way; from
-8 cycles on it is always acted upon.
+A capture clears ``update_refused``, ``overrun``, ``underrun`` and
+``drop_count`` when it freezes the status, so a ``ring_rst_n`` before they are
+shifted out loses them.
+
+While the ``clk`` domain is in reset, ``ring_update`` is ignored and the
+shadows keep their bits, and ``ring_capture`` loads the segment at once with
+``clk_in_reset`` set, every other status bit 0, and the shadow configuration.
+An update within 3 ``ring_clk`` cycles after ``rst_n`` falls may still reach
+the shadows. A command within 4 ``ring_clk`` cycles after ``rst_n`` rises is
+always ignored in this way, and from 8 cycles on it is always acted upon.
+These cycles run from the fall or rise of ``rst_n`` to the ``ring_clk`` edge
+that first sees the command's pin high.
 
 Memory BIST
 -----------
@@ -588,7 +602,9 @@ Resets of one domain
    * - ``ring_rst_n`` alone
      - ring shift and shadow registers
      - pending and working configuration and all processing
-     - ring commands and shifts ignored, ``ring_out`` low
+     - ring commands and shifts ignored, ``ring_out`` low. Commands and
+       shifts within 4 ``ring_clk`` cycles after ``ring_rst_n`` rises may be
+       lost, and later ones act.
 
 After ``rst_n`` alone you shift the configuration in again and issue
 ``ring_update``; with no block in flight it applies at once.
