@@ -299,14 +299,18 @@ TOP_VIEWS := $(addprefix $(T)/views/,acq_top.lef acq_top.v acq_top_slow.lib acq_
 # Flat timing of both levels, one session a corner and mode, on the final netlists and extracted
 # wires. The script finds the partition's netlist and SPEF beside its LEF.
 FLAT_RUNS := $(foreach corner,slow fast,$(foreach mode,func scan bist,$(corner)_$(mode)))
+flat_timing_check = $(PYTHON) -B tests/check_flat_timing.py --summaries $(1)/flat --netlist $(1)/final.v --runs $(FLAT_RUNS)
 $(T)/flat.stamp: $(T)/final.odb FORCE
 	$(call stamp,$(T)/final.v $(T)/final.spef $(P)/acq_accum.v $(wildcard $(P)/acq_accum_*.spef) $(ABSTRACTS) $(call TOP_STAGE_FILES,flat_timing.tcl),$(PLATFORM_DIR))
 
 $(FLAT_RUNS:%=$(T)/flat/%.summary.txt): $(T)/flat/%.summary.txt: $(T)/flat.stamp
 	$(call layout_stage,acq_top,flat_timing,$(T)/flat,$(T)/final.v,$(TOP_SDC),,$*)
 
-# Partition port budgets measured on the placed top in every partition context, and checked again
-# on the final top
+# Partition port budgets measured in every partition context, on the placed top to propose them and
+# on the final top to judge them. The final top's step fails when a routed delay exceeds the share
+# of the period that constraints/acq_accum.sdc gives its port.
+budget_check = $(PYTHON) -B tests/check_budgets.py --budgets $(1)/budgets_final/budgets.tsv --sdc $(ACCUM_SDC) \
+  --netlist $(1)/final.v
 .SECONDARY: $(T)/budgets_place.stamp $(T)/budgets_final.stamp
 $(T)/budgets_%.stamp: $(T)/%.odb FORCE
 	$(call stamp,$(T)/$*.def $(wildcard $(T)/$*.spef) $(ABSTRACTS) $(call TOP_STAGE_FILES,budgets.tcl checks.tcl),$(PLATFORM_DIR))
@@ -322,13 +326,56 @@ top-floorplan: $(T)/floorplan.png
 top-place: $(T)/place.png
 top-budgets: $(T)/budgets_place/budgets.txt
 top-budgets-final: $(T)/budgets_final/budgets.txt
+	$(call budget_check,$(T))
+
 top-clock: $(T)/clock.png
 top-route: $(T)/route.png
 top-eco: $(T)/final.odb
 top-gds: $(T)/final.gds
 top-views: $(TOP_VIEWS)
 top-flat-timing: $(FLAT_RUNS:%=$(T)/flat/%.summary.txt)
+	$(call flat_timing_check,$(T))
+
 top-final: $(T)/final.gds $(TOP_VIEWS) top-flat-timing top-budgets-final
+
+# Flat timing and routed port budgets of the top in CHECK_TOP_DIR, which make signoff sets to the ECO's
+.PHONY: check-flat-timing check-budgets test-check-flat-timing test-check-budgets
+check-flat-timing:
+	$(call flat_timing_check,$(CHECK_TOP_DIR))
+
+check-budgets:
+	$(call budget_check,$(CHECK_TOP_DIR))
+
+# Copy the good cases of tests/cases/top_checks with one fault each, and see the check pass the good
+# copy and refuse each bad one for its fault: $(call top_check_cases,TARGET,CHECK,PREFIX,CASES), each
+# case NAME:ITEM:TEXT, where the failure ITEM must name TEXT
+TOP_CHECKS_TEST := $(BUILD)/top_checks_test
+define top_check_cases
+	@$(PYTHON) -B tests/make_top_check_cases.py --good tests/cases/top_checks --output $(TOP_CHECKS_TEST)/$(1)
+	@set -e; for case in $(4); do \
+	  name=$$(echo $$case | cut -d: -f1); item=$$(echo $$case | cut -d: -f2); text=$$(echo $$case | cut -d: -f3); \
+	  dir=$(TOP_CHECKS_TEST)/$(1)/$$name; \
+	  if $(call $(2),$$dir) > $$dir.log; then status=0; else status=1; fi; \
+	  if [ $$item = pass ]; then \
+	    test $$status = 0 || { echo "$(1): $$name failed the check"; cat $$dir.log; exit 1; }; \
+	    echo "$(1): $$name passed, $$(tail -1 $$dir.log)"; \
+	  else \
+	    test $$status = 1 || { echo "$(1): $$name passed the check"; exit 1; }; \
+	    grep "^$(3): FAIL $$item:" $$dir.log | grep -qF "$$text" \
+	      || { echo "$(1): $$name failed, but not on $$item at $$text"; cat $$dir.log; exit 1; }; \
+	    echo "$(1): $$name refused, $$(grep "^$(3): FAIL $$item:" $$dir.log | grep -m1 -F "$$text")"; \
+	  fi; \
+	done
+	@echo "$(1): pass"
+endef
+
+test-check-flat-timing:
+	$(call top_check_cases,$@,flat_timing_check,flat timing,good:pass:pass scan_hold_fast:negative:fast_scan \
+	  missing_run:missing:slow_bist unparsed_line:unparsed:slow_func no_figure:missing:fast_bist)
+
+test-check-budgets:
+	$(call top_check_cases,$@,budget_check,budgets,good:pass:pass report_over:over:report_data[2] \
+	  missing_group:missing:u_accum_se unmatched_port:unmatched:debug_out unparsed_delay:unparsed:config_accept)
 
 # Clock tree targets at the port registers of each level, from the final layouts (doc/plan.rst)
 PORT_SKEW_PS := 30
@@ -642,7 +689,8 @@ SIGNOFF_FLAGS ?=
 OWN_CHECKS := check-release-2-0 test-check-release-2-0 check-eco-signoff-configs test-eco-checks \
   check-floorplan-accum check-floorplan-top check-clocks-accum check-clocks-top \
   check-spares-accum check-spares-db-accum check-spares-db-top test-check-spares test-check-spares-db \
-  scan-shift-accum scan-shift-top xcheck-accum xcheck-top bin-latency bin-latency-bad-inputs
+  scan-shift-accum scan-shift-top xcheck-accum xcheck-top bin-latency bin-latency-bad-inputs \
+  check-flat-timing check-budgets test-check-flat-timing test-check-budgets
 .PHONY: signoff-accum signoff-top signoff-top-inputs own-checks
 signoff: accum-final
 	$(MAKE) -j2 --no-print-directory signoff-accum signoff-top-inputs
