@@ -188,12 +188,19 @@ module ring_segment #(
     end
   end
 
-  // freeze the status with the acknowledge
+  // Load the snapshot only at the edge at which the acknowledge toggles, with
+  // the status if the capture was accepted and the reset snapshot if not. It
+  // has no reset, so a rst_n that falls before the ring side has loaded it
+  // cannot change it under the ring_clk edge that samples it.
   always_ff @(posedge clk) begin
-    if (!rst_n)
-      snapshot <= RESET_SNAPSHOT;
-    else if (capture_pulse)
-      snapshot <= {status, 1'b0};
+    if (capture_seen != capture_ack)
+      snapshot <= capture_pulse ? {status, 1'b0} : RESET_SNAPSHOT;
   end
+
+`ifndef SYNTHESIS
+  // check that the snapshot holds from the acknowledge until the ring loads it
+  snapshot_held: assert property (@(posedge clk) disable iff (ring_rst_n !== 1'b1)
+    $past(capture_wait && capture_ack == capture_request) |-> $stable(snapshot));
+`endif
 
 endmodule
