@@ -8,6 +8,7 @@ cd "$(dirname "$0")/../.."
 build=${BUILD_DIR:-build/unit}
 threads=${THREADS:-4}
 only=${1:-}
+only_run=${2:-}
 failed=0
 passed=0
 
@@ -62,8 +63,13 @@ bench() {
   local runs=("$@")
   [ ${#runs[@]} -eq 0 ] && runs=("")
   for plusargs in "${runs[@]}"; do
+    local label
+    label=$(echo "${plusargs:-default}" | tr ' +=' '_..' | sed 's/^\.//')
+    if [ -n "$only_run" ] && [ "$only_run" != "$label" ]; then
+      continue
+    fi
     # shellcheck disable=SC2086
-    run_bench "$name" "$(echo "${plusargs:-default}" | tr ' +=' '_..' | sed 's/^\.//')" $plusargs
+    run_bench "$name" "$label" $plusargs
   done
 }
 
@@ -73,7 +79,8 @@ bench ring_segment_tb rtl/synchronizer.sv rtl/ring_segment.sv tb/unit/ring_segme
   "+ring_phase_ns=3.7 +seed=1" \
   "+ring_phase_ns=0.05 +seed=2" \
   "+ring_phase_ns=9.93 +ring_period_ns=10.013 +seed=3" \
-  "+ring_phase_ns=5.5 +ring_period_ns=9.987 +seed=4"
+  "+ring_phase_ns=5.5 +ring_period_ns=9.987 +seed=4" \
+  "+test=snapshot_hold"
 
 bench bist_collar_tb rtl/clock_gate.sv rtl/ram_64x64.sv rtl/ram_32x46.sv macros/fakeregfile_64x64.v macros/fakeregfile_32x46.v \
   tb/unit/bist_cell_models.sv rtl/bist_collar.sv tb/unit/bist_collar_tb.sv -- \

@@ -29,6 +29,7 @@ module ring_segment_tb;
   real ring_phase_ns = 3.7;
   real ring_period_ns = 10.0;
   int seed = 1;
+  string test = "all";
 
   ring_segment #(
     .CONFIG_BITS(CONFIG_BITS),
@@ -56,6 +57,7 @@ module ring_segment_tb;
     void'($value$plusargs("ring_phase_ns=%f", ring_phase_ns));
     void'($value$plusargs("ring_period_ns=%f", ring_period_ns));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("test=%s", test));
     void'($urandom(seed));
     #(ring_phase_ns);
     forever #(ring_period_ns / 2.0) ring_clk = !ring_clk;
@@ -156,6 +158,57 @@ module ring_segment_tb;
     shift_word('0, word);
   endtask
 
+  task automatic finish_bench();
+    ring_wait(4);
+    $display("ring_segment_tb: %0d update pulses, %0d capture pulses, %0d errors", update_count, capture_count, errors);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  // Drop rst_n at a sweep of times from the ring_clk edge that sends the
+  // capture request to well after the ring side loads the snapshot. The
+  // acknowledge toggles about 4 ns after that edge and the load comes at the
+  // third or fourth ring_clk edge after the toggle, so most steps fall between
+  // the two.
+  task automatic rst_n_in_capture(input logic [CONFIG_BITS-1:0] config_bits);
+    logic [SEGMENT_BITS-1:0] word;
+    int captures;
+    int in_window = 0;
+    real delay;
+    for (int step = 0; step < 30; step++) begin
+      delay = 0.1 + 1.5 * step;
+      captures = capture_count;
+      pulse_command(0);
+      @(posedge ring_clk);
+      #(delay);
+      rst_n = 1'b0;
+      if (dut.capture_wait && dut.capture_ack == dut.capture_request)
+        in_window++;
+      ring_wait(16);
+      shift_word('0, word);
+      $display("rst_n %0.1f ns after the request: %0d capture pulses, word %h", delay, capture_count - captures, word);
+      check("capture pulses", 64'(capture_count - captures <= 1), 1);
+      if (capture_count == captures)
+        check($sformatf("reset snapshot, rst_n %0.1f ns after the request", delay), 64'(word),
+              64'({STATUS_BITS'(1), config_bits}));
+      else
+        check($sformatf("frozen status, rst_n %0.1f ns after the request", delay), 64'(word),
+              64'({last_snapshot, config_bits}));
+      rst_n = 1'b1;
+      ring_wait(12);
+    end
+
+    // see that the sweep reached the window
+    $display("rst_n fell between the acknowledge and the load in %0d steps", in_window);
+    if (in_window < 5) begin
+      $display("ERROR rst_n fell between the acknowledge and the load in only %0d steps", in_window);
+      errors++;
+    end
+  endtask
+
   logic [SEGMENT_BITS-1:0] word_a;
   logic [SEGMENT_BITS-1:0] word_b;
   logic [SEGMENT_BITS-1:0] leaving;
@@ -163,16 +216,8 @@ module ring_segment_tb;
   int updates_before;
   int captures_before;
 
-  initial begin
-    $display("ring_segment_tb: ring phase %0.2f ns, period %0.3f ns, seed %0d", ring_phase_ns, ring_period_ns, seed);
-
-    // reset both domains
-    ring_wait(10);
-    rst_n = 1'b1;
-    ring_rst_n = 1'b1;
-    ring_wait(12);
-    check("pulses after power-on reset", 64'(update_count + capture_count), 0);
-
+  // run every step of the default test
+  task automatic all_steps();
     // shift in and out
     $display("step: shift in and out");
     word_a = 12'ha5c;
@@ -510,13 +555,33 @@ module ring_segment_tb;
       end
     end
 
-    ring_wait(4);
-    $display("ring_segment_tb: %0d update pulses, %0d capture pulses, %0d errors", update_count, capture_count, errors);
-    if (errors == 0)
-      $display("BENCH PASS");
-    else
-      $display("BENCH FAIL");
-    $finish;
+  endtask
+
+  initial begin
+    $display("ring_segment_tb: ring phase %0.2f ns, period %0.3f ns, seed %0d, test %s", ring_phase_ns, ring_period_ns,
+             seed, test);
+
+    // reset both domains
+    ring_wait(10);
+    rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    ring_wait(12);
+    check("pulses after power-on reset", 64'(update_count + capture_count), 0);
+
+    // run the test
+    if (test == "all") begin
+      all_steps();
+    end else if (test == "snapshot_hold") begin
+      $display("step: rst_n while a capture is in flight");
+      do_update(8'hd2);
+      check("shadow after update", 64'(shadow), 64'hd2);
+      rst_n_in_capture(8'hd2);
+    end else begin
+      $display("ERROR unknown test %s", test);
+      errors++;
+    end
+
+    finish_bench();
   end
 
 endmodule

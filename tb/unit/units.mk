@@ -39,6 +39,13 @@ UNIT_MUTANT_RUNS := mutant-refuse-unit-spine-bist_refused mutant-restart-unit-sp
 $(foreach mutant,refuse restart,$(eval $(call unit_rule,mutant-$(mutant)-unit-spine-bist_refused,mutant-sources-$(mutant),\
   $(MUTANT_SOURCES_$(mutant)),spine_run_units.sh,spine_tb,test.bist_refused,fail)))
 
+# rst_n while a capture is in flight
+UNIT_RUNS += unit-ring-snapshot_hold
+$(eval $(call unit_rule,unit-ring-snapshot_hold,,.,ring_run_units.sh,ring_segment_tb,test.snapshot_hold,pass))
+UNIT_MUTANT_RUNS += mutant-snapshot-unit-ring-snapshot_hold
+$(eval $(call unit_rule,mutant-snapshot-unit-ring-snapshot_hold,mutant-sources-snapshot,\
+  $(MUTANT_SOURCES_snapshot),ring_run_units.sh,ring_segment_tb,test.snapshot_hold,fail))
+
 .PHONY: units-faults
 units-faults: $(UNIT_RUNS)
 	@echo "units-faults: pass, $(words $(UNIT_RUNS)) runs"

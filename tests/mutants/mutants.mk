@@ -1,6 +1,6 @@
 # Mutant copies
 
-MUTANTS := drop flag meet refuse restart
+MUTANTS := drop flag meet refuse restart snapshot
 MUTANT_DIR := $(BUILD)/mutants
 
 # RTL folder of each mutant's runs
@@ -9,6 +9,7 @@ MUTANT_SOURCES_flag ?= $(MUTANT_DIR)/flag
 MUTANT_SOURCES_meet ?= $(MUTANT_DIR)/meet
 MUTANT_SOURCES_refuse ?= $(MUTANT_DIR)/refuse
 MUTANT_SOURCES_restart ?= $(MUTANT_DIR)/restart
+MUTANT_SOURCES_snapshot ?= $(MUTANT_DIR)/snapshot
 
 .PHONY: $(MUTANTS:%=mutant-sources-%)
 
