@@ -84,12 +84,12 @@ reason = "the capture request and acknowledge toggles and the stretched clk rese
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring_segment.snapshot*"]
-reason = "the status snapshot is frozen before the acknowledge toggles, and the shift register loads it only once that toggle has passed its synchronizer"
+reason = "the snapshot has no reset and loads only as capture_ack toggles, and the shift register loads it at the third or fourth ring_clk edge after that toggle, once the toggle has passed its synchronizer and before any new request, so it is still at the load under either reset alone (assertion snapshot_held)"
 
 [[crossing]]
 scheme = "other"
 from = ["u_ring_segment.shadow*"]
-reason = "the shadow changes only on a ring update and then stays still for at least 16 ring_clk cycles, while the spine raises config_accept about 15 clk cycles after its own synchronized update toggle, so pending and working sample a settled shadow"
+reason = "the shadow changes only at an update, at least 16 ring_clk cycles apart, or when ring_rst_n clears it, and pending and working take it with config_accept 7 clk edges after the spine segment catches the update toggle, about 8 clk cycles after the update's ring_clk edge, so a ring_rst_n seen at the next ring_clk edge (10 clk cycles at 100 MHz) leaves about 2 clk cycles of margin"
 
 [power]
 workload = "test=workload"
