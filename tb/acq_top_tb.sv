@@ -873,6 +873,8 @@ module acq_top_tb;
       "bist_stuck": run_bist_stuck();
       "bist_refused": run_bist_refused();
       "underrun": run_underrun();
+      "underrun_load": run_steady();
+      "underrun_update": run_threshold_switch();
       "drops": run_drops();
       "threshold_zero": run_threshold_zero();
       "threshold_restore": run_threshold_meet();

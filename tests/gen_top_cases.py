@@ -726,6 +726,88 @@ def case_underrun():
     write_case("underrun", stimulus, [config], expected)
 
 
+# one tone on FFT bin 133 (channel 12, base 16, kept index 101)
+UNDERRUN_TONE = [(500, 133.0, 0.0, 0.4)]
+UNDERRUN_INDEX = 101
+STILL_RATES = [[0] * HYPOTHESES] * PARTITIONS
+
+
+def tone_power(config, samples):
+    """Power of the first block at the tone's kept index."""
+    block = fresh_run(config.copy(thresholds=[1] * PARTITIONS), samples[:model.FFT_POINTS])[0]
+    return dict(block.bins)[UNDERRUN_INDEX]
+
+
+def late_sample_run(config, first, second, update=None):
+    """Blocks before and after a missing sample, with an update that the spine
+    checks before the stream resumes."""
+    engine = model.Engine(HYPOTHESES, PARTITIONS)
+    config.apply(engine)
+    before = engine.feed(first)
+    engine.restart()
+    if update and not update.apply(engine):
+        raise ValueError("underrun: the update was refused")
+    after = engine.feed(second)
+    if not after[0].load or after[0].number != 0 or after[0].reports:
+        raise ValueError("underrun: the restart's first block does not start a dwell without a readout")
+    return before, after
+
+
+def case_underrun_load():
+    # Sample 128 b + 129 is missing, so block b leaves the overlap buffer with
+    # its validity low, and the stream resumes 14 cycles later. Only sums of
+    # two blocks or more reach the threshold.
+    late_block = 10
+    first = tone_stream(late_block * NEW_SAMPLES + 129, UNDERRUN_TONE, 20.0, 111)
+    second = tone_stream(NEW_SAMPLES * 17, UNDERRUN_TONE, 20.0, 112)
+    config = Config(CONSECUTIVE_BASES, 13, 4, STILL_RATES)
+    config = config.copy(thresholds=[tone_power(config, first) * 3 // 2] * PARTITIONS)
+    before, after = late_sample_run(config, first, second)
+    if len(before) != late_block:
+        raise ValueError("underrun_load: %d blocks before the gap" % len(before))
+    check_bursts(config, before, "underrun_load")
+    check_bursts(config, after, "underrun_load")
+
+    stimulus = Stimulus(12)
+    stimulus.samples(first)
+    stimulus.gap(7)
+    stimulus.samples(second)
+    stimulus.end()
+    expected = Expected()
+    expected.add(before + after, 0)
+    write_case("underrun_load", stimulus, [config], expected)
+
+
+def case_underrun_update():
+    # The same kind of gap after block 40, 200 slots long. The bench issues an
+    # update at marker 1, which the spine checks about 130 cycles after the
+    # missing sample's slot. It applies at the start of block 40, which never
+    # reaches the bin bus, and the restart's block 0 must carry its bin_load.
+    # Partitions 1 and 3 go quiet, and the threshold of 0.8 blocks keeps the
+    # leakage bins on either side of the tone below it.
+    late_block = 40
+    first = tone_stream(late_block * NEW_SAMPLES + 129, UNDERRUN_TONE, 20.0, 121)
+    second = tone_stream(NEW_SAMPLES * 13, UNDERRUN_TONE, 20.0, 122)
+    config = Config(CONSECUTIVE_BASES, 13, 2, STILL_RATES)
+    power = tone_power(config, first)
+    config = config.copy(thresholds=[power * 3 // 2] * PARTITIONS)
+    update = config.copy(dwell_length=3, thresholds=[power * 4 // 5, 0, power * 4 // 5, 0])
+    before, after = late_sample_run(config, first, second, update)
+    if len(before) != late_block:
+        raise ValueError("underrun_update: %d blocks before the gap" % len(before))
+    check_bursts(config, before, "underrun_update")
+    check_bursts(update, after, "underrun_update")
+
+    stimulus = Stimulus(13)
+    stimulus.samples(first)
+    stimulus.gap(200, {50: 1})
+    stimulus.samples(second)
+    stimulus.end()
+    expected = Expected()
+    expected.add(before + after, 0)
+    write_case("underrun_update", stimulus, [config, update], expected)
+
+
 def case_drops():
     # report_ready stays low for the whole stream, so hits are dropped and
     # counted; any of them may be among those that get through
@@ -973,6 +1055,8 @@ def main():
     case_bist_stuck()
     case_bist_refused()
     case_underrun()
+    case_underrun_load()
+    case_underrun_update()
     case_drops()
     case_threshold_zero()
     case_threshold_restore()
