@@ -59,8 +59,8 @@ module channel_select
   assign block_ok = queue_valid[0] && fft_valid;
   assign block_load = queue_load[0] || apply;
 
-  // A dwell starts with the next block queued after a restart or after a
-  // configuration applied with no block in flight.
+  // A dwell starts with the next valid block queued after a restart or after
+  // a configuration applied with no block in flight.
   assign load_now = load_pending || start_dwell || (apply && !block_start);
 
   always_comb begin
@@ -99,16 +99,25 @@ module channel_select
     end
   end
 
+  // Keep the load pending past a block queued with its validity low, because
+  // that block never reaches the bin bus. A block dropped after it is queued
+  // needs no such care, since the restart that drops it pends the load again.
   always_ff @(posedge clk) begin
     if (start_dwell)
       load_pending <= 1'b1;
-    else if (stream_first)
+    else if (stream_first && stream_valid)
       load_pending <= 1'b0;
     else if (apply && !block_start)
       load_pending <= 1'b1;
   end
 
   assign in_flight = queue_count != 2'd0 || active;
+
+  // A block that never reaches the bin bus, with a restart's load or one
+  // applied at its start, must leave a load to the block queued behind it or
+  // to the next one queued.
+  load_passed: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    block_start && !block_ok && block_load |-> (queue_count == 2'd2 ? queue_load[1] : load_now));
 
   // build the table from the bases
   always_comb begin

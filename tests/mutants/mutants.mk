@@ -1,6 +1,6 @@
 # Mutant copies
 
-MUTANTS := drop flag meet refuse restart snapshot
+MUTANTS := drop flag meet refuse restart snapshot underrun
 MUTANT_DIR := $(BUILD)/mutants
 
 # RTL folder of each mutant's runs
@@ -10,6 +10,7 @@ MUTANT_SOURCES_meet ?= $(MUTANT_DIR)/meet
 MUTANT_SOURCES_refuse ?= $(MUTANT_DIR)/refuse
 MUTANT_SOURCES_restart ?= $(MUTANT_DIR)/restart
 MUTANT_SOURCES_snapshot ?= $(MUTANT_DIR)/snapshot
+MUTANT_SOURCES_underrun ?= $(MUTANT_DIR)/underrun
 
 .PHONY: $(MUTANTS:%=mutant-sources-%)
 
