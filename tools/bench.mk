@@ -49,6 +49,7 @@ endef
 # The sign-off bench takes at most 12 runs a level, so these release 1.0 tests run here.
 BENCH_REST_ACCUM := halfword dwell_one dwell_max ring_reset
 BENCH_REST_TOP := ring_reset bist_idle bist_traffic underrun threshold_one
+BENCH_REST_TOP += underrun_load underrun_update
 BENCH_REST := $(BENCH_REST_ACCUM:%=bench-accum-%) $(BENCH_REST_TOP:%=bench-top-%)
 
 $(foreach test,$(BENCH_REST_ACCUM),$(eval $(call bench_rule,bench-accum-$(test),,.,$(BENCH_ACCUM_FILES),acq_accum_tb,+test=$(test),pass)))
@@ -83,6 +84,12 @@ FAULT_MUTANT_RUNS := mutant-refuse-top-bist_refused mutant-restart-top-bist_refu
 
 $(foreach mutant,refuse restart,$(eval $(call bench_rule,mutant-$(mutant)-top-bist_refused,mutant-sources-$(mutant),\
   $(MUTANT_SOURCES_$(mutant)),$(BENCH_TOP_FILES),acq_top_tb,+test=bist_refused,fail)))
+
+# A block with its validity low takes the restart's load, so the reports mix blocks from both sides
+# of the gap and the load_passed assertion fires.
+FAULT_MUTANT_RUNS += mutant-underrun-top-underrun_load mutant-underrun-top-underrun_update
+$(eval $(call bench_rule,mutant-underrun-top-underrun_load,mutant-sources-underrun,$(MUTANT_SOURCES_underrun),$(BENCH_TOP_FILES),acq_top_tb,+test=underrun_load,fail))
+$(eval $(call bench_rule,mutant-underrun-top-underrun_update,mutant-sources-underrun,$(MUTANT_SOURCES_underrun),$(BENCH_TOP_FILES),acq_top_tb,+test=underrun_update,assertion:load_passed))
 
 .PHONY: mutants-faults
 mutants-faults: $(FAULT_MUTANT_RUNS) $(UNIT_MUTANT_RUNS)
