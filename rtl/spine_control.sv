@@ -39,6 +39,7 @@ module spine_control
   logic                         accept;
   logic                         apply_pending;
   logic [POWER_SHIFT_WIDTH-1:0] pending_shift;
+  logic [POWER_SHIFT_WIDTH-1:0] working_shift;
   logic                         configured;
   logic                         update_refused;
   logic                         overrun_seen;
@@ -83,7 +84,7 @@ module spine_control
     if (!rst_n) begin
       apply_pending <= 1'b0;
       configured <= 1'b0;
-      power_shift <= '0;
+      working_shift <= '0;
     end else begin
       if (accept)
         apply_pending <= 1'b1;
@@ -91,10 +92,14 @@ module spine_control
         apply_pending <= 1'b0;
       if (apply) begin
         configured <= 1'b1;
-        power_shift <= pending_shift;
+        working_shift <= pending_shift;
       end
     end
   end
+
+  // The power unit registers the shift with the point at the FFT output, which is point 0 of
+  // the block in a block-start apply, so it takes the pending shift in the apply cycle.
+  assign power_shift = apply ? pending_shift : working_shift;
 
   // strobe the partitions and the BIST controller
   always_ff @(posedge clk) begin
