@@ -845,6 +845,48 @@ module acq_top_tb;
     check_ring("drop counts after the updates", status, readback(rings[2], STATUS_UNDERRUN), '1);
   endtask
 
+  // shift_switch: updates between two power shifts at markers 1 to 6, each
+  // taken by the block in flight. After the underrun one update applies at
+  // once, and the next comes at marker 7 with block 0 of the restart in flight.
+  task automatic run_shift_switch();
+    ring_vector_t status;
+    ring_vector_t unused;
+    int update;
+
+    // switch back and forth in mid-traffic
+    u_ring.write(rings[0]);
+    start_stream();
+    for (update = 1; update <= 6; update++) begin
+      u_ring.exchange(rings[update % 2], unused);
+      wait_marker(update);
+      u_ring.issue(u_ring.UPDATE);
+      $display("[%0t] update %0d to power_shift %0d issued", $time, update, rings[update % 2][84:80]);
+    end
+    wait_stream_end();
+    drain();
+    u_reports.finish_segment(0);
+
+    // update with no block in flight
+    u_ring.exchange(rings[1], unused);
+    u_ring.issue(u_ring.UPDATE);
+    $display("[%0t] update to power_shift %0d issued with no block in flight", $time, rings[1][84:80]);
+    stream();
+    drain();
+    u_reports.finish_segment(1);
+
+    // update with the first block of the restart in flight
+    u_ring.exchange(rings[0], unused);
+    start_stream();
+    wait_marker(7);
+    u_ring.issue(u_ring.UPDATE);
+    $display("[%0t] update to power_shift %0d issued with block 0 in flight", $time, rings[0][84:80]);
+    wait_stream_end();
+    drain();
+    u_reports.finish_segment(2);
+    u_ring.read(rings[0], status);
+    check_ring("status after the shift updates", status, readback(rings[0], STATUS_UNDERRUN), '1);
+  endtask
+
   // run one test
   initial begin
     rst_n = 1'b0;
@@ -880,6 +922,7 @@ module acq_top_tb;
       "threshold_restore": run_threshold_meet();
       "saturated": run_steady();
       "threshold_one": run_steady();
+      "shift_switch": run_shift_switch();
       default: error($sformatf("unknown test %s", test));
     endcase
     finish();

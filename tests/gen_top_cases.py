@@ -1043,6 +1043,103 @@ def case_threshold_one():
     write_case("threshold_one", stimulus, [config], expected)
 
 
+# A DC tone puts FFT bin 0 at bus position 0 of every block, where the
+# first block under a new configuration starts. Updates come every
+# SHIFT_SPACING blocks, since shifting a vector in takes about 29.
+SHIFT_BASES = list(range(16))
+SHIFT_POWERS = (12, 16)
+SHIFT_UPDATES = 6
+SHIFT_SPACING = 32
+# The marker sits 190 slots into block b, in the middle of block b - 1 at the
+# FFT output with block b in flight, so block b takes the update.
+SHIFT_MARKER_SLOT = 190
+
+
+def case_shift_switch():
+    # Segment 0: updates between power_shift 12 and 16 at markers 1 to 6.
+    # Segment 1 follows an update that applies at once, with no block in
+    # flight after the underrun. Segment 2 updates at marker 7, with block 0
+    # of the restart in flight. Dwell length 1 and rates 0 make every sum one
+    # block's power, and only u_accum_nw reports, at 0.6 times its bin-0 sum.
+    samples = periodic_stream(NEW_SAMPLES * (SHIFT_SPACING * (SHIFT_UPDATES + 1) + 1), [(900, 0, 0, 0.0)], 20.0, 151)
+    restarted = periodic_stream(NEW_SAMPLES * 8, [(800, 0, 0, 0.0)], 20.0, 152)
+    rates = [[0] * HYPOTHESES for _ in range(PARTITIONS)]
+    configs = []
+    bin_zero = {}
+    for shift in SHIFT_POWERS:
+        open_config = Config(SHIFT_BASES, shift, 1, rates, [1] * PARTITIONS)
+        bin_zero[shift] = fresh_run(open_config, samples[:model.FFT_POINTS])[0].powers[0]
+        configs.append(open_config.copy(thresholds=[int(0.6 * bin_zero[shift])] + [0] * (PARTITIONS - 1)))
+    first, second = configs
+
+    # The old shift at bin 0 of a switch block would show: a hit at the wrong
+    # sum after 12 to 16, and a missing hit after 16 to 12.
+    if bin_zero[12] < second.thresholds[0] or bin_zero[16] >= first.thresholds[0]:
+        raise ValueError("shift_switch: the old shift at bin 0 would not show")
+    if bin_zero[12] >= (1 << 24) - 1:
+        raise ValueError("shift_switch: the bin-0 power saturates")
+
+    switches = [SHIFT_SPACING * update for update in range(1, SHIFT_UPDATES + 1)]
+
+    def run(switches):
+        engine = model.Engine(HYPOTHESES, PARTITIONS)
+        first.apply(engine)
+        blocks = []
+        fed = 0
+        for update, switch in enumerate(switches):
+            end = switch * NEW_SAMPLES + NEW_SAMPLES
+            blocks += engine.feed(samples[fed:end])
+            fed = end
+            configs[(update + 1) % 2].apply(engine)
+        return engine, blocks + engine.feed(samples[fed:])
+
+    engine, blocks = run(switches)
+    for update, switch in enumerate(switches):
+        if blocks[switch].powers[0] != bin_zero[configs[(update + 1) % 2].power_shift]:
+            raise ValueError("shift_switch: block %d does not take update %d" % (switch, update + 1))
+        for late in (switch - 1, switch + 1):
+            moved = list(switches)
+            moved[update] = late
+            if readouts(run(moved)[1]) == readouts(blocks):
+                raise ValueError("shift_switch: update %d taken at block %d would not show" % (update + 1, late))
+    check_bursts(first, blocks, "shift_switch")
+
+    # After the underrun, an update with no block in flight, then one with
+    # block 0 in flight. A weaker tone gives these segments sums of their own,
+    # so the scoreboard cannot match their reports to those of segment 0.
+    # Each block reports the sums of the block before it.
+    after_switches = configs[(SHIFT_UPDATES + 1) % 2]
+    engine.restart()
+    after_switches.apply(engine)
+    idle_blocks = engine.feed(restarted)
+    engine.restart()
+    configs[SHIFT_UPDATES % 2].apply(engine)
+    restart_blocks = engine.feed(restarted)
+    for blocks_after in (idle_blocks, restart_blocks):
+        for block in blocks_after[1:]:
+            if sorted(report[3] for report in block.reports) != [block.powers[0]] * HYPOTHESES:
+                raise ValueError("shift_switch: a block after the restart lacks its bin-0 hits")
+            if block.powers[0] in bin_zero.values():
+                raise ValueError("shift_switch: a restart segment repeats a sum of segment 0")
+    old_shift = model.power(*restart_blocks[0].spectrum[0], after_switches.power_shift)
+    if old_shift >= configs[SHIFT_UPDATES % 2].thresholds[0]:
+        raise ValueError("shift_switch: the old shift at block 0 of the restart would not show")
+
+    stimulus = Stimulus(16)
+    stimulus.samples(samples, {switch * NEW_SAMPLES + SHIFT_MARKER_SLOT: update + 1
+                               for update, switch in enumerate(switches)})
+    stimulus.end()
+    stimulus.samples(restarted)
+    stimulus.end()
+    stimulus.samples(restarted, {SHIFT_MARKER_SLOT: SHIFT_UPDATES + 1})
+    stimulus.end()
+    expected = Expected()
+    expected.add(blocks, 0)
+    expected.add(idle_blocks, 1)
+    expected.add(restart_blocks, 2)
+    write_case("shift_switch", stimulus, configs, expected)
+
+
 def main():
     case_workload()
     case_clk_reset()
@@ -1062,6 +1159,7 @@ def main():
     case_threshold_restore()
     case_saturated()
     case_threshold_one()
+    case_shift_switch()
 
 
 if __name__ == "__main__":

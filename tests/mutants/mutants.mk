@@ -1,6 +1,6 @@
 # Mutant copies
 
-MUTANTS := drop flag meet refuse restart snapshot underrun
+MUTANTS := drop flag meet refuse restart snapshot underrun shift
 MUTANT_DIR := $(BUILD)/mutants
 
 # RTL folder of each mutant's runs
@@ -11,6 +11,7 @@ MUTANT_SOURCES_refuse ?= $(MUTANT_DIR)/refuse
 MUTANT_SOURCES_restart ?= $(MUTANT_DIR)/restart
 MUTANT_SOURCES_snapshot ?= $(MUTANT_DIR)/snapshot
 MUTANT_SOURCES_underrun ?= $(MUTANT_DIR)/underrun
+MUTANT_SOURCES_shift ?= $(MUTANT_DIR)/shift
 
 .PHONY: $(MUTANTS:%=mutant-sources-%)
 
