@@ -50,6 +50,7 @@ endef
 BENCH_REST_ACCUM := halfword dwell_one dwell_max ring_reset
 BENCH_REST_TOP := ring_reset bist_idle bist_traffic underrun threshold_one
 BENCH_REST_TOP += underrun_load underrun_update
+BENCH_REST_TOP += shift_switch
 BENCH_REST := $(BENCH_REST_ACCUM:%=bench-accum-%) $(BENCH_REST_TOP:%=bench-top-%)
 
 $(foreach test,$(BENCH_REST_ACCUM),$(eval $(call bench_rule,bench-accum-$(test),,.,$(BENCH_ACCUM_FILES),acq_accum_tb,+test=$(test),pass)))
@@ -84,6 +85,8 @@ FAULT_MUTANT_RUNS := mutant-refuse-top-bist_refused mutant-restart-top-bist_refu
 
 $(foreach mutant,refuse restart,$(eval $(call bench_rule,mutant-$(mutant)-top-bist_refused,mutant-sources-$(mutant),\
   $(MUTANT_SOURCES_$(mutant)),$(BENCH_TOP_FILES),acq_top_tb,+test=bist_refused,fail)))
+FAULT_MUTANT_RUNS += mutant-shift-top-shift_switch
+$(eval $(call bench_rule,mutant-shift-top-shift_switch,mutant-sources-shift,$(MUTANT_SOURCES_shift),$(BENCH_TOP_FILES),acq_top_tb,+test=shift_switch,fail))
 
 # A block with its validity low takes the restart's load, so the reports mix blocks from both sides
 # of the gap and the load_passed assertion fires.
