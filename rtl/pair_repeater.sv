@@ -39,8 +39,8 @@ module pair_repeater (
 );
 
   // These registers have no reset and follow their sources, which are
-  // reset, one cycle later. bist_enable stays a plain register because each
-  // timing mode sets case analysis on its output.
+  // reset, one cycle later. No timing mode holds bist_enable at a constant,
+  // so the switch into and out of BIST is timed at speed through here.
   always_ff @(posedge clk) begin
     out_bin_valid <= in_bin_valid;
     out_bin_index <= in_bin_index;
