@@ -292,6 +292,27 @@ module accum_bank #(
     end
   end
 
+`ifndef SYNTHESIS
+  // Count the reporting readouts in the queue, where a wait of up to
+  // QUEUE_DEPTH cycles puts their test well after cycle 8.
+  int queued_reports = 0;
+  logic reports_ahead;
+
+  always @(posedge clk)
+    if (!rst_n)
+      queued_reports <= 0;
+    else
+      queued_reports <= queued_reports + int'(first_valid && report) + int'(second_valid && report)
+                        - int'(issue_valid && issue.report);
+
+  assign reports_ahead = ((first_valid || second_valid) && report) || queued_reports != 0
+                       || (read_valid && read_entry.report);
+
+  // Every reporting readout meets at its test the threshold it met at the request register.
+  threshold_steady: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    reports_ahead |=> $stable(threshold) && $stable(threshold_enabled));
+`endif
+
   // keep the words on their way to the macro and just written
   always_ff @(posedge clk) begin
     if (!rst_n) begin

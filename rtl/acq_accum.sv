@@ -153,6 +153,12 @@ module acq_accum
     .report(report)
   );
 
+`ifndef SYNTHESIS
+  // A load hands its threshold to the banks within its own block, before any readout reports again.
+  threshold_settled: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    report |-> u_config.settle == '0);
+`endif
+
   // banks, two for each hypothesis pair
   logic [HIT_REGISTERS-1:0]                        hit_grant;
   logic [HIT_REGISTERS-1:0]                        hit_full;
