@@ -1620,11 +1620,66 @@ module acq_accum_tb;
     end
     send_readout();
     checkpoint("threshold 0 accepted in mid-readout", 1'b0, 1'b1);
+
+    // The banks take a loaded threshold some cycles after bin_load. An
+    // accept in those cycles changes only pending, so the dwell keeps the
+    // threshold that was loaded.
+    note("1,500,000 loaded, then threshold 0 accepted 8 cycles after bin_load");
+    cfg_threshold = 32'd1_500_000;
+    configure("loaded next");
+    cfg_threshold = 32'd0;
+    accept_in_readout("quiet after the dwell", 8, 1'b1);
+    for (int n = 1; n < 4; n++) begin
+      make_powers(n);
+      send_block(n, 1'b0);
+    end
+    send_readout();
+    checkpoint("threshold 0 accepted just after bin_load", 1'b0, 1'b1);
+  endtask
+
+  // Swap the threshold between T and 0 at bin_load with a dwell of one block.
+  // Base 31 puts a tone at the last position of every block, so its readout
+  // is in the pipeline when the next block's bin_load arrives one cycle
+  // later (base 0) or two cycles later (base 16).
+  task automatic test_threshold_swap();
+    int k_last;
+    set_rates(0, 0, 0, 0, 0, 0, 0, 0);
+    background_max = 4096;
+    for (int pass = 0; pass < 2; pass++) begin
+      bases[0] = 31;
+      bases[1] = (pass == 0) ? 0 : 16;
+      set_distinct_bases(2);
+      k_last = order_index[FFT_POINTS - 1];
+      note($sformatf("base %0d first: bin_load %0d cycles after the readout of index %0d", bases[1],
+                     position_of[8] + 1, k_last));
+      clear_tones();
+      add_tone(k_last, 0, 1_000_000);
+      cfg_threshold = 32'd600_000;
+      configure("threshold T");
+      send_dwells(3, 1, 1'b1);
+      send_readout();
+      checkpoint("threshold T", 1'b0, 1'b1);
+
+      note("swap to threshold 0: the last readout before bin_load still reports");
+      cfg_threshold = 32'd0;
+      configure_in_traffic("threshold 0", 1);
+      checkpoint("T to 0", 1'b0, 1'b1);
+
+      note("swap back to threshold T: the last readout before bin_load is quiet");
+      send_dwells(2, 1, 1'b0);
+      cfg_threshold = 32'd600_000;
+      configure_in_traffic("threshold T again", 1);
+      checkpoint("0 to T", 1'b1);
+
+      send_readout();
+      checkpoint("first readout at T again", 1'b0, 1'b1);
+    end
   endtask
 
   // Update the shadow, then send a readout block with config_accept at the
-  // given position and no bin_load.
-  task automatic accept_in_readout(string label, int position);
+  // given position. With load set, the block carries bin_load and the
+  // position counts from its bin_load bin.
+  task automatic accept_in_readout(string label, int position, bit load = 1'b0);
     logic [CONFIG_BITS-1:0] vector;
     int start;
     vector = config_vector();
@@ -1634,7 +1689,10 @@ module acq_accum_tb;
                    label, position, cfg_threshold));
     make_powers(0);
     start = bus_queue.size();
-    queue_block(0, 1'b0, FFT_POINTS);
+    queue_block(0, load, FFT_POINTS);
+    if (load)
+      while (!bus_queue[start].load)
+        start++;
     bus_queue[start + position].accept = 1'b1;
     wait (bus_queue.size() <= 2);
   endtask
@@ -1683,6 +1741,7 @@ module acq_accum_tb;
       "saturated": test_saturated();
       "threshold_one": test_threshold_one();
       "threshold_restore": test_threshold_restore();
+      "threshold_swap": test_threshold_swap();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     if (test_name == "workload")

@@ -1,6 +1,6 @@
 # Mutant copies
 
-MUTANTS := drop flag meet refuse restart snapshot underrun shift
+MUTANTS := drop flag meet refuse restart snapshot underrun shift settle
 MUTANT_DIR := $(BUILD)/mutants
 
 # RTL folder of each mutant's runs
@@ -12,6 +12,7 @@ MUTANT_SOURCES_restart ?= $(MUTANT_DIR)/restart
 MUTANT_SOURCES_snapshot ?= $(MUTANT_DIR)/snapshot
 MUTANT_SOURCES_underrun ?= $(MUTANT_DIR)/underrun
 MUTANT_SOURCES_shift ?= $(MUTANT_DIR)/shift
+MUTANT_SOURCES_settle ?= $(MUTANT_DIR)/settle
 
 .PHONY: $(MUTANTS:%=mutant-sources-%)
 
