@@ -48,6 +48,7 @@ endef
 # Runs that the sign-off bench leaves out
 # The sign-off bench takes at most 12 runs a level, so these release 1.0 tests run here.
 BENCH_REST_ACCUM := halfword dwell_one dwell_max ring_reset
+BENCH_REST_ACCUM += threshold_swap
 BENCH_REST_TOP := ring_reset bist_idle bist_traffic underrun threshold_one
 BENCH_REST_TOP += underrun_load underrun_update
 BENCH_REST_TOP += shift_switch
@@ -93,6 +94,14 @@ $(eval $(call bench_rule,mutant-shift-top-shift_switch,mutant-sources-shift,$(MU
 FAULT_MUTANT_RUNS += mutant-underrun-top-underrun_load mutant-underrun-top-underrun_update
 $(eval $(call bench_rule,mutant-underrun-top-underrun_load,mutant-sources-underrun,$(MUTANT_SOURCES_underrun),$(BENCH_TOP_FILES),acq_top_tb,+test=underrun_load,fail))
 $(eval $(call bench_rule,mutant-underrun-top-underrun_update,mutant-sources-underrun,$(MUTANT_SOURCES_underrun),$(BENCH_TOP_FILES),acq_top_tb,+test=underrun_update,assertion:load_passed))
+
+# The banks' threshold loaded with the working one: the partition's threshold_swap loses and gains
+# the readout just ahead of bin_load. One run reads the bench's compare, the other the bank assertion.
+FAULT_MUTANT_RUNS += mutant-settle-accum-threshold_swap mutant-settle-accum-threshold_swap-steady
+$(eval $(call bench_rule,mutant-settle-accum-threshold_swap,mutant-sources-settle,$(MUTANT_SOURCES_settle),\
+  $(BENCH_ACCUM_FILES),acq_accum_tb,+test=threshold_swap,fail))
+$(eval $(call bench_rule,mutant-settle-accum-threshold_swap-steady,mutant-sources-settle,$(MUTANT_SOURCES_settle),\
+  $(BENCH_ACCUM_FILES),acq_accum_tb,+test=threshold_swap,assertion:threshold_steady))
 
 .PHONY: mutants-faults
 mutants-faults: $(FAULT_MUTANT_RUNS) $(UNIT_MUTANT_RUNS)
