@@ -154,9 +154,10 @@ module acq_accum
   );
 
 `ifndef SYNTHESIS
-  // A load hands its threshold to the banks within its own block, before any readout reports again.
+  // A readout that reports finds the banks holding the threshold of its own configuration.
   threshold_settled: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    report |-> u_config.settle == '0);
+    report |-> threshold == u_config.working[ACCUM_CONFIG_BITS-1 -: SUM_WIDTH]
+               && threshold_enabled == u_config.working_enabled);
 `endif
 
   // banks, two for each hypothesis pair
