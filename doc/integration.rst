@@ -376,10 +376,11 @@ synchronizer. Counting from the first ``clk`` edge after that ``ring_clk``
 edge, the spine checks the bases and raises ``config_accept`` at the fifth
 ``clk`` edge, and the partitions' pending registers take their shadows at the
 eighth (``rtl/ring_segment.sv``, ``spine_control.sv``, ``pair_repeater.sv``
-and ``accum_config.sv``). The spine applies the configuration at the next
-block start, or at once when no block is in flight, and sends ``bin_load``
-with the first bin of that block. An update with two equal bases is refused
-and sets ``update_refused``.
+and ``accum_config.sv``). The spine applies the configuration to the first
+block that starts after ``config_accept`` (doc/interface.rst, Ring), or at once
+when no block is in flight, and sends ``bin_load`` with the first bin of that
+block. An update with two equal bases, or one with ``bist_start`` while BIST
+runs, is refused and sets ``update_refused``.
 
 To read the status, raise ``ring_capture`` over one rising edge, wait 16
 cycles from the capture, and shift 720 bits out while you shift the next

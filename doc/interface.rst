@@ -400,7 +400,9 @@ An accepted update reaches the partitions' pending registers through
 register (bin path cycle 0). An update takes the first block that starts at or
 after the edge at which the spine raises ``config_accept``, or applies at once
 when no block is in flight, and the spine raises ``bin_load`` with that block's
-first bin. If ``config_accept`` and ``bin_load`` reach a partition in the same
+first bin. If that block never reaches the bin bus because of an underrun, the
+configuration reaches the partitions with the ``bin_load`` of the restart's
+first block. If ``config_accept`` and ``bin_load`` reach a partition in the same
 cycle, the accept is taken as the earlier event, so the working registers take
 the new configuration. At the top they meet only when the spine accepts an
 update after a block has started and before that block's first bin reaches the
@@ -487,7 +489,9 @@ Partition segment (12H + 57 bits, 153 for H = 8):
 
 A capture clears ``update_refused``, ``overrun``, ``underrun`` and
 ``drop_count`` when it freezes the status, so a ``ring_rst_n`` before they are
-shifted out loses them.
+shifted out loses them. A capture whose status was frozen before ``rst_n``
+reached the ``clk`` registers loads that status, with ``clk_in_reset`` clear,
+even if ``rst_n`` falls before the segment loads it.
 
 While the ``clk`` domain is in reset, ``ring_update`` is ignored and the
 shadows keep their bits, and ``ring_capture`` loads the segment at once with
@@ -596,7 +600,8 @@ Resets of one domain
      - every ``clk`` register: data path, queues, BIST state, pending and
        working configuration; the engine is idle until the next accepted
        update
-     - ring shift and shadow registers
+     - ring shift and shadow registers, and a status snapshot that a capture
+       has frozen
      - samples ignored, ``report_valid`` low, ``ring_update`` ignored,
        ``ring_capture`` as above
    * - ``ring_rst_n`` alone
