@@ -15,6 +15,8 @@ of cells goes through the normal flow (``make accum-final``), since placement
 with every start cell locked has no room for it. The stage was last run for
 release 1.1 (commit 01d83b9, ``runs/19_release_1_1.rst``), which made a
 partition at threshold 0 quiet with 31 cells on release 1.0's partition.
+Since release 2.1 the Makefile does not include its rules
+(``flow/functional_eco.mk``), so run it at that commit.
 
 Make targets
 ------------

@@ -5,8 +5,7 @@ The hand-off carries both levels of Bhilai-ACQ as blocks for the next level of
 integration: the accumulation partition ``acq_accum``, placed four times in the
 top, and the top ``acq_top``, which the chip places once. ``make handoff``
 builds it in ``build/handoff/`` from the final layouts of both levels, with one
-folder a level. Since release 2.0.1 the partition is release 2.0's layout and
-the top is the metal-only ECO's (``build/eco/acq_top``, doc/metal_eco.rst). The file ``README.rst`` in that folder is a copy of this page.
+folder a level (``build/acq_accum`` and ``build/acq_top``). The file ``README.rst`` in that folder is a copy of this page.
 
 Files
 -----
@@ -46,8 +45,8 @@ and ``flow/acq_top/views.tcl`` the top's, one session a mode and corner.
      - mean clock arrival at each level's registers at SS, TT and FF
    * - ``signoff/RUN.json``
      - report of each sign-off run whose power and IR figures the integration
-       notes give: ``acq_accum``, ``acq_top_eco``, and ``acq_accum_bist`` and
-       ``acq_top_eco_bist`` under memory BIST
+       notes give: ``acq_accum``, ``acq_top``, and ``acq_accum_bist`` and
+       ``acq_top_bist`` under memory BIST
    * - ``integration_tables.rst``
      - the layout tables and the power and IR table of ``doc/integration.rst``,
        written from these files

@@ -9,6 +9,10 @@ via layers that the change touches. Release 2.0.1 used it to refuse an update
 with ``bist_start`` that arrives while memory BIST runs (doc/interface.rst,
 Ring commands during memory BIST).
 
+Its make rules (``eco/eco.mk``, ``eco/layout.mk`` and ``eco/tests.mk``) run at
+commit 8e38a8a, the release 2.0.1 commit. Release 2.1 carries the change in
+``rtl/`` and lays both levels out again, so its Makefile does not include them.
+
 Use it when the change is a few gates in the cones of existing registers and
 the nearest spare islands hold the cell types that it needs. A new register,
 a new port or a change of tens of gates needs the functional ECO
