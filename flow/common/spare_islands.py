@@ -44,7 +44,23 @@ def inside(point, box, margin):
     return box[0] - margin <= x <= box[2] + margin and box[1] - margin <= y <= box[3] + margin
 
 
-def pick_islands(core, macros, cells, reach, halo):
+def placeable_width(centre, core, macros, halo, window):
+    # Width of the row line through the centre, within the packing window, that no macro or its halo covers
+    x, y = centre
+    left = max(core[0], x - window)
+    right = min(core[2], x + window)
+    covered = sorted((max(left, box[0] - halo), min(right, box[2] + halo)) for box in macros
+                     if box[1] - halo <= y <= box[3] + halo and box[0] - halo < right and box[2] + halo > left)
+    free = 0.0
+    edge = left
+    for start, end in covered:
+        if start > edge:
+            free += start - edge
+        edge = max(edge, end)
+    return free + max(0.0, right - edge)
+
+
+def pick_islands(core, macros, cells, reach, halo, window, min_width):
     x0, y0, x1, y1 = core
     columns = int(math.ceil((x1 - x0) / BIN))
     rows = int(math.ceil((y1 - y0) / BIN))
@@ -63,7 +79,10 @@ def pick_islands(core, macros, cells, reach, halo):
             centre = (x0 + (column + 0.5) * BIN, y0 + (row + 0.5) * BIN)
             if not any(inside(centre, box, 0.0) for box in macros):
                 counts[(column, row)] = counts.get((column, row), 0) + 1
-            if not any(inside(centre, box, halo) for box in macros):
+            # An island is packed on the rows within the window around its centre, so a centre in a
+            # channel between macros whose rows cannot hold its widest cell has no room for it
+            if not any(inside(centre, box, halo) for box in macros) \
+                    and placeable_width(centre, core, macros, halo, window) >= min_width:
                 candidates.append((column, row, centre))
     span = int(reach / BIN)
     disk = [(dx, dy) for dx in range(-span, span + 1) for dy in range(-span, span + 1)
@@ -130,7 +149,7 @@ def free_points(core, macros):
     return points
 
 
-def centre_islands(macros, cells, free, islands, reach, halo):
+def centre_islands(core, macros, cells, free, islands, reach, halo, window, min_width):
     # Move each island to the mean of its nearest cells, where every cell stays within reach
     for _ in range(4):
         groups = [[] for _ in islands]
@@ -142,7 +161,8 @@ def centre_islands(macros, cells, free, islands, reach, halo):
             if not group:
                 continue
             mean = (sum(x for x, _ in group) / len(group), sum(y for _, y in group) / len(group))
-            if any(inside(mean, box, halo) for box in macros):
+            if any(inside(mean, box, halo) for box in macros) \
+                    or placeable_width(mean, core, macros, halo, window) < min_width:
                 continue
             trial = list(islands)
             trial[index] = mean
@@ -161,13 +181,16 @@ def main():
     parser.add_argument("--cells", required=True, help="core, macro and cell lines in um")
     parser.add_argument("--reach", type=float, required=True, help="greatest distance from a cell to its island, um")
     parser.add_argument("--halo", type=float, default=1.5, help="clearance of an island centre from a macro, um")
+    parser.add_argument("--window", type=float, default=4.0, help="half width of the rows on which an island is packed, um")
+    parser.add_argument("--min-width", type=float, default=0.0,
+                        help="free row width that an island centre needs within the window, um")
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
 
     core, macros, cells = read_input(args.cells)
-    islands = pick_islands(core, macros, cells, args.reach, args.halo)
+    islands = pick_islands(core, macros, cells, args.reach, args.halo, args.window, args.min_width)
     free = free_points(core, macros)
-    islands = centre_islands(macros, cells, free, islands, args.reach, args.halo)
+    islands = centre_islands(core, macros, cells, free, islands, args.reach, args.halo, args.window, args.min_width)
     islands = prune_islands(cells, free, islands, args.reach)
     islands.sort()
     worst = max(farthest(cells, islands), farthest(free, islands))

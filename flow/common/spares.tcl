@@ -138,9 +138,15 @@ proc sow_spares {enable_port default_clock reach share {every_clock {}}} {
   }
   close $file
 
-  # Place the islands
+  # Place the islands where a row can take the widest spare cell between the taps at its ends
+  set min_width [expr {2 * [[$db findMaster TAPCELL_ASAP7_75t_R] getWidth]}]
+  set widest 0
+  foreach kind $::spare_kinds {
+    set widest [expr {max($widest, [[$db findMaster ${kind}_ASAP7_75t_$::spare_threshold] getWidth])}]
+  }
+  set min_width [expr {($min_width + $widest) / double($dbu)}]
   if {[catch {exec python3 $::flow_dir/common/spare_islands.py --cells $::results/spare_cells.txt --reach $reach \
-      --output $::results/spare_islands.txt 2>@1} output]} {
+      --min-width $min_width --output $::results/spare_islands.txt 2>@1} output]} {
     error "spares: island placer failed: $output"
   }
   flow_log "spares: [lindex [split [string trim $output] \n] end]"
