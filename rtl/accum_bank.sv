@@ -308,8 +308,14 @@ module accum_bank #(
   assign reports_ahead = ((first_valid || second_valid) && report) || queued_reports != 0
                        || (read_valid && read_entry.report);
 
+  // The state before the first reset is arbitrary, as in gate-level runs that start from random values.
+  bit reset_seen = 1'b0;
+  always @(posedge clk)
+    if (rst_n !== 1'b1)
+      reset_seen <= 1'b1;
+
   // Every reporting readout meets at its test the threshold it met at the request register.
-  threshold_steady: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  threshold_steady: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     reports_ahead |=> $stable(threshold) && $stable(threshold_enabled));
 `endif
 

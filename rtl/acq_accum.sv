@@ -154,8 +154,14 @@ module acq_accum
   );
 
 `ifndef SYNTHESIS
+  // The state before the first reset is arbitrary, as in gate-level runs that start from random values.
+  bit reset_seen = 1'b0;
+  always @(posedge clk)
+    if (rst_n !== 1'b1)
+      reset_seen <= 1'b1;
+
   // A readout that reports finds the banks holding the threshold of its own configuration.
-  threshold_settled: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  threshold_settled: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     report |-> threshold == u_config.working[ACCUM_CONFIG_BITS-1 -: SUM_WIDTH]
                && threshold_enabled == u_config.working_enabled);
 `endif

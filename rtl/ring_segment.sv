@@ -198,8 +198,15 @@ module ring_segment #(
   end
 
 `ifndef SYNTHESIS
+  // The request, acknowledge and snapshot hold arbitrary values until the ring has been reset, as
+  // in gate-level runs that start from random values.
+  bit ring_reset_seen = 1'b0;
+  always @(posedge clk)
+    if (ring_rst_n !== 1'b1)
+      ring_reset_seen <= 1'b1;
+
   // check that the snapshot holds from the acknowledge until the ring loads it
-  snapshot_held: assert property (@(posedge clk) disable iff (ring_rst_n !== 1'b1)
+  snapshot_held: assert property (@(posedge clk) disable iff (ring_rst_n !== 1'b1 || !ring_reset_seen)
     $past(capture_wait && capture_ack == capture_request) |-> $stable(snapshot));
 `endif
 
