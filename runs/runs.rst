@@ -220,6 +220,36 @@ empty where the stage does not reach them.
      - none
      - 0
      - no cell added, removed, resized or moved; 4 spares in use, 461 free; +147.8 um of wire; masks M2, V1, V2, M3, V3, M4
+   * - 14
+     - 64cb3a0
+     - ``acq_accum``
+     - release 2.1: four faults mended in the RTL, laid out again in release 1.0's outline and pins; sign-off PASS
+     - +10.3 / +10.3 / +1013.3 (routed -4.5 before the ECO stage; sign-off +10.9)
+     - 0
+     - +9.2 (FF; sign-off +7.9)
+     - none
+     - 0
+     - 29,026 cells synthesized; 361 spares and 76 tie cells
+   * - 14
+     - dc1ca1c
+     - ``acq_top``
+     - release 2.1: placement stopped, no room for 15 spares of an island in the 4 um channel between two register files
+     -
+     -
+     -
+     -
+     -
+     - 31,149 cells placed, 31 islands
+   * - 14
+     - 64cb3a0
+     - ``acq_top``
+     - release 2.1: island centres need a row for the widest spare; the top laid out again with run 14's partition; sign-off TOPRESULT
+     - +49.8 (sign-off TOPSETUP); flat +12.8 / +12.8 / +357.3
+     - 0
+     - +9.3 (FF; sign-off TOPHOLD); flat +9.3 in every mode
+     - none
+     - 0
+     - 31,157 cells synthesized; 465 spares and 93 tie cells; every port group within its share, report outputs 35.7%
 
 Records
 -------
@@ -271,6 +301,10 @@ Records
   BIST refused as a metal-only ECO on release 2.0's rebuilt layouts, the
   spares taken, the masks, the sign-offs with ``[frozen]``, the BIST runs and
   the fresh-clone release run.
+* ``23_release_2_1.rst``: release 2.1 and run 14, four faults mended in the
+  RTL with their tests and mutants, flat timing and budgets judged, the spare
+  island fix, both levels laid out again and signed off, the BIST runs and
+  the fresh-clone release run.
 
 Pictures: ``acq_accum_place.png``, ``acq_top_place.png``,
 ``acq_accum_route.png`` and ``acq_top_route.png``, made by the Makefile's
@@ -278,9 +312,9 @@ picture rule (``flow/common/picture.tcl``, and ``flow/acq_top/picture.tcl``
 for the top, which leaves out the M8 and M9 straps) and scaled to 1,000
 pixels wide. The place pictures show the layouts of run 10 (the partition's is run 9's);
 ``acq_accum_eco_final.png`` and ``acq_top_eco_final.png`` show run 11's final
-layouts, release 1.1. Since release 2.0, ``acq_accum_route.png`` and
-``acq_top_route.png`` show run 12's final layouts, and
-``acq_accum_spares.png`` and ``acq_top_spares.png`` its spare islands with
+layouts, release 1.1. ``acq_accum_route.png`` and
+``acq_top_route.png`` show run 14's final layouts, release 2.1, and
+``acq_accum_spares.png`` and ``acq_top_spares.png`` their spare islands with
 their 25 um reach (``make spare-maps``). ``acq_top_eco_route.png`` shows run 13's top,
 release 2.0.1.
 ``excerpts/`` keeps short excerpts of the stage logs and sign-off reports.

@@ -82,20 +82,23 @@ the same `THREADS` (4 by default), since synthesis counts it among its inputs.
 
 | command | what it does |
 |---|---|
-| `make signoff` | release 2.0's layouts from a clean checkout, the metal-only ECO of the top on them, the partition's and the ECO top's sign-offs, the own checks, the BIST netlist runs, the power and IR runs under memory BIST and the hand-off; `SIGNOFF_FLAGS=--release` applies the release bars (2 h 15 min from a fresh clone on 15 cores, runs/22) |
-| `make accum-final`, then `make top-final` | a level of release 2.0 from synthesis to GDS, views, flat timing and budgets |
-| `make eco-top-final` | the metal-only ECO on release 2.0's top, its GDS and layer comparison, views, flat timing and budgets (doc/metal_eco.rst) |
-| `make eco-tests` | the release 2.0.1 runs on the patched sources, the refuse and restart mutants (each must fail) and the regression of the other runs |
-| `make check-release-2-0`, `make test-check-release-2-0` | the rebuilt base against release 2.0's sums, and the check refusing a moved cell |
+| `make signoff` | both levels from a clean checkout to GDS, the partition's and the top's sign-offs, the own checks (flat timing and budgets included), the BIST netlist runs, the power and IR runs under memory BIST and the hand-off; `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make accum-final`, then `make top-final` | a level from synthesis to GDS and views; the top's also runs flat timing and the routed budgets, and fails on negative flat slack or a delay over its share |
+| `make check-flat-timing check-budgets`, `make test-check-flat-timing test-check-budgets` | the two checks on the final top, and each refusing its bad copies |
 | `make handoff` | GDS, DEF, LEF, Liberty of every mode at SS, TT and FF, SPEF, netlist and the constraints of each mode of both levels in `build/handoff/`, read back, with the tables of doc/integration.rst and doc/spare_cells.rst checked against them |
-| `make own-checks` | the base's sums, the ECO's configuration and cone checks, floorplan and scan targets, clock targets, spare cells, scan flush, reset X checks and bin latency on the final layouts |
+| `make own-checks` | floorplan and scan targets, clock targets, spare cells, scan flush, reset X checks, bin latency, flat timing and budgets on the final layouts |
 | `make check-spares-accum`, `make test-check-spares` | the partition's spare cells from its DEF, and the check refusing two damaged copies |
 | `make check-spares-db-accum check-spares-db-top`, `make test-check-spares-db` | the spare cells of each level with dont_touch and used spares read from the database, and the check on copies with one spare changed |
 | `make bist-netlist` | memory BIST over the ring on both final netlists with the layouts' delays at SS and FF |
 | `make signoff-bist` | power and IR drop of both levels under memory BIST |
 | `make bench-rest`, `make mutants-threshold` | the bench runs that the sign-off bench leaves out, and the threshold mutants, each of which must fail |
-| `make functional-eco` | a functional ECO of the partition on a routed start layout (doc/functional_eco.rst) |
-| `bash .ci/run` | what CI runs on every landing: the short checks and the release 2.0.1 tests, then the function sign-offs (the ECO top's) and the placed partition's checks side by side, 4 threads each (754 s at 8e38a8a, runs/22) |
+| `make mutants-faults`, `make units-faults` | the mutants that each undo one mend (tests/mutants/README.rst), each of whose runs must fail, and the unit runs of those faults on the RTL |
+| `bash .ci/run` | what CI runs on every landing: the short checks, the fault and threshold mutants, then the function sign-offs and the placed partition's checks side by side, 4 threads each |
+
+The release 1.1 functional ECO (`flow/functional_eco.mk`, doc/functional_eco.rst)
+and the release 2.0.1 metal-only ECO (`eco/`, doc/metal_eco.rst) stay in the
+tree, but the Makefile no longer includes their rules. Run them at their
+release commits, 01d83b9 and 8e38a8a.
 
 ## Known weaknesses
 
@@ -118,8 +121,24 @@ the same `THREADS` (4 by default), since synthesis counts it among its inputs.
   (doc/design_review.rst, SP16).
 - Flat setup is 10.1 ps below release 1.0's, on a bank's accumulate path
   inside the partition (runs/21_release_2_0.rst).
-- The ECO's term is found on random patterns and proved only after routing,
-  by the sign-off's equivalence check (doc/design_review.rst, ME5).
 - No committed run covers `rst_n` or `ring_rst_n` alone while a refused
   request is in flight, and `update_refused` does not tell its two causes
   apart (runs/22).
+- The banks take a new threshold 32 cycles after `bin_load`. That is right
+  only because blocks are whole, the `bin_load` block never reports and a
+  queued update waits at most 16 cycles; the assertions `threshold_steady`
+  and `threshold_settled` check it in simulation, and nothing proves it
+  (runs/23).
+- `load_passed` checks in simulation alone that no `bin_load` stays with a
+  block that never reaches the bin bus, and `underrun_update` does not check
+  that its update still lands at the start of the invalid block (runs/23).
+- The top bench's scoreboard can take a report for an entry of any open
+  segment with the same word, so a run that repeats report words across
+  segments can hide a fault; `shift_switch` gives its segments distinct
+  words (runs/23).
+- Only the ring segment's unit run puts `rst_n` between a capture's
+  acknowledge and the ring side's load, without delays. The shadow margins
+  in the crossing waivers (about 2 `clk` cycles at the partitions) hold for
+  `ring_clk` at 100 MHz.
+- The flat timing check reads the summaries of the six runs, not their logs,
+  and the budget check judges setup at SS alone.
