@@ -1,9 +1,9 @@
 # Top power and IR drop under memory BIST
 # A run of its own beside signoff/acq_top.toml, with its layout, limits and bump feed points. The
 # activity is that of the bench's bist_idle run over one march, given as plusargs since release
-# 2.0's sign-off bench leaves that run to make bench-rest, and each partition counts with the
-# 61.9 mW that signoff/acq_accum_bist.toml gives over its own first march (61.87 mW in release 2.0,
-# rounded up).
+# 2.0's sign-off bench leaves that run to make bench-rest, and each partition counts with 61.9 mW,
+# at or above what signoff/acq_accum_bist.toml gives over its own first march (61.59 mW in release
+# 2.1, run 14).
 include = "signoff/acq_top.toml"
 name = "acq_top_bist"
 
