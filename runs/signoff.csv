@@ -2,19 +2,19 @@ name,figure,value
 acq_accum,bench_bist_end_ns,4576
 acq_accum,bench_bist_start_ns,3294
 acq_accum,bench_cycles,30940
-acq_accum,cell_area_um2,6553.02
+acq_accum,cell_area_um2,6624.99
 acq_accum,core_area_um2,12628.6
 acq_accum,die_area_um2,13299.5
-acq_accum,excepted_endpoints,2321
+acq_accum,excepted_endpoints,2315
 acq_accum,exceptions,6
-acq_accum,hold_slack_ns,0.007882
+acq_accum,hold_slack_ns,0.007883
 acq_accum,max_delays_ns,16.5
 acq_accum,period_ns,1
-acq_accum,power_mw,48.6572
-acq_accum,setup_slack_ns,0.010372
-acq_accum,synth_cells,28856
-acq_accum,timed_endpoints,75774
-acq_accum,wire_length_um,276507
+acq_accum,power_mw,48.5335
+acq_accum,setup_slack_ns,0.010875
+acq_accum,synth_cells,29026
+acq_accum,timed_endpoints,76040
+acq_accum,wire_length_um,284900
 acq_accum_eco,bench_bist_end_ns,4576
 acq_accum_eco,bench_bist_start_ns,3294
 acq_accum_eco,bench_cycles,30940
@@ -34,19 +34,19 @@ acq_accum_eco,wire_length_um,277028
 acq_top,bench_block_cycles,256
 acq_top,bench_workload_end_ns,14772
 acq_top,bench_workload_start_ns,7603
-acq_top,cell_area_um2,6353.45
+acq_top,cell_area_um2,6395.94
 acq_top,core_area_um2,69755.9
 acq_top,die_area_um2,71188.7
 acq_top,excepted_endpoints,1752
 acq_top,exceptions,9
-acq_top,hold_slack_ns,0.006305
+acq_top,hold_slack_ns,0.008849
 acq_top,max_delays_ns,16.5
 acq_top,period_ns,1
-acq_top,power_mw,234.158
-acq_top,setup_slack_ns,0.067987
-acq_top,synth_cells,31094
+acq_top,power_mw,233.632
+acq_top,setup_slack_ns,0.05753
+acq_top,synth_cells,31149
 acq_top,timed_endpoints,45982
-acq_top,wire_length_um,285877
+acq_top,wire_length_um,291616
 acq_top_eco,bench_block_cycles,256
 acq_top_eco,bench_workload_end_ns,14772
 acq_top_eco,bench_workload_start_ns,7603
