@@ -808,6 +808,10 @@ def case_underrun_update():
     write_case("underrun_update", stimulus, [config, update], expected)
 
 
+# one bit a partition, nw at bit 6
+SINGLE_BIT_THRESHOLDS = [64, 32, 16, 8]
+
+
 def case_drops():
     # report_ready stays low for the whole stream, so hits are dropped and
     # counted; any of them may be among those that get through
@@ -816,11 +820,14 @@ def case_drops():
     config = tune_thresholds(config, [lambda c: fresh_run(c, samples)])
     blocks = fresh_run(config, samples)
 
-    # With threshold 1 nearly every readout sum is a hit, so the drop counts
-    # saturate. Only the first reported readout can get through, because its
-    # hits fill every register and queue on the way.
-    saturating = Config(list(range(3, 19)), 12, 1, MIXED_RATES, [1] * PARTITIONS)
-    readouts_needed = (1 << 16) // (HYPOTHESES * model.KEPT_BINS) + 2
+    # With these low thresholds nearly every readout sum is a hit, so the drop
+    # counts saturate. Only the first reported readout can get through, because
+    # its hits fill every register and queue on the way. Each threshold has a
+    # single bit set, and a different one in each partition, because a
+    # partition whose flag misses that bit of the threshold stays quiet.
+    saturating = Config(list(range(3, 19)), 12, 1, MIXED_RATES, SINGLE_BIT_THRESHOLDS)
+    # About one sum in six stays below 64, so nw needs a longer stream than every sum would.
+    readouts_needed = (1 << 16) * 6 // (5 * HYPOTHESES * model.KEPT_BINS) + 4
     saturating_samples = tone_stream(NEW_SAMPLES * (readouts_needed + 2), BUSY_TONES, 25.0, 102)
     saturating_blocks = fresh_run(saturating, saturating_samples)
     for partition in range(PARTITIONS):
