@@ -1,6 +1,6 @@
 # Mutant copies
 
-MUTANTS := drop flag meet refuse restart snapshot underrun shift settle
+MUTANTS := drop flag meet refuse restart snapshot underrun shift settle flagbit meetflag
 MUTANT_DIR := $(BUILD)/mutants
 
 # RTL folder of each mutant's runs
@@ -13,6 +13,8 @@ MUTANT_SOURCES_snapshot ?= $(MUTANT_DIR)/snapshot
 MUTANT_SOURCES_underrun ?= $(MUTANT_DIR)/underrun
 MUTANT_SOURCES_shift ?= $(MUTANT_DIR)/shift
 MUTANT_SOURCES_settle ?= $(MUTANT_DIR)/settle
+MUTANT_SOURCES_flagbit ?= $(MUTANT_DIR)/flagbit
+MUTANT_SOURCES_meetflag ?= $(MUTANT_DIR)/meetflag
 
 .PHONY: $(MUTANTS:%=mutant-sources-%)
 
