@@ -103,6 +103,15 @@ $(eval $(call bench_rule,mutant-settle-accum-threshold_swap,mutant-sources-settl
 $(eval $(call bench_rule,mutant-settle-accum-threshold_swap-steady,mutant-sources-settle,$(MUTANT_SOURCES_settle),\
   $(BENCH_ACCUM_FILES),acq_accum_tb,+test=threshold_swap,assertion:threshold_steady))
 
+# A flag that leaves out bit 6 of the pending threshold keeps nw, at threshold 64, quiet in the
+# saturating segment of drops, so its drop count stays short. A flag that takes 0 when config_accept
+# meets bin_load fails only the assertion in threshold_restore, because the spine's next bin_load
+# mends it before any readout may report.
+FAULT_MUTANT_RUNS += mutant-flagbit-top-drops mutant-meetflag-top-threshold_restore
+$(eval $(call bench_rule,mutant-flagbit-top-drops,mutant-sources-flagbit,$(MUTANT_SOURCES_flagbit),$(BENCH_TOP_FILES),acq_top_tb,+test=drops,fail))
+$(eval $(call bench_rule,mutant-meetflag-top-threshold_restore,mutant-sources-meetflag,$(MUTANT_SOURCES_meetflag),\
+  $(BENCH_TOP_FILES),acq_top_tb,+test=threshold_restore,assertion:threshold_flag))
+
 .PHONY: mutants-faults
 mutants-faults: $(FAULT_MUTANT_RUNS) $(UNIT_MUTANT_RUNS)
 	@echo "mutants-faults: pass, $(words $(FAULT_MUTANT_RUNS) $(UNIT_MUTANT_RUNS)) runs failed as expected"
