@@ -141,3 +141,129 @@ Flat timing across both levels on the final netlists and SPEF: setup +12.8 ps
 at SS in func and bist and +357.3 ps in scan, hold +9.3 ps at FF in every
 mode (release 2.0: +19.1 and +6.3 ps). The worst routed port delay of the
 report outputs is 35.7% of the period against the 60% share.
+
+Sign-off
+--------
+
+Both levels ran with ``--record`` on run 14, partition first, which wrote
+their figures to ``runs/signoff.csv``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``acq_accum``
+     - ``acq_top``
+     - release 2.0.1 (run 13)
+   * - verdict
+     - SIGNOFF PASS, 28 checks
+     - 28 checks passed, ``levels`` failed (see below)
+     - PASS, 28 and 30 checks
+   * - setup at SS
+     - +10.9 ps (``config_accept`` pin register)
+     - +57.5 ps (``u_fft.u_rotator_6``)
+     - +10.4, +68.0 ps
+   * - hold at FF
+     - +7.9 ps
+     - +8.8 ps
+     - +7.9, +6.3 ps
+   * - power, TT
+     - 48.5 mW
+     - 233.6 mW
+     - 48.7, 234.2 mW
+   * - IR drop
+     - 0.53%
+     - 1.86% (VSS)
+     - 0.53%, 1.85%
+   * - coverage, lines and branches
+     - 360 of 360, 143 of 144
+     - 1,898 of 1,898, 779 of 780
+     - 342 of 342, 134 of 134; 1,867 of 1,867, 762 of 762
+   * - mutants
+     - 29 of 30 (``slide_unit.sv:50``), control 20 of 20
+     - 28 of 30 (``window.sv:33``, ``accum_config.sv:52``), control 19 of 20
+       (``accum_config.sv:51``)
+     - 29 of 30 at each level
+   * - equivalence
+     - 10,500 registers, 45 outputs
+     - 6,314 registers, 46 outputs
+     -
+
+The branch that neither sign-off bench reaches is the snapshot's reset arm
+(``ring_segment.sv:197``), a capture acknowledged while the ``clk`` side
+is in reset; the ring segment's unit bench runs it. The first top run failed
+``gatesim`` in all 24 runs on ``snapshot_held``, 3 ns into each run:
+
+.. code-block:: text
+
+   FAIL  gatesim      0 of 24 items passed, 574 s
+           fail synth/test=workload: fails from seed1, seed3: %Error: ring_segment.sv:202: Assertion failed in acq_top_tb.dut.u_u_accum_se.u_ring_segment.snapshot_held
+
+The gate-level runs start from random register values, and the assertion
+was armed before any ring reset had come. It now waits for the first ring
+reset, and ``threshold_steady`` and ``threshold_settled`` for the first
+``rst_n``, as ``threshold_flag`` already did. The edits lie inside
+``ifndef SYNTHESIS``; both levels' netlists came out of synthesis byte for
+byte the same, so the layouts stand. The second top run passed ``gatesim``
+(24 of 24) and every other check but ``levels``, which compares the
+partition's report with the RTL, and the partition's report predated the
+edits:
+
+.. code-block:: text
+
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail acq_accum: build/signoff/acq_accum/report.json says PASS, but changed since: rtl/accum_bank.sv, rtl/acq_accum.sv, rtl/ring_segment.sv
+
+Both levels run again in order in the release run below.
+
+Of the top's new survivors, ``accum_config.sv:52`` (bit 6 of the pending
+threshold left out of the flag's OR in ``u_accum_nw``) needed a partition
+whose threshold has bit 6 alone. The ``drops`` case's saturating segment now
+takes thresholds 64, 32, 16 and 8 in the four partitions (80 readouts in
+place of 66, so that every drop count still saturates), and the mutant
+``flagbit.patch`` fails that run on ``nw``'s drop count. ``accum_config.sv:51``
+(the flag of an accept that meets ``bin_load`` stuck at 0, in ``u_accum_sw``)
+changes nothing at the ports: the spine's next ``bin_load`` follows within a
+block and loads the flag again before any readout may report. Only the
+``threshold_flag`` assertion sees it (mutant ``meetflag.patch`` in top
+``threshold_restore``), and the sign-off's mutants run without assertions, so
+it stays a survivor there.
+
+Under memory BIST (``make signoff-bist``) the partition draws 61.6 mW with
+0.70% of IR drop and the top 286.2 mW with 1.27%; the top counts each
+partition at 61.9 mW.
+
+Release run
+-----------
+
+A fresh clone of e7655de with an empty ``build/`` ran ``make signoff
+THREADS=8 SIGNOFF_FLAGS=--release`` from 05:39. Its partition and top final
+DEFs equal run 14's byte for byte (sha256 f9b412a0... and 1aab0aa6...), and
+so do the partition's LEF, netlist and timing views, although the partition
+of run 14 was laid out before the island fix.
+
+.. code-block:: text
+
+   SIGNOFF PASS acq_accum: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS acq_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Both compared their figures with ``runs/signoff.csv`` (record), and the top's
+``levels`` found the partition's report on the same RTL and GDS. The top's
+mutant draw now catches 29 of 30 (``window.sv:33`` survives) and 19 of 20 of
+the control draw (``accum_config.sv:51`` survives, see above); the drops
+case's single-bit thresholds catch ``accum_config.sv:52``. The partition's
+coverage counts 372 lines and 150 branches, since the assertions' reset
+guards add lines the bench runs; the reset arm of the snapshot stays the only
+branch not reached at either level.
+
+The own checks passed on the final layouts (``runs/excerpts/release_2_1_own_checks.txt``):
+SLVT 4.3% of the partition's cells and 6.3% of the top's, scan chains of at
+most 378 flops (28 in the partition, 130 at the top) all flushed, clock skew
+at the port registers 22.3 and 12.6 ps with insertion 369.7 and 641.8 ps,
+361 and 465 free spares within 20.7 and 20.5 um of every cell, no unknown
+output in 500 cycles after reset at either level, a free bank's bin written
+in 9 cycles and a colliding pair's second in 10, flat timing and budgets as
+above, and each check's bad-input test.
+
+CI at e7655de, from a fresh clone with an empty ``HOME``: 23 of 23 steps
+passed in 730 s.

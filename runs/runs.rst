@@ -243,10 +243,10 @@ empty where the stage does not reach them.
    * - 14
      - 64cb3a0
      - ``acq_top``
-     - release 2.1: island centres need a row for the widest spare; the top laid out again with run 14's partition; sign-off TOPRESULT
-     - +49.8 (sign-off TOPSETUP); flat +12.8 / +12.8 / +357.3
+     - release 2.1: island centres need a row for the widest spare; the top laid out again with run 14's partition; sign-off PASS (``levels`` failed in the working build, passed in the release run)
+     - +49.8 (sign-off +57.5); flat +12.8 / +12.8 / +357.3
      - 0
-     - +9.3 (FF; sign-off TOPHOLD); flat +9.3 in every mode
+     - +9.3 (FF; sign-off +8.8); flat +9.3 in every mode
      - none
      - 0
      - 31,157 cells synthesized; 465 spares and 93 tie cells; every port group within its share, report outputs 35.7%
