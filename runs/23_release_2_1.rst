@@ -267,3 +267,16 @@ above, and each check's bad-input test.
 
 CI at e7655de, from a fresh clone with an empty ``HOME``: 23 of 23 steps
 passed in 730 s.
+
+The four BIST netlist runs on the final netlists with the layouts' delays
+passed over all 36 register files: stuck bits at SS in 1,781 s and at FF in
+1,992 s, the pass at SS in 3,409 s and at FF in 3,724 s. Under memory BIST the
+partition drew 61.6 mW with 0.70% of IR drop and the top 286.2 mW with 1.27%.
+The hand-off was written and read back, and its integration and spare cell
+tables equal the committed ones. The run ended at 07:28 with exit 0, after
+1 h 49 min, and left the clone's working tree clean.
+
+What was not run: a timed simulation with ``rst_n`` between a capture's
+acknowledge and the ring side's load, a proof of the threshold hand-over or
+of ``load_passed``, and any check of the margins in the crossing waivers
+beyond counting them in the RTL.
